@@ -217,7 +217,12 @@ and fail the same way. A failed HALT returns the context to the pool.
 The binding number grows by one at every bind and every migration. A target
 drops any frame whose binding number is older than the newest it has seen
 for that key, so a frame left from a binding that moved to another port
-cannot overwrite newer data. The one exception is HALT, which the target
+cannot overwrite newer data. Binding numbers are compared in serial-number
+arithmetic: a binding B is older than the newest N when the 32-bit difference
+B - N, taken as a signed number, is negative. The counter wraps after about
+72 minutes at a million bindings a second, and this comparison keeps the
+order across the wrap. A core reset restarts the counter at zero, so a target
+must forget the state of every key when the engine's core is reset. The one exception is HALT, which the target
 answers with HALT_ACK whatever its binding number, changing nothing, because
 an older binding is closed already. A HALT overtaken by the CONNECT of a
 newer binding therefore still returns its context to the pool. Requests in flight when a port is lost are sent
