@@ -24,7 +24,7 @@ TOP_TESTS   := $(sort $(wildcard tests/top/*.f))
 CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
-        test-model test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes \
+        test-model test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes ooc-units \
         clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -137,6 +137,11 @@ coverage:
 
 unit-sizes:
 	$(PYTHON) flow/unit_sizes.py $(BUILD)/unit_sizes 256 280
+
+# every unit alone, out of context, on three seeds at the image's count
+ooc-units:
+	sh flow/ooc/run_units.sh "1 2 3"
+	$(PYTHON) flow/ooc/unit_table.py --seeds "1 2 3" | tee $(BUILD)/ooc/unit_table.md
 
 clean:
 	rm -rf $(BUILD)/*
