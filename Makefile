@@ -25,7 +25,7 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
         test-model test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes \
-        clean FORCE
+        responder responder-smoke responder-rate responder-veth clean FORCE
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -33,7 +33,7 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 # Synthesis takes about as long as every simulation together, so the two
 # groups run side by side. Each group keeps its own order.
 ci:
-	$(MAKE) constraints lint check-io
+	$(MAKE) constraints lint check-io responder-smoke
 	$(MAKE) -j2 --output-sync=recurse ci-simulation ci-implementation
 	$(MAKE) mutants
 
@@ -121,8 +121,41 @@ check-crossing:
 	sh tests/unit/run_shell_tests.sh quick
 
 # ----------------------------------------------------------------------------
+# target responder
+# ----------------------------------------------------------------------------
+CC             := gcc
+RESPONDER_FLAGS := -std=c11 -O2 -Wall -Wextra -Werror -pthread
+RESPONDER_CORE := responder/responder_core.c
+RESPONDER_SRC  := $(RESPONDER_CORE) responder/responder_socket.c responder/responder_control.c \
+                  responder/responder_cosim.c responder/responder_raw.c responder/dci_responder.c
+RESPONDER_HDR  := $(wildcard responder/*.h)
+
+$(BUILD)/responder/dci_responder: $(RESPONDER_SRC) $(RESPONDER_HDR)
+	@mkdir -p $(@D)
+	$(CC) $(RESPONDER_FLAGS) -o $@ $(RESPONDER_SRC)
+
+$(BUILD)/responder/rate_core: responder/rate_core.c $(RESPONDER_CORE) $(RESPONDER_HDR)
+	@mkdir -p $(@D)
+	$(CC) $(RESPONDER_FLAGS) -o $@ responder/rate_core.c $(RESPONDER_CORE)
+
+$(BUILD)/responder/veth_generator: responder/veth_generator.c
+	@mkdir -p $(@D)
+	$(CC) $(RESPONDER_FLAGS) -o $@ $<
+
+responder: $(BUILD)/responder/dci_responder
+
+responder-smoke: responder
+	$(PYTHON) responder/smoke.py $(BUILD)/responder/dci_responder
+
+responder-rate: $(BUILD)/responder/rate_core
+	$(BUILD)/responder/rate_core
+
+# ----------------------------------------------------------------------------
 # outside continuous integration
 # ----------------------------------------------------------------------------
+# needs root, creates and removes its own network namespace
+responder-veth: responder $(BUILD)/responder/veth_generator
+	sh responder/veth_rate.sh $(BUILD)/responder
 model:
 	sh model/run_models.sh
 
