@@ -68,60 +68,74 @@ static int draw_hits(struct responder_port *port, uint32_t ppm)
 }
 
 // ----------------------------------------------------------------------------
-// key table
+// key table, open addressing within each shard
 // ----------------------------------------------------------------------------
-static size_t key_hash(uint32_t key, size_t slots)
+static uint32_t key_mix(uint32_t key)
 {
-    return (size_t)((key * 0x9E3779B1u) ^ (key >> 16)) & (slots - 1);
+    key ^= key >> 16;
+    key *= 0x7FEB352Du;
+    key ^= key >> 15;
+    key *= 0x846CA68Bu;
+    return key ^ key >> 16;
 }
 
-static struct responder_key *key_find(struct responder *responder, uint32_t key)
+static struct responder_key_shard *key_shard(struct responder *responder, uint32_t key)
 {
-    size_t slot = key_hash(key, responder->key_slots);
+    return &responder->key_shards[key_mix(key) % RESPONDER_KEY_SHARDS];
+}
 
-    while (responder->keys[slot].used) {
-        if (responder->keys[slot].key == key)
-            return &responder->keys[slot];
-        slot = (slot + 1) & (responder->key_slots - 1);
+static size_t key_slot(uint32_t key, size_t slots)
+{
+    return (size_t)(key_mix(key) / RESPONDER_KEY_SHARDS) & (slots - 1);
+}
+
+static struct responder_key *key_find(struct responder_key_shard *shard, uint32_t key)
+{
+    size_t slot = key_slot(key, shard->slots);
+
+    while (shard->keys[slot].used) {
+        if (shard->keys[slot].key == key)
+            return &shard->keys[slot];
+        slot = (slot + 1) & (shard->slots - 1);
     }
     return NULL;
 }
 
-static int key_grow(struct responder *responder)
+static int key_grow(struct responder_key_shard *shard)
 {
-    size_t                slots = responder->key_slots * 2;
+    size_t                slots = shard->slots * 2;
     struct responder_key *keys  = calloc(slots, sizeof *keys);
 
     if (!keys)
         return -1;
-    for (size_t old = 0; old < responder->key_slots; old++) {
-        if (!responder->keys[old].used)
+    for (size_t old = 0; old < shard->slots; old++) {
+        if (!shard->keys[old].used)
             continue;
-        size_t slot = key_hash(responder->keys[old].key, slots);
+        size_t slot = key_slot(shard->keys[old].key, slots);
         while (keys[slot].used)
             slot = (slot + 1) & (slots - 1);
-        keys[slot] = responder->keys[old];
+        keys[slot] = shard->keys[old];
     }
-    free(responder->keys);
-    responder->keys      = keys;
-    responder->key_slots = slots;
+    free(shard->keys);
+    shard->keys  = keys;
+    shard->slots = slots;
     return 0;
 }
 
-static struct responder_key *key_insert(struct responder *responder, uint32_t key)
+static struct responder_key *key_insert(struct responder_key_shard *shard, uint32_t key)
 {
-    if (2 * (responder->key_count + 1) > responder->key_slots && key_grow(responder) < 0)
+    if (2 * (shard->count + 1) > shard->slots && key_grow(shard) < 0)
         return NULL;
 
-    size_t slot = key_hash(key, responder->key_slots);
-    while (responder->keys[slot].used)
-        slot = (slot + 1) & (responder->key_slots - 1);
+    size_t slot = key_slot(key, shard->slots);
+    while (shard->keys[slot].used)
+        slot = (slot + 1) & (shard->slots - 1);
 
-    struct responder_key *state = &responder->keys[slot];
+    struct responder_key *state = &shard->keys[slot];
     memset(state, 0, sizeof *state);
     state->used = 1;
     state->key  = key;
-    responder->key_count++;
+    shard->count++;
     return state;
 }
 
@@ -250,24 +264,43 @@ static void image_free(struct responder *responder)
 int responder_init(struct responder *responder)
 {
     memset(responder, 0, sizeof *responder);
-    responder->key_slots = KEY_SLOTS_FIRST;
-    responder->keys      = calloc(responder->key_slots, sizeof *responder->keys);
-    responder->nodes     = calloc(NODE_COUNT, sizeof *responder->nodes);
-    if (!responder->keys || !responder->nodes) {
-        free(responder->keys);
-        free(responder->nodes);
+    responder->nodes = calloc(NODE_COUNT, sizeof *responder->nodes);
+    if (!responder->nodes)
         return -1;
+    for (unsigned index = 0; index < RESPONDER_KEY_SHARDS; index++) {
+        struct responder_key_shard *shard = &responder->key_shards[index];
+        shard->slots = KEY_SLOTS_FIRST;
+        shard->keys  = calloc(shard->slots, sizeof *shard->keys);
+        if (!shard->keys) {
+            responder_free(responder);
+            return -1;
+        }
+        pthread_mutex_init(&shard->lock, NULL);
     }
-    pthread_mutex_init(&responder->lock, NULL);
+    for (unsigned index = 0; index < RESPONDER_IMAGE_SHARDS; index++)
+        pthread_mutex_init(&responder->image_shards[index].lock, NULL);
+    for (unsigned index = 0; index < RESPONDER_PORTS; index++)
+        pthread_mutex_init(&responder->ports[index].lock, NULL);
     return 0;
 }
 
+// Also undoes a partial responder_init; a mutex never set up is all zero,
+// which destroys without harm on Linux.
 void responder_free(struct responder *responder)
 {
-    image_free(responder);
+    if (responder->nodes)
+        image_free(responder);
     free(responder->nodes);
-    free(responder->keys);
-    pthread_mutex_destroy(&responder->lock);
+    responder->nodes = NULL;
+    for (unsigned index = 0; index < RESPONDER_KEY_SHARDS; index++) {
+        free(responder->key_shards[index].keys);
+        responder->key_shards[index].keys = NULL;
+        pthread_mutex_destroy(&responder->key_shards[index].lock);
+    }
+    for (unsigned index = 0; index < RESPONDER_IMAGE_SHARDS; index++)
+        pthread_mutex_destroy(&responder->image_shards[index].lock);
+    for (unsigned index = 0; index < RESPONDER_PORTS; index++)
+        pthread_mutex_destroy(&responder->ports[index].lock);
 }
 
 // ----------------------------------------------------------------------------
@@ -333,14 +366,14 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
     if (port_number >= RESPONDER_PORTS)
         return -1;
 
-    pthread_mutex_lock(&responder->lock);
-
     struct responder_port *port    = &responder->ports[port_number];
     uint64_t              *counter = port->counters;
     const char            *outcome = NULL;
     uint8_t                answer_type = 0;
     uint32_t               answer_sequence = 0;
     int                    count = 0;
+
+    pthread_mutex_lock(&port->lock);
 
     // format
     uint8_t  frame_type = length >= RESPONDER_HEADER_BYTES ? frame[14] : 0;
@@ -353,7 +386,7 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
         if (responder->log)
             fprintf(responder->log, "%llu ps port %u: unknown frame of %zu bytes\n",
                     (unsigned long long)time_ps, port_number, length);
-        pthread_mutex_unlock(&responder->lock);
+        pthread_mutex_unlock(&port->lock);
         return 0;
     }
 
@@ -374,7 +407,9 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
     if (ruled && rule.action == ACTION_DELAY)
         delay_ns += rule.delay_ns;
 
-    struct responder_key *state = key_find(responder, key);
+    struct responder_key_shard *shard = key_shard(responder, key);
+    pthread_mutex_lock(&shard->lock);
+    struct responder_key *state = key_find(shard, key);
 
     if ((ruled && rule.action == ACTION_DROP) || dropping) {
         counter[COUNTER_DROPPED]++;
@@ -396,7 +431,7 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
     } else if (frame_type == FRAME_CONNECT) {
         if (!state || state->binding != binding) {
             if (!state)
-                state = key_insert(responder, key);
+                state = key_insert(shard, key);
             if (state) {
                 state->binding  = binding;
                 state->expected = 0;
@@ -416,7 +451,7 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
             outcome = "CONNECT of a closed binding";
     } else if (frame_type == FRAME_HALT) {
         if (!state)
-            state = key_insert(responder, key);
+            state = key_insert(shard, key);
         if (state) {
             if (state->binding != binding) {
                 state->binding  = binding;
@@ -441,8 +476,11 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
         answer_sequence = state->expected;
         outcome         = "NAK by rate";
     } else {
+        pthread_mutex_t *image_lock = &responder->image_shards[(key >> 16) % RESPONDER_IMAGE_SHARDS].lock;
+        pthread_mutex_lock(image_lock);
         int repeated = image_write(responder, (uint16_t)(key >> 16), remote,
                                    frame + RESPONDER_HEADER_BYTES, fragment);
+        pthread_mutex_unlock(image_lock);
         if (repeated < 0)
             outcome = "no memory for the image";
         else {
@@ -457,6 +495,7 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
             outcome         = repeated ? "accepted again" : "accepted";
         }
     }
+    pthread_mutex_unlock(&shard->lock);
 
     // answer
     if (answer_type && capacity > 0) {
@@ -469,17 +508,18 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
                 answer_type == FRAME_NAK         ? COUNTER_NAK         : COUNTER_HALT_ACK]++;
     }
 
+    // one call per line, so the lines of the port threads do not mix
     if (responder->log) {
-        fprintf(responder->log, "%llu ps port %u: %s key 0x%08x binding %u sequence %u: %s",
-                (unsigned long long)time_ps, port_number, type_name(frame_type), key, binding, sequence,
-                outcome);
+        char answer_text[64] = "";
         if (count)
-            fprintf(responder->log, ", %s %u after %llu ns", type_name(answer_type), answer_sequence,
-                    (unsigned long long)delay_ns);
-        fputc('\n', responder->log);
+            snprintf(answer_text, sizeof answer_text, ", %s %u after %llu ns", type_name(answer_type),
+                     answer_sequence, (unsigned long long)delay_ns);
+        fprintf(responder->log, "%llu ps port %u: %s key 0x%08x binding %u sequence %u: %s%s\n",
+                (unsigned long long)time_ps, port_number, type_name(frame_type), key, binding, sequence,
+                outcome, answer_text);
     }
 
-    pthread_mutex_unlock(&responder->lock);
+    pthread_mutex_unlock(&port->lock);
     return count;
 }
 
@@ -488,42 +528,52 @@ int responder_frame(struct responder *responder, unsigned port_number, uint64_t 
 // ----------------------------------------------------------------------------
 void responder_forget(struct responder *responder)
 {
-    pthread_mutex_lock(&responder->lock);
-    memset(responder->keys, 0, responder->key_slots * sizeof *responder->keys);
-    responder->key_count = 0;
-    pthread_mutex_unlock(&responder->lock);
+    for (unsigned index = 0; index < RESPONDER_KEY_SHARDS; index++) {
+        struct responder_key_shard *shard = &responder->key_shards[index];
+        pthread_mutex_lock(&shard->lock);
+        memset(shard->keys, 0, shard->slots * sizeof *shard->keys);
+        shard->count = 0;
+        pthread_mutex_unlock(&shard->lock);
+    }
 }
 
 void responder_clear_memory(struct responder *responder)
 {
-    pthread_mutex_lock(&responder->lock);
+    for (unsigned index = 0; index < RESPONDER_IMAGE_SHARDS; index++)
+        pthread_mutex_lock(&responder->image_shards[index].lock);
     image_free(responder);
-    pthread_mutex_unlock(&responder->lock);
+    for (unsigned index = 0; index < RESPONDER_IMAGE_SHARDS; index++)
+        pthread_mutex_unlock(&responder->image_shards[index].lock);
 }
 
 void responder_counters(struct responder *responder, int port, uint64_t counters[COUNTER_COUNT])
 {
     memset(counters, 0, COUNTER_COUNT * sizeof *counters);
-    pthread_mutex_lock(&responder->lock);
-    for (int index = 0; index < RESPONDER_PORTS; index++)
-        if (port < 0 || port == index)
-            for (int name = 0; name < COUNTER_COUNT; name++)
-                counters[name] += responder->ports[index].counters[name];
-    pthread_mutex_unlock(&responder->lock);
+    for (int index = 0; index < RESPONDER_PORTS; index++) {
+        if (port >= 0 && port != index)
+            continue;
+        pthread_mutex_lock(&responder->ports[index].lock);
+        for (int name = 0; name < COUNTER_COUNT; name++)
+            counters[name] += responder->ports[index].counters[name];
+        pthread_mutex_unlock(&responder->ports[index].lock);
+    }
 }
 
 void responder_reset_counters(struct responder *responder)
 {
-    pthread_mutex_lock(&responder->lock);
-    for (int index = 0; index < RESPONDER_PORTS; index++)
+    for (int index = 0; index < RESPONDER_PORTS; index++) {
+        pthread_mutex_lock(&responder->ports[index].lock);
         memset(responder->ports[index].counters, 0, sizeof responder->ports[index].counters);
-    pthread_mutex_unlock(&responder->lock);
+        pthread_mutex_unlock(&responder->ports[index].lock);
+    }
 }
 
 void responder_read(struct responder *responder, uint16_t node, uint32_t address, uint32_t length,
                     uint8_t *data, uint8_t *written)
 {
-    pthread_mutex_lock(&responder->lock);
+    pthread_mutex_t *lock = &responder->image_shards[node % RESPONDER_IMAGE_SHARDS].lock;
+
+    pthread_mutex_lock(lock);
     for (uint32_t index = 0; index < length; index++) {
         uint32_t               at     = address + index;
         unsigned               offset = at & (PAGE_BYTES - 1);
@@ -532,24 +582,30 @@ void responder_read(struct responder *responder, uint16_t node, uint32_t address
         written[index] = page && (page->mask[offset >> 3] & 1u << (offset & 7));
         data[index]    = written[index] ? page->data[offset] : 0;
     }
-    pthread_mutex_unlock(&responder->lock);
+    pthread_mutex_unlock(lock);
 }
 
 int responder_key_state(struct responder *responder, uint32_t key, struct responder_key *state)
 {
-    pthread_mutex_lock(&responder->lock);
-    struct responder_key *found = key_find(responder, key);
+    struct responder_key_shard *shard = key_shard(responder, key);
+
+    pthread_mutex_lock(&shard->lock);
+    struct responder_key *found = key_find(shard, key);
     if (found)
         *state = *found;
-    pthread_mutex_unlock(&responder->lock);
+    pthread_mutex_unlock(&shard->lock);
     return found != NULL;
 }
 
 size_t responder_key_count(struct responder *responder)
 {
-    pthread_mutex_lock(&responder->lock);
-    size_t count = responder->key_count;
-    pthread_mutex_unlock(&responder->lock);
+    size_t count = 0;
+
+    for (unsigned index = 0; index < RESPONDER_KEY_SHARDS; index++) {
+        pthread_mutex_lock(&responder->key_shards[index].lock);
+        count += responder->key_shards[index].count;
+        pthread_mutex_unlock(&responder->key_shards[index].lock);
+    }
     return count;
 }
 
@@ -559,8 +615,8 @@ int responder_set(struct responder *responder, unsigned port_number, const char 
 
     if (port_number >= RESPONDER_PORTS)
         return -1;
-    pthread_mutex_lock(&responder->lock);
     struct responder_port *port = &responder->ports[port_number];
+    pthread_mutex_lock(&port->lock);
     if (strcmp(name, "drop") == 0 && value <= 1000000)
         port->drop_ppm = (uint32_t)value;
     else if (strcmp(name, "nak") == 0 && value <= 1000000)
@@ -571,7 +627,7 @@ int responder_set(struct responder *responder, unsigned port_number, const char 
         port->seed = port->generator = value;
     else
         result = -1;
-    pthread_mutex_unlock(&responder->lock);
+    pthread_mutex_unlock(&port->lock);
     return result;
 }
 
@@ -581,25 +637,25 @@ int responder_add_rule(struct responder *responder, unsigned port_number, const 
 
     if (port_number >= RESPONDER_PORTS)
         return -1;
-    pthread_mutex_lock(&responder->lock);
     struct responder_port *port = &responder->ports[port_number];
+    pthread_mutex_lock(&port->lock);
     if (rule->remaining > 0 && port->rule_count < RESPONDER_RULE_LIMIT)
         port->rules[port->rule_count++] = *rule;
     else
         result = -1;
-    pthread_mutex_unlock(&responder->lock);
+    pthread_mutex_unlock(&port->lock);
     return result;
 }
 
 void responder_clear_rules(struct responder *responder)
 {
-    pthread_mutex_lock(&responder->lock);
     for (int index = 0; index < RESPONDER_PORTS; index++) {
         struct responder_port *port = &responder->ports[index];
+        pthread_mutex_lock(&port->lock);
         port->rule_count = 0;
         port->drop_ppm   = 0;
         port->nak_ppm    = 0;
         port->delay_ns   = 0;
+        pthread_mutex_unlock(&port->lock);
     }
-    pthread_mutex_unlock(&responder->lock);
 }

@@ -16,6 +16,8 @@
 #define RESPONDER_FRAGMENT_LIMIT 1024
 #define RESPONDER_RULE_LIMIT     64
 #define RESPONDER_READ_LIMIT     (1u << 20)
+#define RESPONDER_KEY_SHARDS     64
+#define RESPONDER_IMAGE_SHARDS   64
 
 // frame types
 enum {
@@ -63,6 +65,7 @@ struct responder_rule {
 };
 
 struct responder_port {
+    pthread_mutex_t       lock;
     uint32_t              drop_ppm;
     uint32_t              nak_ppm;
     uint64_t              delay_ns;
@@ -71,7 +74,7 @@ struct responder_port {
     struct responder_rule rules[RESPONDER_RULE_LIMIT];
     unsigned              rule_count;
     uint64_t              counters[COUNTER_COUNT];
-};
+} __attribute__((aligned(64)));
 
 struct responder_key {
     uint32_t key;
@@ -83,6 +86,17 @@ struct responder_key {
     uint64_t bytes;
 };
 
+struct responder_key_shard {
+    pthread_mutex_t       lock;
+    struct responder_key *keys;
+    size_t                slots;
+    size_t                count;
+} __attribute__((aligned(64)));
+
+struct responder_image_shard {
+    pthread_mutex_t lock;
+} __attribute__((aligned(64)));
+
 struct responder_node;
 
 struct responder_answer {
@@ -91,14 +105,14 @@ struct responder_answer {
     uint8_t  bytes[RESPONDER_ANSWER_BYTES];
 };
 
+// Locks are taken in the order port, key shard, image shard, so one thread
+// per port can run without waiting on the others.
 struct responder {
-    pthread_mutex_t         lock;
-    struct responder_port   ports[RESPONDER_PORTS];
-    struct responder_key   *keys;
-    size_t                  key_slots;
-    size_t                  key_count;
-    struct responder_node **nodes;
-    FILE                   *log;
+    struct responder_port        ports[RESPONDER_PORTS];
+    struct responder_key_shard   key_shards[RESPONDER_KEY_SHARDS];
+    struct responder_image_shard image_shards[RESPONDER_IMAGE_SHARDS];
+    struct responder_node      **nodes;
+    FILE                        *log;
 };
 
 int  responder_init(struct responder *responder);
@@ -110,7 +124,7 @@ int responder_frame(struct responder *responder, unsigned port, uint64_t time_ps
                     const uint8_t *frame, size_t length,
                     struct responder_answer *answers, size_t capacity);
 
-// control operations, each under the lock
+// control operations, each under the locks it needs
 void   responder_forget(struct responder *responder);
 void   responder_clear_memory(struct responder *responder);
 void   responder_counters(struct responder *responder, int port, uint64_t counters[COUNTER_COUNT]);
