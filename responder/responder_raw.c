@@ -240,10 +240,11 @@ static int port_open(struct raw_port *port)
         setsockopt(port->descriptor, SOL_SOCKET, SO_RCVBUF, &size, sizeof size);
     if (setsockopt(port->descriptor, SOL_SOCKET, SO_SNDBUFFORCE, &size, sizeof size) < 0)
         setsockopt(port->descriptor, SOL_SOCKET, SO_SNDBUF, &size, sizeof size);
+
+    // answers go to the driver without the queueing discipline
+    setsockopt(port->descriptor, SOL_PACKET, PACKET_QDISC_BYPASS, &on, sizeof on);
 #ifdef PACKET_IGNORE_OUTGOING
     setsockopt(port->descriptor, SOL_PACKET, PACKET_IGNORE_OUTGOING, &on, sizeof on);
-#else
-    (void)on;
 #endif
     return 0;
 }
@@ -276,12 +277,19 @@ int raw_serve(struct responder *responder, const char *const names[RESPONDER_POR
         struct raw_port *port = &ports[number];
         if (port->started)
             pthread_join(port->thread, NULL);
-        if (port->pending_lost || port->send_failures || port->truncated)
-            fprintf(stderr, "dci_responder: port %u: %llu answers lost to a full delay queue, %llu sends failed, "
-                    "%llu frames longer than %u bytes ignored\n", number, (unsigned long long)port->pending_lost,
+        if (port->descriptor < 0)
+            continue;
+
+        // losses outside the core's counters
+        struct tpacket_stats statistics = {0};
+        socklen_t            size       = sizeof statistics;
+        getsockopt(port->descriptor, SOL_PACKET, PACKET_STATISTICS, &statistics, &size);
+        if (statistics.tp_drops || port->pending_lost || port->send_failures || port->truncated)
+            fprintf(stderr, "dci_responder: port %u: %u frames dropped by the kernel, %llu answers lost to a "
+                    "full delay queue, %llu sends failed, %llu frames longer than %u bytes ignored\n", number,
+                    statistics.tp_drops, (unsigned long long)port->pending_lost,
                     (unsigned long long)port->send_failures, (unsigned long long)port->truncated, RECEIVE_BYTES);
-        if (port->descriptor >= 0)
-            close(port->descriptor);
+        close(port->descriptor);
         free(port->pending);
     }
     return result;
