@@ -23,6 +23,7 @@ The design is described in the following documents under `doc/`.
 | `spec/models.rst` | the three Murphi protocol models and their results |
 | `registers.rst` | register map of the engine and the shell |
 | `trace_records.rst` | trace record kinds and fields |
+| `responder_guide.rst` | target responder: rules, fault settings, front ends, running on a NIC, rates |
 
 ## 2 Building and testing
 
@@ -37,9 +38,10 @@ model's tests, the shell checks, the unit testbenches (the binding core's
 collision, migration and smoke tests at both counts), the top-level
 testbench and the cell model testbenches, synthesizes the whole design with
 Yosys and packs it with nextpnr-ecp5, runs the hold check on its four small
-test designs, and runs the live and missed planted faults of
-`tests/mutants.tsv`, each of which must be caught. The simulations and the
-synthesis run side by side. `.ci/run` installs what it needs and calls it.
+test designs, builds the target responder and runs its smoke check, and
+runs the live and missed planted faults of `tests/mutants.tsv`, each of
+which must be caught. The simulations and the synthesis run side by side.
+`.ci/run` installs what it needs and calls it.
 
 The context count is set once, by the `CONTEXTS` parameter of
 `rtl/top/dci_top.v`. The test runner passes it to every unit testbench, the
@@ -58,6 +60,11 @@ reports (`flow/release_tables.py`). `make netlist-smoke`, `make coverage` and
 `make unit-sizes` run those steps alone. A release run takes about 45
 minutes on 15 cores.
 
+`make responder` builds the target responder `build/responder/dci_responder`
+with gcc. `make responder-rate` measures its frame core in memory, and
+`make responder-veth`, which needs root, measures its raw socket front end
+on veth pairs in a network namespace of its own (`runs/responder_rates.md`).
+
 The tools are those of the machine image: Yosys 0.69 with synth_ecp5,
 nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3.11
 with pytest.
@@ -74,6 +81,7 @@ with pytest.
 | `flow` | synthesis, place and route, checks, planted faults |
 | `model` | Python reference model and Murphi models |
 | `tests` | testbenches, simulation models, test cases |
+| `responder` | target responder, its smoke check and its rate programs |
 | `runs` | run records with report excerpts |
 
 ## 4 Status
@@ -119,6 +127,7 @@ by side; none of them changes the design, its constraints or `make full`.
 | Netlist smoke test | the smoke scenario passes on the synthesized netlist through the pins only, and its 656 trace records replay in the model at 280 contexts; the DDR, PLL and I/O pad models that it rests on pass their own tests | release run, `runs/netlist_coverage.md` |
 | Line coverage | 97.3% of the lines of `rtl/` (3,968 of 4,079) by 11 top-level Verilator scenarios, against 90%, per-file table in the record | release run |
 | Planted faults | 14 rows: 10 caught, among them hold, I/O budget, LPF and crossing faults and row 10, which is still listed as missed (known issue 21), 3 shown equivalent, and row 4, whose line is gone | `tests/mutants.tsv`, `make mutants` |
+| Responder core rate | 860,702 DATA frames a second of 4 KB writes on one thread, against 114,300; the request mix at 2.21 M frames a second on one thread and 1.74 to 1.80 M on each of three port threads, against 1.0 M, in and out | `make responder-rate`, `runs/responder_rates.md` |
 | Continuous integration | `.ci/run` passes on a clean checkout with an empty HOME: lint at both counts, 150 model tests, 17 shell checks, 51 unit, cell and top-level testbenches, synthesis, packing, the hold and I/O checks and 10 planted faults | clean checkout of 6a5dcd1 in 13 min 9 s; later commits change documents only |
 
 ### 4.2 Sizes against the estimates
@@ -210,3 +219,6 @@ listed here with its reason.
 | 24 | The out-of-context figures of the units other than the binding core and the request queues are those at 256 contexts, made before later RTL changes | they were not repeated; each unit's device use at both counts is given by `flow/unit_sizes.py` in the release run |
 | 25 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
 | 26 | The transmit clock of the committed seed meets 125 MHz with 2.7% to spare (128.40 MHz), and the same kind of path missed on one seed of a closure attempt | the worst path runs inside a MAC from the transmitter through the transmit crossing's fetch logic into the clock enable of its block RAM; it was not restructured (`runs/release_1_1.md`, `runs/pnr_run3.md`) |
+| 27 | The responder's raw socket front end handles 0.15 to 0.23 M frames a second of the request mix per port on veth, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (174,716 frames a second against 114,300) | the kernel's packet path takes 87% of the port thread and the core 6.5%, and packet rings or AF_XDP were not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
+| 28 | The raw socket front end was never run on a physical NIC, and tagged frames were not tried | no NIC is cabled to a board here; it was run on veth pairs only |
+| 29 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Target Responder, section 2.3) |
