@@ -40,22 +40,22 @@ table or node group in the same instant.
 --------------------
 
 The responder applies the transport rules of the interface document
-(Dynamically Connected Initiator Prototype: Interface, section 5.4). Its
-answer to each initiator frame of the newest binding of a key is given
-below.
+(Dynamically Connected Initiator Prototype: Interface, section 5.4). The
+frames that it answers, and the effect of each, are given below.
 
 ==========  ===========================================  ==============================================
 Frame       Condition                                    Answer and effect
 ==========  ===========================================  ==============================================
-CONNECT     newer binding, or key not seen               CONNECT_ACK; binding taken, expected set to 0,
-                                                         open
-CONNECT     same binding, open                           CONNECT_ACK again, nothing changes
-DATA        sequence equals expected                     ACK with expected plus one; payload written,
-                                                         expected advanced
-DATA        any other sequence                           NAK with expected; nothing written
-HALT        newer, same or older binding                 HALT_ACK with the frame's sequence; a newer or
-                                                         same binding is closed, an older one changes
-                                                         nothing
+CONNECT     newer binding, or key not seen               CONNECT_ACK, and the binding is taken and
+                                                         opened with expected 0
+CONNECT     same binding, open                           CONNECT_ACK again, and nothing changes
+DATA        sequence equals expected                     ACK with the advanced expected sequence, and
+                                                         the payload is written
+DATA        any other sequence                           NAK with expected, and nothing is written
+HALT        newer or same binding                        HALT_ACK with the frame's sequence, and the
+                                                         binding is taken and closed
+HALT        older binding                                HALT_ACK with the frame's sequence, and
+                                                         nothing changes
 ==========  ===========================================  ==============================================
 
 An answer is a 60-byte frame without FCS. Its destination address is the
