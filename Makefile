@@ -24,7 +24,7 @@ TOP_TESTS   := $(sort $(wildcard tests/top/*.f))
 CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
-        test-model test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes \
+        test-model test-host test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes \
         clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -41,7 +41,7 @@ ci:
 # start the long build that the others share, the unit and cell tests run
 # while it builds, and the other top-level tests follow.
 ci-simulation:
-	$(MAKE) test-model test-shell
+	$(MAKE) test-model test-host test-shell
 	TEST_JOBS=8 $(PYTHON) tests/run_tests.py $(firstword $(TOP_TESTS)) $(UNIT_TESTS) $(CELL_TESTS) \
 	    $(wordlist 2,$(words $(TOP_TESTS)),$(TOP_TESTS))
 
@@ -69,6 +69,9 @@ lint:
 
 test-model:
 	PYTHONPATH=model $(PYTHON) -m pytest -q tests/model
+
+test-host:
+	PYTHONPATH=host:model $(PYTHON) -m pytest -q tests/host
 
 test-shell:
 	sh tests/unit/run_shell_tests.sh
