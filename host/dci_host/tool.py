@@ -8,7 +8,7 @@ import sys
 from dci_model import records as rec
 
 from . import registers as regs
-from .engine import Engine, EngineError, replay_trace
+from .engine import Engine, EngineError, LostCommand, replay_trace
 from .link import CosimLink, DeviceLink, LinkError
 from .protocol import ProtocolError
 from .responder import ResponderControl, ResponderError
@@ -183,7 +183,11 @@ def dispatch(engine, arguments):
 
     if command == "write":
         engine.write_register(arguments.register, arguments.value)
-        engine.fence()
+        try:
+            engine.fence()
+        except LostCommand:
+            # a write of the bridge or core bit ends the session behind it
+            engine.fence()
         return EXIT_PASS
 
     if command == "reset":

@@ -365,6 +365,7 @@ class FakeCosim:
 
     def close(self):
         self.listener.close()
+        remove_socket(self.path)
 
 # -----------------------------------------------------------------------------
 #  Responder control stand-in
@@ -399,7 +400,17 @@ class FakeResponder:
                     stream.flush()
 
     def close(self):
+        path = self.listener.getsockname()
         self.listener.close()
+        remove_socket(path)
+
+
+def remove_socket(path):
+    try:
+        os.unlink(path)
+        os.rmdir(os.path.dirname(path))
+    except OSError:
+        pass
 
 
 def socket_folder():

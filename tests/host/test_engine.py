@@ -329,9 +329,8 @@ def test_responder_commands(responder):
 #  Tool
 # -----------------------------------------------------------------------------
 
-def run_tool(cosim, *arguments, capsys=None):
-    code = tool.main(["--cosim", cosim.path, "--timeout-us", "200", *arguments])
-    return code
+def run_tool(cosim, *arguments):
+    return tool.main(["--cosim", cosim.path, "--timeout-us", "200", *arguments])
 
 
 def test_tool_status_read_write(cosim, capsys):
@@ -341,6 +340,11 @@ def test_tool_status_read_write(cosim, capsys):
     output = capsys.readouterr().out
     assert "RETRY_LIMIT" in output and "0x00000009" in output
     assert "contexts=8" in output
+
+
+def test_tool_write_of_the_bridge_bit(cosim):
+    assert run_tool(cosim, "write", "DOMAIN_RESET", "4") == 0
+    assert cosim.session == 2
 
 
 def test_tool_load_and_post(cosim, tmp_path, capsys):
@@ -410,6 +414,6 @@ def test_tool_reset_sends_forget(cosim, responder, capsys):
     assert responder.lines == ["forget"]
 
 
-def test_tool_reports_a_missing_harness(capsys):
-    assert tool.main(["--cosim", os.path.join(socket_folder(), "absent.sock"), "status"]) == 1
+def test_tool_reports_a_missing_harness(tmp_path, capsys):
+    assert tool.main(["--cosim", str(tmp_path / "absent.sock"), "status"]) == 1
     assert "cannot connect" in capsys.readouterr().err

@@ -7,12 +7,13 @@ import socket
 import struct
 import threading
 import tty
+from collections import deque
 
 import pytest
 
 from dci_host import protocol as proto
 from dci_host.link import CosimLink, DeviceLink, LinkError
-from fake_cosim import NANOSECOND, FakeCosim, socket_folder
+from fake_cosim import NANOSECOND, FakeCosim, remove_socket, socket_folder
 
 MICROSECOND = 1000 * NANOSECOND
 
@@ -82,15 +83,10 @@ def test_bridge_pulse_reports_a_session_and_the_commands_cut(cosim):
 
     # held across the pulse, then delivered in the new session
     link.write(proto.register_read(0x0000))
-    assert cosim.receive == deque_of([])
+    assert cosim.receive == deque()
     link.run(2 * MICROSECOND, until_session=True)
     assert not link.reset_low and link.take_events() == []
     assert read_response(link) == [0x10000000, 0x0DC10001]
-
-
-def deque_of(items):
-    from collections import deque
-    return deque(items)
 
 
 def test_commands_taken_before_the_pulse_are_not_cut(cosim):
@@ -153,11 +149,12 @@ def test_socket_closed_in_a_message():
     with pytest.raises(LinkError, match="in the middle of a message"):
         CosimLink(path)
     listener.close()
+    remove_socket(path)
 
 
-def test_connection_refused():
+def test_connection_refused(tmp_path):
     with pytest.raises(LinkError, match="cannot connect"):
-        CosimLink(os.path.join(socket_folder(), "absent.sock"))
+        CosimLink(str(tmp_path / "absent.sock"))
 
 # -----------------------------------------------------------------------------
 #  Device link over a pseudo-terminal
@@ -182,7 +179,7 @@ def test_device_words_are_little_endian(terminal):
     link.write([0x12345678, 0x9ABCDEF0])
     assert os.read(master, 64) == bytes.fromhex("78563412f0debc9a")
 
-    os.write(master, bytes.fromhex("0100001001c10d") )
+    os.write(master, bytes.fromhex("0100001001c10d"))
     link.run(200_000_000, until_word=True)
     assert link.read() == [0x10000001]
     os.write(master, bytes.fromhex("00"))
