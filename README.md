@@ -23,6 +23,8 @@ The design is described in the following documents under `doc/`.
 | `spec/models.rst` | the three Murphi protocol models and their results |
 | `registers.rst` | register map of the engine and the shell |
 | `trace_records.rst` | trace record kinds and fields |
+| `spec/host_software.rst` | co-simulation socket, responder control and host protocol layer |
+| `host_guide.rst` | host library, its API, the `dci-host` tool and workload files |
 
 ## 2 Building and testing
 
@@ -33,7 +35,7 @@ The test command is:
 It checks the pin plan against the LPF, lints all RTL with Verilator at the
 image's 280 contexts and at the legal build of 256, recomputes the I/O timing
 budgets and runs the budget check on three broken budgets, runs the Python
-model's tests, the shell checks, the unit testbenches (the binding core's
+model's tests, the host library's tests, the shell checks, the unit testbenches (the binding core's
 collision, migration and smoke tests at both counts), the top-level
 testbench and the cell model testbenches, synthesizes the whole design with
 Yosys and packs it with nextpnr-ecp5, runs the hold check on its four small
@@ -74,6 +76,7 @@ with pytest.
 | `flow` | synthesis, place and route, checks, planted faults |
 | `model` | Python reference model and Murphi models |
 | `tests` | testbenches, simulation models, test cases |
+| `host` | host library `dci_host` and the `dci-host` tool |
 | `runs` | run records with report excerpts |
 
 ## 4 Status
@@ -210,3 +213,5 @@ listed here with its reason.
 | 24 | The out-of-context figures of the units other than the binding core and the request queues are those at 256 contexts, made before later RTL changes | they were not repeated; each unit's device use at both counts is given by `flow/unit_sizes.py` in the release run |
 | 25 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
 | 26 | The transmit clock of the committed seed meets 125 MHz with 2.7% to spare (128.40 MHz), and the same kind of path missed on one seed of a closure attempt | the worst path runs inside a MAC from the transmitter through the transmit crossing's fetch logic into the clock enable of its block RAM; it was not restructured (`runs/release_1_1.md`, `runs/pnr_run3.md`) |
+| 27 | The host library's `DeviceLink` has never driven a board, and `CosimLink` has run only against the stand-in harness of `tests/host`, not the Verilator co-simulation | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
+| 28 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
