@@ -65,6 +65,7 @@ Call                                                    Action
 ``configure(...)``                                      writes the transport settings given as keywords (``enable``,
                                                         ``ports``, ``idle_us``, ``retransmit_us``, ``retry_limit``,
                                                         ``destination_prefix``, ``source_address``) and confirms them
+``wait_ports(ports=0xF)``                               waits until the ports of the mask are live in ``STATUS``
 ``read_register(register)``                             register value
 ``write_register(register, value)``                     sends the write without waiting
 ``fence()``                                             waits until every command sent so far has been taken
