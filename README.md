@@ -24,6 +24,8 @@ The design is described in the following documents under `doc/`.
 | `registers.rst` | register map of the engine and the shell |
 | `trace_records.rst` | trace record kinds and fields |
 | `responder_guide.rst` | target responder: rules, fault settings, front ends, running on a NIC, rates |
+| `spec/host_software.rst` | co-simulation socket, responder control and host protocol layer |
+| `host_guide.rst` | host library, its API, the `dci-host` tool and workload files |
 
 ## 2 Building and testing
 
@@ -34,7 +36,7 @@ The test command is:
 It checks the pin plan against the LPF, lints all RTL with Verilator at the
 image's 280 contexts and at the legal build of 256, recomputes the I/O timing
 budgets and runs the budget check on three broken budgets, runs the Python
-model's tests, the shell checks, the unit testbenches (the binding core's
+model's tests, the host library's tests, the shell checks, the unit testbenches (the binding core's
 collision, migration and smoke tests at both counts), the top-level
 testbench and the cell model testbenches, synthesizes the whole design with
 Yosys and packs it with nextpnr-ecp5, runs the hold check on its four small
@@ -82,6 +84,7 @@ with pytest.
 | `model` | Python reference model and Murphi models |
 | `tests` | testbenches, simulation models, test cases |
 | `responder` | target responder, its smoke check and its rate programs |
+| `host` | host library `dci_host` and the `dci-host` tool |
 | `runs` | run records with report excerpts |
 
 ## 4 Status
@@ -222,3 +225,5 @@ listed here with its reason.
 | 27 | The responder's raw socket front end handles 0.15 to 0.23 M frames a second of the request mix per port on veth, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (174,716 frames a second against 114,300) | the kernel's packet path takes 87% of the port thread and the core 6.5%, and packet rings or AF_XDP were not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
 | 28 | The raw socket front end was never run on a physical NIC, and tagged frames were not tried | no NIC is cabled to a board here; it was run on veth pairs only |
 | 29 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Target Responder, section 2.3) |
+| 30 | The host library's `DeviceLink` has never driven a board, and `CosimLink` has run only against the stand-in harness of `tests/host`, not the Verilator co-simulation | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
+| 31 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
