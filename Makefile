@@ -24,7 +24,7 @@ TOP_TESTS   := $(sort $(wildcard tests/top/*.f))
 CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
-        test-model test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes \
+        test-model test-host test-responder test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes \
         clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -69,6 +69,13 @@ lint:
 
 test-model:
 	PYTHONPATH=model $(PYTHON) -m pytest -q tests/model
+
+test-host:
+	PYTHONPATH=host:model $(PYTHON) -m pytest -q tests/host
+
+# runs the binary of make responder, which it does not build
+test-responder:
+	DCI_RESPONDER=$(abspath $(BUILD))/responder/dci_responder $(PYTHON) -m pytest -q tests/responder
 
 test-shell:
 	sh tests/unit/run_shell_tests.sh
