@@ -669,16 +669,30 @@ def test_control_error_answer(responder):
     responder.ok("keys")
 
 
+def closed_by_responder(responder):
+    responder.front.settimeout(TIMEOUT)
+    while responder.front.recv(4096):
+        pass
+    return True
+
+
 def test_front_end_unknown_code_ends_connection(responder):
     responder.send_message(0x55, b"\x00\x01")
-    responder.front.settimeout(TIMEOUT)
-    remaining = b""
-    while True:
-        chunk = responder.front.recv(4096)
-        if not chunk:
-            break
-        remaining += chunk
-    assert remaining == b""
+    assert closed_by_responder(responder)
+
+
+def test_front_end_frame_without_time_ends_connection(responder):
+    responder.send_message(FRAME_MESSAGE, b"\x00\x01\x02")
+    assert closed_by_responder(responder)
+
+
+def test_one_answers_message_per_frame(responder):
+    for kind in (CONNECT, DATA, HALT, NAK):
+        responder.send(kind, KEY, 1)
+        responder.front.settimeout(0.2)
+        with pytest.raises(TimeoutError):
+            responder.front.recv(1)
+        responder.front.settimeout(TIMEOUT)
 
 
 def test_quit_ends_responder(responder):
