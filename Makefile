@@ -41,7 +41,7 @@ ci:
 # start the long build that the others share, the unit and cell tests run
 # while it builds, and the other top-level tests follow.
 ci-simulation:
-	$(MAKE) test-model test-shell
+	$(MAKE) test-model test-host test-shell
 	TEST_JOBS=8 $(PYTHON) tests/run_tests.py $(firstword $(TOP_TESTS)) $(UNIT_TESTS) $(CELL_TESTS) \
 	    $(wordlist 2,$(words $(TOP_TESTS)),$(TOP_TESTS))
 
