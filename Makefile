@@ -33,7 +33,7 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 # Synthesis takes about as long as every simulation together, so the two
 # groups run side by side. Each group keeps its own order.
 ci:
-	$(MAKE) constraints lint check-io responder-smoke
+	$(MAKE) constraints lint check-io responder-smoke test-responder
 	$(MAKE) -j2 --output-sync=recurse ci-simulation ci-implementation
 	$(MAKE) mutants
 
@@ -73,7 +73,7 @@ test-model:
 test-host:
 	PYTHONPATH=host:model $(PYTHON) -m pytest -q tests/host
 
-# runs the binary of make responder, which it does not build
+# runs the binary of make responder, which it does not build, so CI calls it after responder-smoke
 test-responder:
 	DCI_RESPONDER=$(abspath $(BUILD))/responder/dci_responder $(PYTHON) -m pytest -q tests/responder
 
