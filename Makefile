@@ -24,8 +24,8 @@ TOP_TESTS   := $(sort $(wildcard tests/top/*.f))
 CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
-        test-model test-host test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke \
-        coverage unit-sizes ooc-units responder responder-smoke responder-rate responder-veth clean FORCE
+        test-model test-host test-responder test-shell test-unit test-top test-cells synth pack mutants model full \
+        netlist-smoke coverage unit-sizes ooc-units responder responder-smoke responder-rate responder-veth clean FORCE
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -33,7 +33,7 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 # Synthesis takes about as long as every simulation together, so the two
 # groups run side by side. Each group keeps its own order.
 ci:
-	$(MAKE) constraints lint check-io responder-smoke
+	$(MAKE) constraints lint check-io responder-smoke test-responder
 	$(MAKE) -j2 --output-sync=recurse ci-simulation ci-implementation
 	$(MAKE) mutants
 
@@ -72,6 +72,10 @@ test-model:
 
 test-host:
 	PYTHONPATH=host:model $(PYTHON) -m pytest -q tests/host
+
+# runs the binary of make responder, which it does not build, so CI calls it after responder-smoke
+test-responder:
+	DCI_RESPONDER=$(abspath $(BUILD))/responder/dci_responder $(PYTHON) -m pytest -q tests/responder
 
 test-shell:
 	sh tests/unit/run_shell_tests.sh
