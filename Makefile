@@ -154,8 +154,9 @@ responder-rate: $(BUILD)/responder/rate_core
 # outside continuous integration
 # ----------------------------------------------------------------------------
 # needs root, creates and removes its own network namespace
+VETH_THREADS ?= 4
 responder-veth: responder $(BUILD)/responder/veth_generator
-	sh responder/veth_rate.sh $(BUILD)/responder
+	sh responder/veth_rate.sh $(BUILD)/responder 3 $(VETH_THREADS)
 model:
 	sh model/run_models.sh
 

@@ -11,7 +11,8 @@
 #include <unistd.h>
 
 static const char usage[] =
-    "usage: dci_responder (--cosim PATH | --port N=IFNAME...) [--control PATH] [--log FILE]\n"
+    "usage: dci_responder (--cosim PATH | --port N=IFNAME... [--threads T]) [--control PATH]\n"
+    "                     [--log FILE]\n"
     "\n"
     "Answers the transport of the engine at the far end of every port.\n"
     "\n"
@@ -19,6 +20,9 @@ static const char usage[] =
     "  --port N=IFNAME   answer port N (0 to 3) on network interface IFNAME through an\n"
     "                    AF_PACKET raw socket in promiscuous mode; repeat for more ports;\n"
     "                    needs root or CAP_NET_RAW\n"
+    "  --threads T       receive each port with T threads (1 to 16, 1 unless given), each\n"
+    "                    with its own socket; frames are spread by the low byte of their\n"
+    "                    key, so every frame of a key is handled by one thread in order\n"
     "  --control PATH    serve control commands (forget, counters, read, set, rule and\n"
     "                    others) on the Unix stream socket PATH\n"
     "  --log FILE        write one line per frame, with its outcome and answer, to FILE\n"
@@ -57,6 +61,7 @@ int main(int argc, char **argv)
     const char *control_path           = NULL;
     const char *log_path               = NULL;
     int         port_count             = 0;
+    long        workers                = 1;
 
     // options
     for (int index = 1; index < argc; index++) {
@@ -68,7 +73,7 @@ int main(int argc, char **argv)
             return 0;
         }
         if (strcmp(option, "--cosim") != 0 && strcmp(option, "--port") != 0 &&
-            strcmp(option, "--control") != 0 && strcmp(option, "--log") != 0)
+            strcmp(option, "--control") != 0 && strcmp(option, "--log") != 0 && strcmp(option, "--threads") != 0)
             return fail("unknown option ", option);
         if (!value)
             return fail("no value for ", option);
@@ -80,7 +85,12 @@ int main(int argc, char **argv)
             control_path = value;
         else if (strcmp(option, "--log") == 0)
             log_path = value;
-        else {
+        else if (strcmp(option, "--threads") == 0) {
+            char *end;
+            workers = strtol(value, &end, 10);
+            if (end == value || *end || workers < 1 || workers > 16)
+                return fail("bad thread count, expected 1 to 16: ", value);
+        } else {
             char    *end;
             long     number = strtol(value, &end, 10);
             if (end == value || *end != '=' || number < 0 || number >= RESPONDER_PORTS || !end[1])
@@ -93,6 +103,8 @@ int main(int argc, char **argv)
     }
     if (!cosim_path == !port_count)
         return fail("give either --cosim or --port", "");
+    if (cosim_path && workers != 1)
+        return fail("--threads applies to --port only", "");
 
     // core
     struct responder responder;
@@ -139,7 +151,7 @@ int main(int argc, char **argv)
             close(listener);
             unlink(cosim_path);
         }
-    } else if (raw_serve(&responder, names) < 0)
+    } else if (raw_serve(&responder, names, (unsigned)workers) < 0)
         result = 1;
 
     // end

@@ -22,7 +22,8 @@ int   control_serve(struct responder *responder, int listener);
 // co-simulation front end
 int cosim_serve(struct responder *responder, int listener);
 
-// raw socket front end, one interface name or NULL per port
-int raw_serve(struct responder *responder, const char *const names[RESPONDER_PORTS]);
+// raw socket front end, one interface name or NULL per port, and the
+// number of receiving threads on each port
+int raw_serve(struct responder *responder, const char *const names[RESPONDER_PORTS], unsigned workers);
 
 #endif

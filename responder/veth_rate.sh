@@ -2,11 +2,13 @@
 # ============================================================================
 # veth_rate.sh : responder frame rate over veth pairs
 # ============================================================================
-# usage: responder/veth_rate.sh BUILD_FOLDER [SECONDS]
+# usage: responder/veth_rate.sh BUILD_FOLDER [SECONDS [THREADS [WINDOW]]]
 set -u
 
 build=$1
 seconds=${2:-3}
+threads=${3:-4}
+window=${4:-1024}
 namespace=dci_responder_veth_$$
 work=$(mktemp -d /tmp/responder_veth.XXXXXX)
 control=$work/control
@@ -44,6 +46,29 @@ sys.exit(0 if reply.startswith(b"ok") else 1)
 EOF
 }
 
+load() {
+    echo "load average: $(cut -d ' ' -f 1-3 /proc/loadavg)"
+}
+
+# CPU seconds of the responder's threads of one port, from /proc
+port_cpu() {
+    python3 - "$responder_pid" "$1" <<'EOF'
+import os, sys
+pid, port = sys.argv[1], sys.argv[2]
+ticks = 0
+for task in os.listdir(f"/proc/{pid}/task"):
+    with open(f"/proc/{pid}/task/{task}/stat") as stat:
+        text = stat.read()
+    name = text[text.index("(") + 1:text.rindex(")")]
+    if name.startswith(f"dci-port{port}."):
+        fields = text[text.rindex(")") + 2:].split()
+        ticks += int(fields[11]) + int(fields[12])
+print("%.2f" % (ticks / os.sysconf("SC_CLK_TCK")))
+EOF
+}
+
+case $threads in 1|2|4|8|16) ;; *) fail "THREADS must be 1, 2, 4, 8 or 16, not $threads" ;; esac
+
 # namespace and one veth pair per port, responder end r, generator end g
 ip netns add "$namespace" || fail "cannot create network namespace $namespace (root is needed)"
 for port in 0 1 2 3; do
@@ -52,43 +77,66 @@ for port in 0 1 2 3; do
     ip -n "$namespace" link set "r$port" up || fail "cannot raise r$port"
     ip -n "$namespace" link set "g$port" up || fail "cannot raise g$port"
 done
+load
+status=0
 
-# responder on the r ends
+# The generator alone, with nothing listening on the r ends, must offer more
+# than the figure on each port, or the steps below measure the generator.
+ip netns exec "$namespace" "$build/veth_generator" --mode mix --seconds "$seconds" --figure 1000000 --window 0 \
+    --threads "$threads" g1 g2 g3 > "$work/alone" || fail "generator alone did not run"
+cat "$work/alone"
+python3 - "$work/alone" <<'EOF' || status=1
+import re, sys
+rates = [float(re.search(r"([0-9]+) frames/s offered", line).group(1)) for line in open(sys.argv[1])]
+low = len(rates) != 3 or min(rates) < 1e6
+print("mix  generator alone: %.0f to %.0f frames/s offered, figure 1000000: %s"
+      % (min(rates, default=0), max(rates, default=0), "BELOW, so it bounds the figures below" if low else "met"))
+sys.exit(1 if low else 0)
+EOF
+
+# responder on the r ends, ready once all its sockets are bound
 ip netns exec "$namespace" "$build/dci_responder" --port 0=r0 --port 1=r1 --port 2=r2 --port 3=r3 \
-    --control "$control" &
+    --threads "$threads" --control "$control" &
 responder_pid=$!
 tries=0
-until [ -S "$control" ]; do
+until [ -S "$control" ] &&
+    [ "$(ip netns exec "$namespace" awk '$4 == "88b5" && $6 == "1"' /proc/net/packet | wc -l)" -eq $((4 * threads)) ]
+do
     kill -0 "$responder_pid" 2>/dev/null || fail "responder ended at start"
     tries=$((tries + 1))
-    [ $tries -lt 100 ] || fail "no control socket after 10 s"
+    [ $tries -lt 100 ] || fail "responder not ready after 10 s"
     sleep 0.1
 done
 
 # one port, 4 KB writes
-status=0
-ip netns exec "$namespace" "$build/veth_generator" --mode data --seconds "$seconds" --figure 114300 g0 || status=1
+ip netns exec "$namespace" "$build/veth_generator" --mode data --seconds "$seconds" --figure 114300 \
+    --window "$window" --threads "$threads" g0 || status=1
 echo "responder counters, port 0: $(control_command 'counters 0')"
 
 # three ports after a loss, 128-byte requests
 control_command forget > /dev/null || fail "forget refused"
 control_command clear-memory > /dev/null || fail "clear-memory refused"
-ip netns exec "$namespace" "$build/veth_generator" --mode mix --seconds "$seconds" --figure 1000000 g1 g2 g3 ||
-    status=1
 for port in 1 2 3; do
-    echo "responder counters, port $port: $(control_command "counters $port")"
+    eval "cpu_before_$port=$(port_cpu $port)"
+done
+ip netns exec "$namespace" "$build/veth_generator" --mode mix --seconds "$seconds" --figure 1000000 \
+    --window "$window" --threads "$threads" g1 g2 g3 || status=1
+for port in 1 2 3; do
+    eval "before=\$cpu_before_$port"
+    echo "responder counters, port $port: $(control_command "counters $port"), $threads threads," \
+        "$(python3 -c "print('%.2f' % ($(port_cpu $port) - $before))") s of CPU"
 done
 
-# Offered load on one port from two sending threads. The responder's own
-# counters give what it handled, and the generator's interface counts the
-# answers that arrived.
+# Offered load on one port from the generator's sending threads. The
+# responder's own counters give what it handled, and the generator's
+# interface counts the answers that arrived.
 control_command forget > /dev/null || fail "forget refused"
 control_command clear-memory > /dev/null || fail "clear-memory refused"
 control_command reset-counters > /dev/null || fail "reset-counters refused"
 received=/sys/class/net/g1/statistics/rx_packets
 before=$(ip netns exec "$namespace" cat $received)
 ip netns exec "$namespace" "$build/veth_generator" --mode mix --seconds "$seconds" --figure 1000000 --window 0 \
-    g1 g1 || status=1
+    --threads "$threads" g1 || status=1
 after=$(ip netns exec "$namespace" cat $received)
 counters=$(control_command "counters 1")
 echo "responder counters, port 1: $counters"
@@ -107,5 +155,6 @@ EOF
 control_command quit > /dev/null
 wait "$responder_pid" || status=1
 responder_pid=
+load
 [ $status -eq 0 ] && echo "responder-veth: passed" || echo "responder-veth: FAILED"
 exit $status
