@@ -31,7 +31,8 @@ Keys are held in 64 hash tables, each with its own lock, and the memory
 image in 64 groups of nodes, each with its own lock. Every port has its own
 lock for its settings, rules and counters. One thread per port therefore
 runs without waiting on the others, except when two of them reach the same
-table or node group in the same instant.
+table or node group in the same instant. The receiving threads of one port
+share its lock, so they pass through the core one at a time.
 
 2 Target rules
 ==============
@@ -177,19 +178,28 @@ stops the responder.
 4.2 Raw socket
 --------------
 
-The raw socket front end opens one AF_PACKET socket per named interface,
-bound to EtherType 0x88B5, so the kernel passes no other frame. The
-interface is put in promiscuous mode, because the engine addresses its
-frames to the destination prefix and node and not to the NIC's own
-address. Frames that the host sends itself are skipped. One thread per port
-receives and sends in batches of up to 64 frames. Answers without delay
-are sent in the same batch, and delayed answers wait in a queue ordered by
-due time, with room for about one million. Answers bypass the queueing
-discipline.
+The raw socket front end opens one AF_PACKET socket per named interface
+and receiving thread, bound to EtherType 0x88B5, so the kernel passes no
+other frame. The interface is put in promiscuous mode, because the engine
+addresses its frames to the destination prefix and node and not to the
+NIC's own address. Frames that the host sends itself are skipped.
+
+Each socket has a TPACKET_V2 receive ring of 4,096 slots of 2,048 bytes, so
+a frame is read in place without a system call. A version 3 ring is not
+used, because it hands a block to the program only when the block is full
+or after a retire timer of at least 1 ms, which is ten times the engine's
+default retransmit time. With ``--threads`` above one, the sockets of a
+port join a fanout group whose program picks the thread by the low byte of
+the frame's key, so every frame of one key is handled by the same thread
+and in order. Each thread takes up to 64 frames from its ring and sends
+their answers in one ``sendmmsg`` call. Delayed answers wait in the
+thread's own queue, ordered by due time, with room for about one million.
+Answers bypass the queueing discipline. A transmit ring is not used,
+because veth copies each ring frame out again when it forwards it.
 
 Losses outside the core's counters are printed at exit: frames dropped by
-the kernel because the socket's receive buffer was full, answers lost to a
-full delay queue, failed sends and frames longer than 2,048 bytes.
+the kernel because a receive ring was full, answers lost to a full delay
+queue, failed sends and frames longer than a ring slot holds (1,982 bytes).
 
 4.3 Control socket
 ------------------
@@ -229,6 +239,7 @@ Option                Use
 ``--port N=IFNAME``   raw socket front end, port N (0 to 3) on interface IFNAME; repeated
                       for each port
 ``--control PATH``    control socket on PATH
+``--threads T``       receiving threads per port with ``--port``, 1 to 16, 1 unless given
 ``--log FILE``        one line per frame with its outcome and answer, ``-`` for standard
                       error; it slows the responder
 ====================  ===================================================================
@@ -266,9 +277,10 @@ on each segment. The steps are as follows:
         --port 2=enp2s0f0 --port 3=enp2s0f1 --control /tmp/dci/control
 
 Promiscuous mode is set by the responder and dropped by the kernel when it
-exits. The raw socket front end has been run on veth pairs only, as root
-and as an unprivileged user with CAP_NET_RAW alone, and never on a physical
-NIC. Tagged (802.1Q) frames were not tried.
+exits. The raw socket front end has been run on veth pairs only and never
+on a physical NIC. Its version with packet rings and fanout was run as root
+only, and the version before it also as an unprivileged user with
+CAP_NET_RAW alone. Tagged (802.1Q) frames were not tried.
 
 6 Rates
 =======
@@ -287,12 +299,15 @@ core, one thread, 4 KB writes                            114,300 frames/s       
 core, one thread, request mix on three ports             1.0 M frames/s          2.21 M in, 2.16 M out, met
 core, one thread per port, request mix, each thread      1.0 M frames/s          1.74 to 1.80 M in, 1.70 to
                                                                                  1.77 M out, met
-veth, 4 KB writes, one port                              114,300 frames/s        174,716 in, 174,638 out, met
-veth, request mix, three ports                           1.0 M frames/s          149,552 to 161,856 in,
-                                                                                 146,591 to 158,665 out, missed
-veth, request mix offered faster than handled, one port  1.0 M frames/s          226,473 in, 209,634 out,
+veth, 4 KB writes, one port                              114,300 frames/s        221,663 in, 220,982 out, met
+veth, request mix, three ports                           1.0 M frames/s          0.19 to 0.20 M in and out at
+                                                                                 best, missed
+veth, request mix offered faster than handled, one port  1.0 M frames/s          422,143 in, 414,362 out,
                                                                                  missed
 =======================================================  ======================  ==============================
 
-The veth figures are bounded by the kernel's packet path, not by the core.
+The veth runs use four threads a port on each side (``make responder-veth
+VETH_THREADS=N`` sets another count). Their figures are bounded by the
+kernel's veth path and by the CPU that the shared machine leaves, not by
+the core.
 None of these rates is a claim for a physical NIC.

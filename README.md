@@ -219,6 +219,6 @@ listed here with its reason.
 | 24 | The out-of-context figures of the units other than the binding core and the request queues are those at 256 contexts, made before later RTL changes | they were not repeated; each unit's device use at both counts is given by `flow/unit_sizes.py` in the release run |
 | 25 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
 | 26 | The transmit clock of the committed seed meets 125 MHz with 2.7% to spare (128.40 MHz), and the same kind of path missed on one seed of a closure attempt | the worst path runs inside a MAC from the transmitter through the transmit crossing's fetch logic into the clock enable of its block RAM; it was not restructured (`runs/release_1_1.md`, `runs/pnr_run3.md`) |
-| 27 | The responder's raw socket front end handles 0.15 to 0.23 M frames a second of the request mix per port on veth, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (174,716 frames a second against 114,300) | the kernel's packet path takes 87% of the port thread and the core 6.5%, and packet rings or AF_XDP were not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
+| 27 | The responder's raw socket front end handles at best 0.19 to 0.20 M frames a second of the request mix per port on veth in the closed loop, and 0.42 M on one port offered faster, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (221,663 frames a second against 114,300) | on veth the sending thread runs the peer's receive path, so each answer costs about 2.7 us of the port thread's CPU after the receive ring, the fanout over four threads and the generator's rings, and the shared machine leaves too little CPU; AF_XDP was not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
 | 28 | The raw socket front end was never run on a physical NIC, and tagged frames were not tried | no NIC is cabled to a board here; it was run on veth pairs only |
 | 29 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Target Responder, section 2.3) |

@@ -8,7 +8,8 @@ each way of the 128-byte request workload, one CONNECT, one DATA and one
 HALT per request.
 
 All runs were made on the shared 15-core build machine, a virtual machine
-with Linux 6.18, while other jobs kept it busy (load average 13 to 16).
+with Linux 6.18, while other jobs kept it busy (load average 10 to 21, given
+with each later run).
 The core runs are from commit dec4bd5, the veth runs from commit d895d84,
 whose responder, generator and script are unchanged at dec4bd5.
 
@@ -81,6 +82,98 @@ With a delay of 2 ms set on port 0, the generator's 4 KB writes ran at
 exercises the delay queue. That run was made outside the target with a
 script that is not kept.
 
+## Packet rings and several threads per port
+
+The profile above put the port thread in the kernel's per-frame system
+calls, so the raw socket front end and the generator were changed in four
+attempts. Each was run with `responder/veth_rate.sh` on the same machine,
+at the load average given beside it, because the figures move with the
+load. The generator now reports its own CPU time, and the script reports
+the CPU time of the responder's threads of each port.
+
+1. A TPACKET_V2 receive ring and a TPACKET_V2 transmit ring on the
+   responder, one thread per port, with the old generator. The offered step
+   handled 268,679 frames a second on one port against 314,386 before, and
+   the closed loop stayed at 0.11 to 0.12 M a port (load 18.4). The closed
+   loop was bounded by the generator, not by the responder.
+2. The generator alone, with nothing listening on the far ends, sending the
+   mix on three ports at once through transmit rings (load 20 to 21). One
+   thread per port offers 0.34 to 0.36 M frames a second, two 0.30 to
+   0.40 M and four 0.31 to 0.33 M. At load 10, four threads per port
+   offer 1.17 to 1.23 M, and at load 11, 0.57 to 0.92 M. The generator
+   was therefore given rings, several threads per interface and a fanout
+   group that steers each answer to the thread that owns its key, and the
+   script now runs it alone first and fails when it offers less than the
+   figure.
+3. PACKET_FANOUT on the responder, with a classic BPF program that steers
+   each frame by the low byte of its key, so the frames of one key stay on
+   one thread in order. With one, two and four threads on each side (load
+   9.8 to 10.1), the closed loop reached 0.08 to 0.10, 0.12 to 0.15 and
+   0.19 to 0.20 M frames a second a port, and the offered step 247,147,
+   424,972 and 379,091 frames a second handled. The threads of the closed
+   loop used about a fifth of a CPU each, so it waits on wake-ups and not
+   on CPU. A second profile of the offered step, with one thread, put 80%
+   of the port thread in `sendto` of the transmit ring, 17% of it in
+   `skb_copy_ubufs`: veth copies every ring frame's page out again when
+   it forwards it. The core took 8.4%.
+4. Answers sent by `sendmmsg` again, from the thread's own batch, with the
+   receive ring kept. Two runs each on one port, one responder thread, two
+   generator threads (load 9.9 to 10.2), gave 2.68 and 2.75 us of the port
+   thread's CPU per handled frame against 3.06 and 3.02 us with the
+   transmit ring, so this version is kept. A version 3 receive ring was not
+   tried, because a block reaches the program only when full or after its
+   retire timer of at least 1 ms, ten times the engine's default
+   retransmit time of 100 us, so a lone CONNECT would be answered late.
+
+During the work a run with four responder threads lost whole windows in
+0.2 s stalls. The cause was the script, which started the generator once
+the control socket was up, before the raw sockets of all threads were
+bound, so the first frames went unanswered. It now also waits until
+`/proc/net/packet` lists every socket. A partial send on a transmit ring
+whose send buffer is full was handled at the same time.
+
+The last run of `make responder-veth`, with the front end, generator and
+script of the commit that adds this section (four threads on each side,
+window 1,024 per generator thread), gave the lines below.
+
+```
+load average: 10.75 12.74 10.58
+mix  generator alone: 567184 to 680555 frames/s offered, figure 1000000: BELOW, so it bounds the figures below
+data g0         666788 frames in  3.008 s:     221663 frames/s to the responder,     220982 answers/s back, 0 lost in 0 stalls, 0 wrong, 4 threads, 2.99 s of CPU, figure 114300: met
+mix  g1         277193 frames in  3.010 s:      92103 frames/s to the responder,      89921 answers/s back, 0 lost in 0 stalls, 0 wrong, 4 threads, 1.08 s of CPU, figure 1000000: BELOW
+mix  g2         300664 frames in  3.012 s:      99822 frames/s to the responder,      97287 answers/s back, 0 lost in 0 stalls, 0 wrong, 4 threads, 1.18 s of CPU, figure 1000000: BELOW
+mix  g3         307816 frames in  3.032 s:     101520 frames/s to the responder,      99519 answers/s back, 0 lost in 0 stalls, 0 wrong, 4 threads, 1.17 s of CPU, figure 1000000: BELOW
+mix  offered on r1: 422143 frames/s handled, 414362 answers/s sent, 414362 answers/s arrived, figure 1000000: BELOW
+dci_responder: port 1: 395267 frames dropped by the kernel, 0 answers lost to a full delay queue, 0 sends failed, 0 frames longer than 1982 bytes ignored
+load average: 13.99 13.28 10.83
+responder-veth: FAILED
+```
+
+The generator-alone figures of attempt 2 and the comparisons of attempt 4
+were made with a short script that is not kept, running the same programs.
+The table compares the runs. The 4 KB write rate needs two or more
+generator threads, because one thread sending 1 KB frames through its ring
+reached only 72,346 to 85,224 frames a second, so the script now gives the
+data step as many generator threads as the others.
+
+| Front end | Load | Mix, three ports, closed loop, each | Mix offered on one port, handled | 4 KB writes |
+|---|---|---|---|---|
+| sockets, one thread (d895d84, run again) | 14.5 to 14.8 | 0.12 to 0.13 M | 314,386 | 175,687 |
+| rings, one thread, old generator | 18.4 | 0.11 to 0.12 M | 268,679 | 112,345 |
+| rings and fanout, four threads each side | 9.8 to 10.1 | 0.19 to 0.20 M | 379,091 | 139,782 |
+| receive ring, `sendmmsg`, fanout, four threads each side | 10.8 to 14.0 | 0.09 to 0.10 M | 422,143 | 221,663 |
+| same, two threads each side | 11.1 to 11.3 | 0.13 to 0.14 M | 302,346 | 110,477 (one generator thread) |
+
+The request mix still misses 1.0 M frames a second by a factor of five or
+more and stays a listed miss. Its best figures are 0.19 to 0.20 M a port in
+the closed loop and 0.42 M handled on one port. On veth the thread that
+sends a frame also runs the peer's receive path, so every answer costs the
+responder about 2.7 us of CPU, and 1.0 M frames a second each way on three
+ports would take about eight of the machine's fifteen CPUs for the
+responder alone, while the generator needs as many. The figures are bounded
+by the kernel's veth path and by the share of CPU that the machine leaves,
+not by the core. AF_XDP was not tried.
+
 ## What the figures are not
 
 These are rates of one program on one virtual machine. The core figures
@@ -100,8 +193,15 @@ and the raw socket front end was never run on one.
 | `rate_core` | `--mix-figure 1e9` | every mix line BELOW, `responder rate: FAILED`, exit 1 |
 | `rate_core` | one-lock core of 5a98b9a | three-thread lines BELOW, exit 1 |
 | `responder/veth_rate.sh` | run as an unprivileged user | `FAILED: cannot create network namespace dci_responder_veth_29458 (root is needed)`, exit 1 |
+| `responder/veth_rate.sh` | generator alone below the figure (the runs above) | `mix  generator alone: 567184 to 680555 frames/s offered, figure 1000000: BELOW, so it bounds the figures below`, exit 1 |
+| `veth_generator` | fanout program left out, two threads on one port, one second | `1024 lost in 4 stalls, 1280 wrong, 2 threads`, `BELOW`, exit 1 |
 
 ## Not run
+
+The front end with rings and fanout as an unprivileged user with CAP_NET_RAW
+alone, the readiness wait of the script on a responder that never binds its
+sockets, veth in NAPI mode (GRO or an XDP program on the pair, and threaded
+NAPI), and AF_XDP.
 
 The raw socket front end on a physical NIC, the four ports of the veth
 run at once with the 4 KB writes, the drop and NAK settings and the rules
