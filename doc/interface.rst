@@ -286,8 +286,9 @@ one crossing FIFO           a word that meets a reset of the far domain, planned
                             in the FIFO at that moment is lost (top-level specification, reset
                             plan)
 ``DOMAIN_RESET`` bit        a write that meets a running pulse restarts it; a core reset that meets
-                            a pulse ends it at once; a write of the bridge bit is the last command
-                            taken before the bridge reset, and every host word behind it is lost
+                            a pulse ends it at once; a write of the bridge bit or the core bit is the
+                            last command taken before the reset it starts, and every host word behind
+                            it is lost
 bridge chip FIFOs           a core reset or bridge pulse empties them; a host word written while
                             ``usb_reset_n`` is low is lost, and the host resumes at a command boundary
 engine memory port          requests of the four DMA channels and of the host's memory commands are

@@ -186,14 +186,23 @@ Address  Name                   Type  Fields
                                       [2] bridge crossings closed, [7:4] receive domain held in reset, per port
 0x0182   ``CLOCK_EVENTS``       W1C   [1] memory PLL lost lock, [2] bridge clock went bad,
                                       [7:4] receive clock went bad per port
-0x0183   ``DOMAIN_RESET``       W1S   [0] transmit, [1] SDRAM, [2] bridge, [7:4] receive per port: a write of 1
-                                      starts a 1.28 us reset pulse on that domain; a read shows the pulses running
+0x0183   ``DOMAIN_RESET``       W1S   [0] transmit, [1] SDRAM, [2] bridge, [3] core, [7:4] receive per port: a
+                                      write of 1 starts a 1.28 us reset pulse on that domain; a read shows the
+                                      pulses running, and bit 3 reads as 0
 =======  =====================  ====  ===========================================================================
 
 A ``CLOCK_EVENTS`` bit is set on the fall of the matching ``CLOCK_STATUS``
 bit. When a fall and a host write of 1 to the same bit meet in one cycle,
 the set wins and the bit stays 1. The core PLL has no event bit, because a
 loss of its lock resets the core domain and the register with it.
+
+The core bit of ``DOMAIN_RESET`` resets the core domain as the reset pin
+does (top-level specification, reset plan). Its pulse runs in the reset
+control block, which the core reset does not reset, and the core reset
+outlasts it, so the bit is never seen set. The core reset clears every other
+pulse, those written together with the core bit included, and resets the
+bridge chip. A register write that sets the core bit or the bridge bit is the
+last command taken before the reset, and every host word behind it is lost.
 
 4.7 Register bus timing
 -----------------------

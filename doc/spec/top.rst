@@ -100,7 +100,8 @@ gives what asserts each reset.
 ===========  ==================  ==========================================================================
 Domain       Clock               Asserted while
 ===========  ==================  ==========================================================================
-core         ``core_clock``      ``reset_n`` has been low for eight core cycles, or the core PLL is unlocked
+core         ``core_clock``      ``reset_n`` has been low or a ``DOMAIN_RESET`` core pulse has run for eight
+                                 core cycles, or the core PLL is unlocked
 transmit     ``tx_clock``        the core PLL is unlocked or a ``DOMAIN_RESET`` pulse for it runs
 SDRAM        ``sdram_clock``     the memory PLL is unlocked or a ``DOMAIN_RESET`` pulse for it runs
 bridge       ``bridge_clock``    the bridge clock watchdog reports a bad clock or the bridge PLL is unlocked,
@@ -109,10 +110,10 @@ receive p    ``rgmii_rx_clock``  the receive clock watchdog of port p holds the 
                                  unlocked, or a ``DOMAIN_RESET`` pulse for it runs
 ===========  ==================  ==========================================================================
 
-The reset pin therefore resets the core domain alone. A loss of core PLL
-lock resets the core and transmit domains, whose clocks it gives, and the
-bridge and receive domains, whose watchdogs time against the core clock. It
-leaves the SDRAM domain running.
+The reset pin and the core bit therefore reset the core domain alone. A loss
+of core PLL lock resets the core and transmit domains, whose clocks it gives,
+and the bridge and receive domains, whose watchdogs time against the core
+clock. It leaves the SDRAM domain running.
 
 3.2 Reset control block
 -----------------------
@@ -128,16 +129,17 @@ from its nominal frequency, and from a core PLL lock until its first full
 measurement. The receive domain of port p is held while its watchdog reports
 a bad clock and released 16 core cycles after it reports a good one.
 
-Each reset other than the core's is requested by a flip-flop of the block
-for one of the causes in 3.1. The request closes the core ends of that
-domain's crossings at once, and the reset itself asserts two core cycles
-later, from a second flip-flop, so no core end takes or offers a word while
-the far domain is in reset. The request of the reset pin closes the core ends
-of every crossing, and the core reset asserts eight core cycles later. By
-then each far end has seen the core end close through the handshake (at most
-four of its own cycles) and has closed too, so no far end takes or offers a
-word while the core is in reset. Every reset input is driven straight from a
-flip-flop or a PLL lock, so none can glitch.
+Each reset other than the core's is requested by a flip-flop of the block for
+one of the causes in 3.1. The request closes the core ends of that domain's
+crossings at once, and the reset itself asserts two core cycles later, from a
+second flip-flop, so no core end takes or offers a word while the far domain
+is in reset. The request of the reset pin or of the core bit of
+``DOMAIN_RESET`` closes the core ends of every crossing, and the core reset
+asserts eight core cycles later. By then each far end has seen the core end
+close through the handshake (at most four of its own cycles) and has closed
+too, so no far end takes or offers a word while the core is in reset. Every
+reset input is driven straight from a flip-flop or a PLL lock, so none can
+glitch.
 
 A write of 1 to a bit of ``DOMAIN_RESET`` (interface specification, shell
 registers) starts a pulse of 64 core cycles (1.28 us) on that domain's
@@ -147,13 +149,23 @@ pulse depends only on the core clock, so the bridge domain's own pulse ends
 even though the bridge carried the write that started it. A bridge clock
 that turns good after a loss also starts a bridge pulse.
 
+The pulse of the core bit is timed by the reset control block itself, because
+the core reset clears the other pulse timers and would end it at once. It
+requests the core reset in place of the reset pin and with the same timing.
+The closes rise two core cycles after the write reaches the shell register
+bus, and the core reset asserts eight cycles after the closes. It stays
+asserted for 66 core cycles (1.32 us), two more than the pulse, because its
+release passes the two stages of the core reset synchronizer. The core reset
+clears every other pulse, those written together with the core bit included.
+
 ``usb_reset_n`` is held low while the core PLL is unlocked, while the reset
-pin requests a core reset, and during a bridge pulse. The bridge chip then
-empties both of its FIFOs, so the host stream and the upstream stream restart
-at a command boundary and a group boundary. The PHY reset pins are held low
-for the power-on time after each core PLL lock and otherwise follow the link
-monitor's reset-force register. That register is cleared by a core reset, so
-a PHY reset forced by the host ends with a core reset.
+pin or the core bit requests a core reset, and during a bridge pulse. The
+bridge chip then empties both of its FIFOs, so the host stream and the
+upstream stream restart at a command boundary and a group boundary. The PHY
+reset pins are held low for the power-on time after each core PLL lock and
+otherwise follow the link monitor's reset-force register. That register is
+cleared by a core reset, so a PHY reset forced by the host ends with a core
+reset.
 
 3.3 Crossings in reset
 ----------------------
@@ -221,6 +233,8 @@ empty. Every request stored, waiting or in flight is lost without a
 completion. ``usb_reset_n`` falls with the request, so the bridge chip
 empties its FIFOs, and the host must reopen the device and start at a
 command boundary. A command that the reset cuts is lost with the rest. A
+register write that sets the core bit of ``DOMAIN_RESET`` is the last command
+taken, as for the bridge bit below, so every host word behind it is lost. A
 memory write cut by it writes each of its beats whole or not at all (memory
 specification, core domain reset) and never a word that had not reached the
 core, so its range is never filled with zeros. A trace read cut by it sends

@@ -6,9 +6,9 @@ module host_bridge #(
     parameter COMMAND_BITS  = 9,
     parameter RESPONSE_BITS = 9,
     parameter BURST         = 64,
-    // engine address of DOMAIN_RESET and its bridge bit
+    // engine address of DOMAIN_RESET and its bridge and core bits
     parameter RESET_ADDRESS = 16'h0183,
-    parameter RESET_BIT     = 2
+    parameter RESET_BITS    = 8'h0C
 ) (
     // bridge clock domain
     input  wire        bridge_clock,
@@ -303,11 +303,13 @@ module host_bridge #(
     wire        collect_last = collect && ((held_count == 3'd0) ? command_length == 3'd1
                                                                 : held_count + 1'b1 == held_needed);
 
-    // The bridge reset that a write of DOMAIN_RESET requests closes the
-    // crossing a few cycles after the write is handed over. No word is taken
-    // until then, so every command behind the write is lost whole, and none
-    // runs, or is filled with zeros, because its words happened to be early.
-    wire        reset_write = (held_opcode == 4'h1) && (held[0][15:0] == RESET_ADDRESS) && held[1][RESET_BIT];
+    // The bridge or core reset that a write of DOMAIN_RESET requests closes
+    // the crossing a few cycles after the write is handed over. No word is
+    // taken until then, so every command behind the write is lost whole, and
+    // none runs, or is filled with zeros, because its words happened to be
+    // early.
+    wire        reset_write = (held_opcode == 4'h1) && (held[0][15:0] == RESET_ADDRESS) &&
+                              (held[1][7:0] & RESET_BITS) != 8'd0;
 
     assign crossing_command_ready = ((frame_state == F_COLLECT) && !stopped) ||
                                     ((frame_state == F_STREAM) && command_ready);

@@ -120,8 +120,9 @@ module dci_top #(
     // This block runs on the core clock and is reset only while the core PLL
     // is unlocked. Every domain's reset is planned here, so the core ends of
     // the domain's crossings close first and the reset asserts two cycles
-    // later. The reset pin closes every crossing and resets the core eight
-    // cycles later, by which time the far ends have closed too.
+    // later. The reset pin and the core bit of DOMAIN_RESET close every
+    // crossing and reset the core eight cycles later, by which time the far
+    // ends have closed too.
     wire control_reset_n;
 
     reset_synchronizer control_reset (
@@ -130,9 +131,12 @@ module dci_top #(
         .reset_n       (control_reset_n)
     );
 
-    localparam CORE_LEAD = 8;
+    localparam       CORE_LEAD       = 8;
+    localparam [5:0] CORE_PULSE_LAST = 6'd63;
 
     reg  [2:0]           pin_sync;
+    reg  [5:0]           core_pulse_count;
+    reg  [1:0]           core_pulse;
     reg  [CORE_LEAD-1:0] core_delay;
     reg  [6:0]           domain_request;
     reg  [6:0]           domain_delay;
@@ -142,7 +146,12 @@ module dci_top #(
     reg                  bridge_seen_good;
     reg                  memory_guard;
 
-    wire core_request = !pin_sync[2];
+    // The core bit of DOMAIN_RESET runs its pulse here and not with the
+    // other pulses, because the core reset that it starts clears those. The
+    // two stages match the last two of the pin synchronizer, so both causes
+    // close the crossings one cycle before the core delay starts.
+    wire core_pulse_start;
+    wire core_request = !pin_sync[2] || core_pulse[1];
 
     // A loss of memory PLL lock is planned for the SDRAM ends of the memory
     // crossings like any other SDRAM reset while this block runs, so the core
@@ -180,6 +189,8 @@ module dci_top #(
     always @(posedge core_clock or negedge control_reset_n) begin
         if (!control_reset_n) begin
             pin_sync         <= 3'b000;
+            core_pulse_count <= 6'd0;
+            core_pulse       <= 2'b00;
             core_delay       <= {CORE_LEAD{1'b1}};
             domain_request   <= 7'h7D;
             domain_delay     <= 7'h7D;
@@ -191,6 +202,15 @@ module dci_top #(
         end else begin
             pin_sync         <= {pin_sync[1:0], reset_n};
             core_delay       <= {core_delay[CORE_LEAD-2:0], core_request};
+            core_pulse[1]    <= core_pulse[0];
+            if (core_pulse_start) begin
+                core_pulse[0]    <= 1'b1;
+                core_pulse_count <= 6'd0;
+            end else if (core_pulse[0]) begin
+                core_pulse_count <= core_pulse_count + 1'b1;
+                if (core_pulse_count == CORE_PULSE_LAST)
+                    core_pulse[0] <= 1'b0;
+            end
             domain_request   <= domain_cause;
             domain_delay     <= domain_request;
             domain_assert    <= domain_delay & domain_request;
@@ -207,7 +227,7 @@ module dci_top #(
     // from beside the user and not from the pin synchronizer.
     // The pin synchronizer has a third stage, so the closes are loaded from
     // its second stage and never from the first, which may be metastable.
-    wire       core_request_next = !pin_sync[1];
+    wire       core_request_next = !pin_sync[1] || core_pulse[0];
     wire [6:0] close_next        = domain_cause | {7{core_request_next}};
     reg        bridge_close;
     reg        memory_close;
@@ -330,9 +350,9 @@ module dci_top #(
     );
 
     // The bridge chip is reset with the core and with every DOMAIN_RESET pulse
-    // of the bridge, so both streams restart at a boundary. Its send-immediate
-    // input is not used and stays high. The reset output is static, so it
-    // stays in the fabric.
+    // of the bridge or the core, so both streams restart at a boundary. Its
+    // send-immediate input is not used and stays high. The reset output is
+    // static, so it stays in the fabric.
     assign usb_reset_n = usb_release;
     assign usb_siwu_n  = 1'b1;
 
@@ -659,7 +679,7 @@ module dci_top #(
     // A write of 1 starts or restarts a 64-cycle pulse on that domain. The
     // core reset clears the pulses. A bridge clock that turns good again after
     // a loss also starts a bridge pulse, which resets the bridge chip with its
-    // clock running.
+    // clock running. The core bit starts the pulse of the reset control block.
     localparam [5:0] PULSE_LAST = 6'd63;
 
     reg  [5:0] pulse_count [0:6];
@@ -667,6 +687,8 @@ module dci_top #(
     wire       pulse_write = shell_register_write && status_select && shell_register_address[3:0] == 4'h3;
     wire [6:0] pulse_start = (pulse_write ? {shell_register_write_data[7:4], shell_register_write_data[2:0]} : 7'd0) |
                              {4'd0, bridge_returned, 2'd0};
+
+    assign core_pulse_start = pulse_write && shell_register_write_data[3];
 
     always @(posedge core_clock or negedge core_reset_n) begin : pulse_timers
         integer domain;
