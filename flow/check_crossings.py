@@ -60,6 +60,26 @@ REMOVED = {
     (PINS, "transmit"): "reset pin now resets the core alone",
 }
 
+# ----------------------------------------------------------------------------
+# Planned reset synchronizers, with the domains their reset may come from
+# ----------------------------------------------------------------------------
+# Each domain's reset synchronizer is found by the name of its instance. The
+# requests of the reset control block, the reset pin's and the core bit of
+# DOMAIN_RESET among them, are core flip-flops loaded on the core clock, so
+# they reach these chains as core sources and are same-domain paths, not
+# crossings of their own. A chain whose reset comes from its own domain
+# alone is not reached by the foreign input pass, and one that no plan
+# lists fails.
+PLANNED = [
+    ("control",         "control_reset.",        "core",     {LOCK}),
+    ("core",            "core_reset.",           "core",     {LOCK, "core"}),
+    ("transmit",        "tx_reset.",             "transmit", {LOCK, "core"}),
+    ("SDRAM",           "sdram_reset.",          "sdram",    {LOCK, "core"}),
+    ("SDRAM crossings", "sdram_crossing_reset.", "sdram",    {LOCK, "core"}),
+    ("bridge",          "bridge_reset.",         "bridge",   {"core"}),
+] + [("receive %d" % port, "ports[%d].mac.receive_reset." % port, "receive %d" % port, {"core"})
+     for port in range(4)]
+
 # nextpnr's cell pins, by role
 READ_ADDRESS = ("A", "B", "C", "D")
 LUT_INPUTS = ("A", "B", "C", "D")
@@ -232,11 +252,12 @@ class Design:
             inputs.append(input_bit)
         return inputs, None
 
-    def describe(self, bit):
+    def source_domain(self, bit):
         cell = self.driver[bit][0]
-        if self.cells[cell]["type"] == "EHXPLLL":
-            return "%s (%s)" % (self.net_name(bit), LOCK)
-        return "%s (%s)" % (self.net_name(bit), self.clock_domain(cell))
+        return LOCK if self.cells[cell]["type"] == "EHXPLLL" else self.clock_domain(cell)
+
+    def describe(self, bit):
+        return "%s (%s)" % (self.net_name(bit), self.source_domain(bit))
 
     # ------------------------------------------------------------------------
     # Reset synchronizer chain of a flip-flop, found by structure: flip-flops
@@ -390,6 +411,33 @@ def main():
                              problems, note, pending_storage, first_stages, chains)
 
     # ------------------------------------------------------------------------
+    # Reset synchronizers fed from their own domain
+    # ------------------------------------------------------------------------
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        lsr = design.bit(name, "LSR")
+        domain = design.clock_domain(name)
+        if not isinstance(lsr, int) or design.constant(lsr) is not None or domain is None \
+                or (domain, lsr) in chains or any(source[1] != domain for source in design.sources(lsr)):
+            continue
+        # a first stage loads a constant in every cycle, so a clock enable
+        # marks some other register
+        data = [bit for port in DATA for bit in cell["connections"].get(port, [])]
+        enable = design.bit(name, "CE")
+        if len(data) != 1 or design.constant(data[0]) is None \
+                or (isinstance(enable, int) and design.constant(enable) is None):
+            continue
+        chain = design.reset_chain(name)
+        if chain is None or chain[0] != name:
+            continue
+        inputs, reason = design.reset_inputs(lsr)
+        if inputs is None:
+            problems.append("%s takes an asynchronous reset through %s" % (name, reason))
+            continue
+        chains[(domain, lsr)] = (name, domain, len(chain[1]), inputs)
+
+    # ------------------------------------------------------------------------
     # Crossing FIFO storage
     # ------------------------------------------------------------------------
     for ram, destination, origin in sorted(set(pending_storage)):
@@ -472,15 +520,34 @@ def main():
             problems.append("nextpnr reports a path %s to %s that the netlist trace did not find" % pair)
 
     # ------------------------------------------------------------------------
-    # Reset synchronizers and their sources
+    # Planned reset synchronizers and their sources
     # ------------------------------------------------------------------------
+    planned = {}
+    for label, prefix, domain, kinds in PLANNED:
+        matches = [chain for chain in chains.values() if chain[0].startswith(prefix)]
+        if len(matches) != 1:
+            problems.append("%d reset synchronizers named %s*, planned one for the %s reset"
+                            % (len(matches), prefix, label))
+            continue
+        start, found_domain, _, inputs = matches[0]
+        origins = {design.source_domain(bit) for bit in inputs}
+        if found_domain != domain or origins != kinds:
+            problems.append("%s reset synchronizer %s in %s takes its reset from %s, planned in %s from %s"
+                            % (label, start, found_domain, ", ".join(sorted(origins)), domain,
+                               ", ".join(sorted(kinds))))
+        planned[start] = label
+    for start, domain, _, inputs in chains.values():
+        if start not in planned and all(design.source_domain(bit) == domain for bit in inputs):
+            problems.append("reset synchronizer %s takes its reset from %s alone and is in no plan"
+                            % (start, domain))
+
     print()
     heading = "reset synchronizer first stage"
     width = max([len(heading)] + [len(chain[0]) for chain in chains.values()])
-    print("%-*s %-10s %6s  %s" % (width, heading, "domain", "stages", "reset sources"))
+    print("%-*s %-10s %6s %-15s  %s" % (width, heading, "domain", "stages", "planned", "reset sources"))
     for start, domain, stages, inputs in sorted(chains.values(), key=lambda chain: (chain[1], chain[0])):
         sources = ", ".join(design.describe(bit) for bit in inputs)
-        print("%-*s %-10s %6d  %s" % (width, start, domain, stages, sources))
+        print("%-*s %-10s %6d %-15s  %s" % (width, start, domain, stages, planned.get(start, "-"), sources))
 
     total = sum(sum(kinds.values()) for kinds in found.values())
     print()
