@@ -286,6 +286,16 @@ module phy_target_model #(
         end
     endfunction
 
+    // Binding numbers are compared in serial-number arithmetic, so the
+    // engine's counter can wrap: B is older than N when B - N is negative.
+    function binding_older(input [31:0] binding, input [31:0] newest);
+        reg [31:0] difference;
+        begin
+            difference    = binding - newest;
+            binding_older = difference[31];
+        end
+    endfunction
+
     task clear_target_session(input integer target);
         begin
             binding_known[target]       = 1'b0;
@@ -739,7 +749,7 @@ module phy_target_model #(
             end else if (target < 0) begin
                 $display("TEST FAILED: port %0d: frame for unknown key %h at %t", port, key, $realtime);
                 note_error;
-            end else if (binding_known[target] && binding < newest_binding[target]) begin
+            end else if (binding_known[target] && binding_older(binding, newest_binding[target])) begin
                 frames_stale[port] = frames_stale[port] + 1;
             end else begin
                 // one context_number and generation per binding
@@ -760,7 +770,7 @@ module phy_target_model #(
                         if (drop_connects[target] && (!dropping_binding_on[target] || dropping_binding[target] == binding)) begin
                             dropping_binding_on[target] = 1'b1;
                             dropping_binding[target]    = binding;
-                        end else if (!binding_known[target] || binding > newest_binding[target]) begin
+                        end else if (!binding_known[target] || binding_older(newest_binding[target], binding)) begin
                             binding_known[target]      = 1'b1;
                             binding_open[target]       = 1'b1;
                             newest_binding[target]     = binding;
@@ -782,7 +792,7 @@ module phy_target_model #(
                         if (halt_silent[target])
                             halts_ignored[port] = halts_ignored[port] + 1;
                         else begin
-                            if (!binding_known[target] || binding > newest_binding[target]) begin
+                            if (!binding_known[target] || binding_older(newest_binding[target], binding)) begin
                                 binding_known[target]      = 1'b1;
                                 newest_binding[target]     = binding;
                                 binding_context[target]    = context_number[8:0];
@@ -796,7 +806,7 @@ module phy_target_model #(
 
                     DATA: begin
                         data_frames_in[port] = data_frames_in[port] + 1;
-                        if (!binding_known[target] || binding > newest_binding[target]) begin
+                        if (!binding_known[target] || binding_older(newest_binding[target], binding)) begin
                             $display("TEST FAILED: port %0d: DATA of key %h binding %0d before its CONNECT at %t",
                                      port, key, binding, $realtime);
                             note_error;

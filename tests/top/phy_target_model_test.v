@@ -63,6 +63,13 @@ module phy_target_model_test;
     reg [7:0]  frame [0:1599];
     reg [7:0]  wire_bytes [0:1699];
     integer    frame_length;
+    reg [31:0] frame_key;
+    reg [31:0] frame_binding;
+
+    initial begin
+        frame_key     = 32'h0042_0007;
+        frame_binding = 32'd5;
+    end
 
     task send_frame;
         integer    offset;
@@ -105,7 +112,7 @@ module phy_target_model_test;
         reg [31:0] key;
         integer    offset;
         begin
-            key         = 32'h0042_0007;
+            key         = frame_key;
             destination = {32'h0200_0001, key[31:16]};
             source      = 48'h0200_0000_0001;
             for (offset = 0; offset < 6; offset = offset + 1) begin
@@ -125,7 +132,7 @@ module phy_target_model_test;
             {frame[26], frame[27]} = tag;
             {frame[28], frame[29]} = fragment;
             {frame[30], frame[31], frame[32], frame[33]} = remote;
-            {frame[34], frame[35], frame[36], frame[37]} = 32'd5;
+            {frame[34], frame[35], frame[36], frame[37]} = frame_binding;
             {frame[38], frame[39], frame[40], frame[41]} = request_length;
             frame_length = 46 + fragment;
         end
@@ -140,6 +147,7 @@ module phy_target_model_test;
     reg [7:0]  received [0:255];
     reg [7:0]  reply_types [0:15];
     reg [23:0] reply_sequences [0:15];
+    reg [31:0] reply_bindings [0:15];
     integer    replies;
     reg [31:0] rx_crc;
     integer    byte_index;
@@ -167,6 +175,7 @@ module phy_target_model_test;
                 $display("TEST FAILED: reply FCS wrong");
             reply_types[replies]     = received[8 + 14];
             reply_sequences[replies] = {received[8 + 19], received[8 + 20], received[8 + 21]};
+            reply_bindings[replies]  = {received[8 + 34], received[8 + 35], received[8 + 36], received[8 + 37]};
             replies        = replies + 1;
             received_count = 0;
         end
@@ -245,6 +254,28 @@ module phy_target_model_test;
         expect_reply(2, 8'h83, 1);
         expect_reply(3, 8'h84, 1);
         phy.complete_request(16'd5, 4'd0);
+
+        // binding numbers across the wrap of the engine's counter
+        phy.add_target(32'h0043_0008, index);
+        frame_key     = 32'h0043_0008;
+        frame_binding = 32'hFFFF_FFFE;
+        header(8'h01, 0, 0, 0, 0, 0);
+        send_frame;
+        frame_binding = 32'h0000_0003;
+        header(8'h01, 0, 0, 0, 0, 0);
+        send_frame;
+        frame_binding = 32'hFFFF_FFFE;
+        header(8'h01, 0, 0, 0, 0, 0);
+        send_frame;
+        #3000;
+        expect_reply(4, 8'h81, 0);
+        expect_reply(5, 8'h81, 0);
+        if (replies != 6 || reply_bindings[4] != 32'hFFFF_FFFE || reply_bindings[5] != 32'h0000_0003 ||
+            phy.frames_stale[1] != 1) begin
+            $display("TEST FAILED: across the wrap %0d replies, bindings %h %h, %0d stale", replies,
+                     reply_bindings[4], reply_bindings[5], phy.frames_stale[1]);
+            failures = failures + 1;
+        end
 
         // BMSR with the link up, then after an interrupt-signalled loss
         mdio_read(5'd1, 5'd1, value);
