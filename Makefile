@@ -24,7 +24,7 @@ TOP_TESTS   := $(sort $(wildcard tests/top/*.f))
 CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
-        test-model test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes \
+        test-model test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke coverage unit-sizes cosim \
         clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -119,6 +119,16 @@ check-host:
 
 check-crossing:
 	sh tests/unit/run_shell_tests.sh quick
+
+# ----------------------------------------------------------------------------
+# co-simulation
+# ----------------------------------------------------------------------------
+COSIM_SOURCES := $(CELLS_MODEL) $(ENGINE) $(SHELL_RTL) $(SIM_MODELS) $(TOP_RTL) \
+                 tests/top/sdram_model.v tests/top/phy_target_model.v \
+                 cosim/bridge_chip.v cosim/dci_cosim.v cosim/dci_cosim.cpp
+
+cosim:
+	sh cosim/build.sh $(BUILD)/cosim $(COSIM_SOURCES)
 
 # ----------------------------------------------------------------------------
 # outside continuous integration

@@ -54,6 +54,23 @@ module phy_target_model #(
     localparam COMPLETED = 2;
     localparam VOID      = 3;
 
+`ifdef DCI_COSIM
+    // ========================================================================
+    // Co-simulation hooks
+    // ========================================================================
+    // The co-simulation harness keeps the PHY half of this model and hands
+    // every frame to the target responder. Answers wait in the harness until
+    // they are due.
+    import "DPI-C" function void cosim_frame_byte(input int port, input int offset, input byte unsigned value);
+    import "DPI-C" function void cosim_frame_end(input int port, input int length);
+    import "DPI-C" function void cosim_frame_bad(input int port, input int length);
+    import "DPI-C" function void cosim_frame_lost(input int port);
+    import "DPI-C" function int  cosim_answer_due(input int port);
+    import "DPI-C" function byte unsigned cosim_answer_byte(input int port, input int offset);
+    import "DPI-C" function void cosim_answer_placed(input int port);
+    import "DPI-C" function void cosim_answer_dropped(input int port);
+`endif
+
     // ========================================================================
     // Configuration, knobs and counters
     // ========================================================================
@@ -583,7 +600,11 @@ module phy_target_model #(
                     tx_in_frame[port] = 1'b0;
                     tx_idle[port]     = 0;
                     tx_seen[port]     = 1'b1;
+`ifdef DCI_COSIM
+                    responder_frame_end(port);
+`else
                     frame_end(port);
+`endif
                 end
                 tx_idle[port] = tx_idle[port] + 1;
             end
@@ -593,6 +614,43 @@ module phy_target_model #(
     function [7:0] frame_byte(input integer port, input integer offset);
         frame_byte = tx_bytes[port * FRAME_BYTES + 8 + offset];
     endfunction
+
+`ifdef DCI_COSIM
+    // A frame with a bad preamble, length or FCS is counted by the harness
+    // and not sent, and the PHY carries no frame while its medium is down.
+    task responder_frame_end(input integer port);
+        integer    offset;
+        integer    length;
+        reg [31:0] crc;
+        reg        bad;
+        begin
+            length = tx_count[port] - 8;
+            bad    = tx_abort[port] || length < 64 || length > 1522 || tx_bytes[port * FRAME_BYTES + 7] != 8'hD5;
+            for (offset = 0; offset < 7; offset = offset + 1)
+                if (tx_bytes[port * FRAME_BYTES + offset] != 8'h55)
+                    bad = 1'b1;
+            if (!bad) begin
+                crc = 32'hFFFF_FFFF;
+                for (offset = 0; offset < length; offset = offset + 1)
+                    crc = crc_byte(crc, frame_byte(port, offset));
+                bad = crc != 32'hDEBB_20E3;
+            end
+
+            if (bad) begin
+                frames_aborted[port] = frames_aborted[port] + 1;
+                cosim_frame_bad(port, length);
+            end else if (!medium_up(port)) begin
+                frames_lost_link[port] = frames_lost_link[port] + 1;
+                cosim_frame_lost(port);
+            end else begin
+                frames_in[port] = frames_in[port] + 1;
+                for (offset = 0; offset < length - 4; offset = offset + 1)
+                    cosim_frame_byte(port, offset, frame_byte(port, offset));
+                cosim_frame_end(port, length - 4);
+            end
+        end
+    endtask
+`endif
 
     task frame_end(input integer port);
         integer    offset;
@@ -984,13 +1042,60 @@ module phy_target_model #(
         end
     endtask
 
+`ifdef DCI_COSIM
+    // An answer of the responder, padded and given its FCS
+    task build_answer(input integer port, input integer length);
+        integer    base;
+        integer    total;
+        integer    offset;
+        reg [31:0] crc;
+        begin
+            base  = port * FRAME_BYTES;
+            total = length < 60 ? 60 : length;
+            for (offset = 0; offset < 7; offset = offset + 1)
+                rx_wire[base + offset] = 8'h55;
+            rx_wire[base + 7] = 8'hD5;
+            crc = 32'hFFFF_FFFF;
+            for (offset = 0; offset < total; offset = offset + 1) begin
+                rx_wire[base + 8 + offset] = offset < length ? cosim_answer_byte(port, offset) : 8'h00;
+                crc = crc_byte(crc, rx_wire[base + 8 + offset]);
+            end
+            crc = ~crc;
+            for (offset = 0; offset < 4; offset = offset + 1)
+                rx_wire[base + 8 + total + offset] = crc >> (8 * offset);
+            rx_length[port]  = total + 12;
+            rx_index[port]   = 0;
+            frames_out[port] = frames_out[port] + 1;
+            cosim_answer_placed(port);
+        end
+    endtask
+`endif
+
     // Byte for the next RXC cycle: {data valid, error, byte}.
     task rx_next_byte(input integer port, output [9:0] result);
         reg [3:0] status;
         integer   slot;
+`ifdef DCI_COSIM
+        integer   answer_length;
+`endif
         begin
             status = link_mode[port] == MODE_INBAND || phy_in_reset[port] || $realtime < link_ready_time[port] ?
                      4'b0000 : 4'b1101;
+`ifdef DCI_COSIM
+            answer_length = 0;
+            if (!rx_in_frame[port] && rx_gap[port] >= 12 && !rx_pause[port])
+                answer_length = cosim_answer_due(port);
+            if (answer_length > 0) begin
+                if (!medium_up(port)) begin
+                    replies_lost[port] = replies_lost[port] + 1;
+                    cosim_answer_dropped(port);
+                end else begin
+                    build_answer(port, answer_length);
+                    rx_in_frame[port]    = 1'b1;
+                    rx_frame_start[port] = $realtime;
+                end
+            end
+`endif
             if (!rx_in_frame[port] && rx_gap[port] >= 12 && queue_tail[port] != queue_head[port] && !rx_pause[port]) begin
                 slot = port * QUEUE + queue_head[port] % QUEUE;
                 if (!medium_up(port)) begin
