@@ -103,10 +103,7 @@ class Bench:
     def __enter__(self):
         return self.start()
 
-    def __exit__(self, *exception):
-        if self.harness is not None and self.harness.poll() is None:
-            self.harness.terminate()
-        if self.responder is not None and self.responder.poll() is None:
-            self.responder.terminate()
-        self.stop()
+    def __exit__(self, kind, value, trace):
+        # after a failure neither program is waited for
+        self.stop(seconds=30.0 if kind is None else 0.5)
         return False
