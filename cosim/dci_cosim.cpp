@@ -84,6 +84,7 @@ struct Harness {
     std::multimap<uint64_t, std::vector<uint8_t>>     answers[PORTS];
     uint32_t                                          frames_sent    = 0;
     uint32_t                                          answers_placed = 0;
+    uint64_t                                          frames_aborted[PORTS]  = {};
     uint64_t                                          frames_bad[PORTS]      = {};
     uint64_t                                          frames_lost[PORTS]     = {};
     uint64_t                                          frames_unsent[PORTS]   = {};
@@ -340,6 +341,12 @@ extern "C" void cosim_frame_byte(int port, int offset, unsigned char value) {
 
 extern "C" void cosim_frame_end(int port, int length) {
     exchange_frame(port & 3, static_cast<size_t>(length));
+}
+
+extern "C" void cosim_frame_aborted(int port, int length) {
+    harness.frames_aborted[port & 3]++;
+    std::fprintf(stderr, "dci_cosim: port %d: frame of %d bytes ended with TX_ER at %llu ps\n", port, length,
+                 static_cast<unsigned long long>(harness.context->time()));
 }
 
 extern "C" void cosim_frame_bad(int port, int length) {
@@ -612,9 +619,10 @@ void report() {
                  harness.upstream_emptied);
     for (int port = 0; port < PORTS; port++)
         std::fprintf(stderr,
-                     "dci_cosim: port %d: %llu bad frames, %llu lost to link, %llu unsent, %llu answers dropped, "
-                     "%zu waiting\n",
+                     "dci_cosim: port %d: %llu bad frames, %llu aborted, %llu lost to link, %llu unsent, "
+                     "%llu answers dropped, %zu waiting\n",
                      port, static_cast<unsigned long long>(harness.frames_bad[port]),
+                     static_cast<unsigned long long>(harness.frames_aborted[port]),
                      static_cast<unsigned long long>(harness.frames_lost[port]),
                      static_cast<unsigned long long>(harness.frames_unsent[port]),
                      static_cast<unsigned long long>(harness.answers_dropped[port]), harness.answers[port].size());

@@ -63,6 +63,7 @@ module phy_target_model #(
     // they are due.
     import "DPI-C" function void cosim_frame_byte(input int port, input int offset, input byte unsigned value);
     import "DPI-C" function void cosim_frame_end(input int port, input int length);
+    import "DPI-C" function void cosim_frame_aborted(input int port, input int length);
     import "DPI-C" function void cosim_frame_bad(input int port, input int length);
     import "DPI-C" function void cosim_frame_lost(input int port);
     import "DPI-C" function int  cosim_answer_due(input int port);
@@ -616,8 +617,9 @@ module phy_target_model #(
     endfunction
 
 `ifdef DCI_COSIM
-    // A frame with a bad preamble, length or FCS is counted by the harness
-    // and not sent, and the PHY carries no frame while its medium is down.
+    // A frame ended with TX_ER, or with a bad preamble, length or FCS, is
+    // counted by the harness and not sent, and the PHY carries no frame
+    // while its medium is down.
     task responder_frame_end(input integer port);
         integer    offset;
         integer    length;
@@ -625,7 +627,7 @@ module phy_target_model #(
         reg        bad;
         begin
             length = tx_count[port] - 8;
-            bad    = tx_abort[port] || length < 64 || length > 1522 || tx_bytes[port * FRAME_BYTES + 7] != 8'hD5;
+            bad    = length < 64 || length > 1522 || tx_bytes[port * FRAME_BYTES + 7] != 8'hD5;
             for (offset = 0; offset < 7; offset = offset + 1)
                 if (tx_bytes[port * FRAME_BYTES + offset] != 8'h55)
                     bad = 1'b1;
@@ -636,7 +638,10 @@ module phy_target_model #(
                 bad = crc != 32'hDEBB_20E3;
             end
 
-            if (bad) begin
+            if (tx_abort[port]) begin
+                frames_aborted[port] = frames_aborted[port] + 1;
+                cosim_frame_aborted(port, length);
+            end else if (bad) begin
                 frames_aborted[port] = frames_aborted[port] + 1;
                 cosim_frame_bad(port, length);
             end else if (!medium_up(port)) begin

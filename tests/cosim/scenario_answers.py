@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# =============================================================================
+#  scenario_answers.py : dropped and delayed answers
+# =============================================================================
+"""Has the responder drop frames and delay answers, by rate and by rule, while
+400 requests over 320 targets run with a retransmit time of 30 us. The
+engine's retransmit counters must move where frames were dropped or answers
+held past the retransmit time, and every request must still complete with
+status 0."""
+
+import sys
+
+from common import Scenario, main
+
+TARGETS     = 320
+REQUESTS    = 400
+LARGE_SHARE = 0.25
+
+# rates in parts per million and delays in ns of design time
+DROP_RATE   = 20000
+DELAY_NS    = 3000
+RULES = (
+    (0, "delay:60000", "DATA", 20),
+    (1, "drop", "DATA", 20),
+    (2, "drop", "CONNECT", 5),
+    (2, "nak", "DATA", 10),
+    (3, "drop", "HALT", 5),
+)
+
+
+def body(scenario):
+    scenario.start()
+    scenario.power_up(retransmit_us=30)
+    scenario.load_payload()
+    engine, responder = scenario.engine, scenario.responder
+    keys = scenario.target_keys(TARGETS)
+
+    responder.set("all", "drop", DROP_RATE)
+    responder.set("all", "delay", DELAY_NS)
+    for port, action, frame_type, count in RULES:
+        responder.rule(port, action, frame_type, count)
+
+    scenario.arm_trace()
+    chosen = keys + [scenario.random.choice(keys) for _ in range(REQUESTS * scenario.scale - len(keys))]
+    scenario.random.shuffle(chosen)
+    requests = []
+    for tag, key in enumerate(chosen, start=1):
+        length = 4096 if scenario.random.random() < LARGE_SHARE else 128
+        requests.append(engine.post(tag, *scenario.request(key, length)))
+    engine.doorbell()
+    engine.wait(timeout_us=30000)
+    responder.clear_rules()
+    scenario.wait_idle()
+    scenario.read_and_replay("answers")
+
+    counters = scenario.port_counters()
+    answered = responder.counters()
+    per_port = [responder.counters(port) for port in range(4)]
+    scenario.figure("retransmissions per port", counters["RETRANSMISSIONS"])
+    scenario.figure("responder dropped per port", [values["dropped"] for values in per_port])
+    scenario.figure("responder delayed per port", [values["delayed"] for values in per_port])
+    scenario.check(all(count > 0 for count in counters["RETRANSMISSIONS"]),
+                   f"RETRANSMISSIONS {counters['RETRANSMISSIONS']} did not move on every port")
+    scenario.check(answered["dropped"] > 0 and answered["delayed"] > 0 and answered["nak"] > 0,
+                   f"responder dropped {answered['dropped']}, delayed {answered['delayed']}, "
+                   f"NAK {answered['nak']}")
+    counts = scenario.check_outcomes(requests)
+    scenario.figure("outcomes", counts)
+    scenario.check_no_strays()
+    scenario.check_images(requests)
+
+
+if __name__ == "__main__":
+    sys.exit(main(Scenario("answers", __doc__), body))
