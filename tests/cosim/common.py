@@ -83,6 +83,9 @@ class Scenario:
 
     def connect(self):
         self.link = CosimLink(self.bench.socket)
+        return self.connect_engine()
+
+    def connect_engine(self):
         self.responder = ResponderControl(self.bench.control)
         self.engine = Engine(self.link, self.responder)
         return self.engine
@@ -151,7 +154,7 @@ class Scenario:
     def read_and_replay(self, label, complete=True, expect_gap=False):
         path = os.path.join(self.log, f"{label}.txt")
         result = self.engine.read_trace(path)
-        replay = replay_trace(path, complete=complete)
+        replay = replay_trace(path, complete=complete and not expect_gap)
         self.check(result.lost == 0 and not result.status & (1 << 17),
                    f"{label}: {result.lost} records lost, TRACE_STATUS 0x{result.status:08x}")
         self.check(replay.passed, f"{label}: replay failed: {replay.message}")
