@@ -25,7 +25,8 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
         test-model test-host test-shell test-unit test-top test-cells synth pack mutants model full netlist-smoke \
-        coverage unit-sizes responder responder-smoke responder-rate responder-veth cosim clean FORCE
+        coverage unit-sizes responder responder-smoke responder-rate responder-veth cosim test-cosim \
+        cosim-full clean FORCE
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -162,6 +163,14 @@ COSIM_SOURCES := $(CELLS_MODEL) $(ENGINE) $(SHELL_RTL) $(SIM_MODELS) $(TOP_RTL) 
 
 cosim:
 	sh cosim/build.sh $(BUILD)/cosim $(COSIM_SOURCES)
+
+# The scenarios run three at a time, each with its own harness and responder.
+test-cosim: cosim responder
+	$(PYTHON) tests/cosim/run_scenarios.py
+
+# Full-length scenarios take 5 to 15 minutes each, too long for CI.
+cosim-full: cosim responder
+	$(PYTHON) tests/cosim/run_scenarios.py --full
 
 # ----------------------------------------------------------------------------
 # outside continuous integration

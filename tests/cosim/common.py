@@ -44,6 +44,8 @@ class Scenario:
         parser.add_argument("--seed", type=int, default=1)
         parser.add_argument("--scale", type=int, default=1,
                             help="multiplies the request counts (full-length runs)")
+        parser.add_argument("--reset-by-pin", action="store_true",
+                            help="reset the core by the reset pin instead of DOMAIN_RESET")
         self.arguments = parser.parse_args()
         self.name = name
         self.log = self.arguments.log
@@ -85,6 +87,15 @@ class Scenario:
         self.link = CosimLink(self.bench.socket)
         return self.connect_engine()
 
+    def link_from_environment(self):
+        """A host program run by another scenario process, which owns the
+        bench and passes its sockets in the environment."""
+        self.bench = None
+        self.link = CosimLink(os.environ["DCI_COSIM_SOCKET"])
+        self.responder = ResponderControl(os.environ["DCI_COSIM_CONTROL"])
+        self.engine = Engine(self.link, self.responder)
+        return self.engine
+
     def connect_engine(self):
         self.responder = ResponderControl(self.bench.control)
         self.engine = Engine(self.link, self.responder)
@@ -98,6 +109,9 @@ class Scenario:
                          retry_limit=RETRY_LIMIT, destination_prefix=PREFIX, source_address=SOURCE)
         engine.wait_ports(timeout_us=2000)
         self.responder.set("all", "seed", self.arguments.seed)
+
+    def reset_core(self):
+        self.engine.reset(timeout_us=3000, by_pin=self.arguments.reset_by_pin)
 
     def design_us(self):
         return self.link.now_ps() / 1e6
@@ -183,8 +197,19 @@ class Scenario:
             counters[name] = [self.engine.read_register(f"{name}_{port}") for port in range(4)]
         return counters
 
-    def finish(self, quit_programs=True):
-        if quit_programs and self.link is not None:
+    def write_result(self):
+        with open(os.path.join(self.log, "result.json"), "w") as handle:
+            json.dump({"name": self.name, "passed": self.passed, "failures": self.failures,
+                       "figures": self.figures}, handle, indent=1, default=str)
+        print(f"{self.name}: {self.passed} checks passed, {len(self.failures)} failed")
+        return 1 if self.failures else 0
+
+    def finish(self):
+        if self.bench is None:
+            self.link.close()
+            self.responder.close()
+            return self.write_result()
+        if self.link is not None:
             self.figure("design time us", round(self.design_us(), 1))
             self.figure("engine", self.port_counters())
             counters = self.responder.counters()
@@ -200,22 +225,14 @@ class Scenario:
         self.check(not bad, f"bad frames from the FPGA: {bad}")
         self.figure("design us per wall second", self.bench.design_rate())
         self.figure("wall seconds", round(time.monotonic() - self.started, 1))
-        with open(os.path.join(self.log, "result.json"), "w") as handle:
-            json.dump({"name": self.name, "passed": self.passed, "failures": self.failures,
-                       "figures": self.figures}, handle, indent=1, default=str)
-        print(f"{self.name}: {self.passed} checks passed, {len(self.failures)} failed")
-        return 1 if self.failures else 0
+        return self.write_result()
 
     def abort(self, error):
         self.check(False, f"{type(error).__name__}: {error}")
         if self.bench is not None:
             self.bench.stop(seconds=0.5)
         self.figure("wall seconds", round(time.monotonic() - self.started, 1))
-        with open(os.path.join(self.log, "result.json"), "w") as handle:
-            json.dump({"name": self.name, "passed": self.passed, "failures": self.failures,
-                       "figures": self.figures}, handle, indent=1, default=str)
-        print(f"{self.name}: {self.passed} checks passed, {len(self.failures)} failed")
-        return 1
+        return self.write_result()
 
 
 def main(scenario, body):

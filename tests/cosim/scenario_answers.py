@@ -6,7 +6,7 @@
 400 requests over 320 targets run with a retransmit time of 30 us. The
 engine's retransmit counters must move where frames were dropped or answers
 held past the retransmit time, and every request must still complete with
-status 0."""
+status 0. A full-length run repeats the round four times."""
 
 import sys
 
@@ -28,20 +28,15 @@ RULES = (
 )
 
 
-def body(scenario):
-    scenario.start()
-    scenario.power_up(retransmit_us=30)
-    scenario.load_payload()
+def answer_round(scenario, keys, label):
     engine, responder = scenario.engine, scenario.responder
-    keys = scenario.target_keys(TARGETS)
-
     responder.set("all", "drop", DROP_RATE)
     responder.set("all", "delay", DELAY_NS)
     for port, action, frame_type, count in RULES:
         responder.rule(port, action, frame_type, count)
 
     scenario.arm_trace()
-    chosen = keys + [scenario.random.choice(keys) for _ in range(REQUESTS * scenario.scale - len(keys))]
+    chosen = keys + [scenario.random.choice(keys) for _ in range(REQUESTS - len(keys))]
     scenario.random.shuffle(chosen)
     requests = []
     for tag, key in enumerate(chosen, start=1):
@@ -51,8 +46,21 @@ def body(scenario):
     engine.wait(timeout_us=30000)
     responder.clear_rules()
     scenario.wait_idle()
-    scenario.read_and_replay("answers")
+    scenario.read_and_replay(label)
+    return requests
 
+
+def body(scenario):
+    scenario.start()
+    scenario.power_up(retransmit_us=30)
+    scenario.load_payload()
+    keys = scenario.target_keys(TARGETS)
+
+    requests = []
+    for round_index in range(scenario.scale):
+        requests += answer_round(scenario, keys, f"answers_{round_index + 1}")
+
+    responder = scenario.responder
     counters = scenario.port_counters()
     answered = responder.counters()
     per_port = [responder.counters(port) for port in range(4)]
