@@ -34,6 +34,12 @@ TRACE_CLASSES   = 0x0F
 FIRST_NODE      = 0x0100
 
 
+# Planted faults: a payload byte flipped before the image compare, a context
+# bit flipped in the first BIND of a trace file before its replay, and the
+# fault settings of a scenario left out.
+PLANTS = ("image", "replay", "no-faults")
+
+
 class Scenario:
     """One scenario run: the bench, the host library objects, its checks
     and its figures, and a JSON result for the runner."""
@@ -46,6 +52,8 @@ class Scenario:
                             help="multiplies the request counts (full-length runs)")
         parser.add_argument("--reset-by-pin", action="store_true",
                             help="reset the core by the reset pin instead of DOMAIN_RESET")
+        parser.add_argument("--plant", choices=PLANTS,
+                            help="plant a fault that a check of the scenario must report")
         self.arguments = parser.parse_args()
         self.name = name
         self.log = self.arguments.log
@@ -139,10 +147,14 @@ class Scenario:
         """Compares the responder's image of each delivered request with the
         payload it was read from."""
         mismatched = []
+        payload = self.payload
+        if self.arguments.plant == "image":
+            payload = bytearray(payload)
+            payload[requests[0].host_address - PAYLOAD_ADDRESS] ^= 0x01
         for request in requests:
             host = request.host_address - PAYLOAD_ADDRESS
             image = self.responder.read(request.key >> 16, request.remote_address, request.length)
-            if None in image or bytes(image) != self.payload[host:host + request.length]:
+            if None in image or bytes(image) != payload[host:host + request.length]:
                 mismatched.append(request.tag)
         self.check(not mismatched, f"{label}: {len(mismatched)} of {len(requests)} requests differ "
                                    f"from the payload (tags {mismatched[:8]})")
@@ -168,6 +180,8 @@ class Scenario:
     def read_and_replay(self, label, complete=True, expect_gap=False):
         path = os.path.join(self.log, f"{label}.txt")
         result = self.engine.read_trace(path)
+        if self.arguments.plant == "replay":
+            plant_context_bit(path)
         replay = replay_trace(path, complete=complete and not expect_gap)
         self.check(result.lost == 0 and not result.status & (1 << 17),
                    f"{label}: {result.lost} records lost, TRACE_STATUS 0x{result.status:08x}")
@@ -233,6 +247,18 @@ class Scenario:
             self.bench.stop(seconds=0.5)
         self.figure("wall seconds", round(time.monotonic() - self.started, 1))
         return self.write_result()
+
+
+def plant_context_bit(path):
+    """Flips the lowest context bit, payload bit 19, of the first BIND."""
+    with open(path) as handle:
+        lines = handle.readlines()
+    for number, line in enumerate(lines):
+        if not line.startswith("#") and int(line, 16) >> 103 == 0x01:
+            lines[number] = f"{int(line, 16) ^ (1 << 19):027x}\n"
+            break
+    with open(path, "w") as handle:
+        handle.writelines(lines)
 
 
 def main(scenario, body):

@@ -2,11 +2,12 @@
 # =============================================================================
 #  scenario_answers.py : dropped and delayed answers
 # =============================================================================
-"""Has the responder drop frames and delay answers, by rate and by rule, while
-400 requests over 320 targets run with a retransmit time of 30 us. The
-engine's retransmit counters must move where frames were dropped or answers
-held past the retransmit time, and every request must still complete with
-status 0. A full-length run repeats the round four times."""
+"""Has the responder drop frames, NAK data and delay answers, by rate and by
+rule, while 400 requests over 320 targets run with a retransmit time of
+100 us, at which the same traffic without faults sends no frame again. On
+every port the engine's retransmit counter must move, and count at least
+the frames that the responder dropped there, and every request must still
+complete with status 0. A full-length run repeats the round four times."""
 
 import sys
 
@@ -20,7 +21,7 @@ LARGE_SHARE = 0.25
 DROP_RATE   = 20000
 DELAY_NS    = 3000
 RULES = (
-    (0, "delay:60000", "DATA", 20),
+    (0, "delay:150000", "DATA", 20),
     (1, "drop", "DATA", 20),
     (2, "drop", "CONNECT", 5),
     (2, "nak", "DATA", 10),
@@ -30,10 +31,11 @@ RULES = (
 
 def answer_round(scenario, keys, label):
     engine, responder = scenario.engine, scenario.responder
-    responder.set("all", "drop", DROP_RATE)
-    responder.set("all", "delay", DELAY_NS)
-    for port, action, frame_type, count in RULES:
-        responder.rule(port, action, frame_type, count)
+    if scenario.arguments.plant != "no-faults":
+        responder.set("all", "drop", DROP_RATE)
+        responder.set("all", "delay", DELAY_NS)
+        for port, action, frame_type, count in RULES:
+            responder.rule(port, action, frame_type, count)
 
     scenario.arm_trace()
     chosen = keys + [scenario.random.choice(keys) for _ in range(REQUESTS - len(keys))]
@@ -52,7 +54,7 @@ def answer_round(scenario, keys, label):
 
 def body(scenario):
     scenario.start()
-    scenario.power_up(retransmit_us=30)
+    scenario.power_up(retransmit_us=100)
     scenario.load_payload()
     keys = scenario.target_keys(TARGETS)
 
@@ -67,8 +69,9 @@ def body(scenario):
     scenario.figure("retransmissions per port", counters["RETRANSMISSIONS"])
     scenario.figure("responder dropped per port", [values["dropped"] for values in per_port])
     scenario.figure("responder delayed per port", [values["delayed"] for values in per_port])
-    scenario.check(all(count > 0 for count in counters["RETRANSMISSIONS"]),
-                   f"RETRANSMISSIONS {counters['RETRANSMISSIONS']} did not move on every port")
+    dropped = [values["dropped"] for values in per_port]
+    scenario.check(all(count > 0 and count >= lost for count, lost in zip(counters["RETRANSMISSIONS"], dropped)),
+                   f"RETRANSMISSIONS {counters['RETRANSMISSIONS']} against frames dropped {dropped}")
     scenario.check(answered["dropped"] > 0 and answered["delayed"] > 0 and answered["nak"] > 0,
                    f"responder dropped {answered['dropped']}, delayed {answered['delayed']}, "
                    f"NAK {answered['nak']}")

@@ -106,7 +106,8 @@ def body(scenario):
     engine.run(100)
     sessions = link.session
     buffer = bytes(scenario.random.randrange(256) for _ in range(LOAD_BYTES))
-    link.loads_left = CUT_AFTER_LOADS
+    if scenario.arguments.plant != "no-faults":
+        link.loads_left = CUT_AFTER_LOADS
     engine.load(LOAD_ADDRESS, buffer)
     scenario.check(link.cuts == 1 and link.session == sessions + 1,
                    f"load: {link.cuts} cuts, sessions {sessions} to {link.session}")
@@ -125,7 +126,8 @@ def body(scenario):
     engine.wait(timeout_us=30000)
     scenario.wait_idle()
     sessions = link.session
-    link.words_left = CUT_AFTER_WORDS
+    if scenario.arguments.plant != "no-faults":
+        link.words_left = CUT_AFTER_WORDS
     result, replay = scenario.read_and_replay("readback_cut", expect_gap=True)
     scenario.check(link.cuts == 2 and link.session == sessions + 1,
                    f"readback: {link.cuts} cuts, sessions {sessions} to {link.session}")

@@ -41,7 +41,8 @@ def loss_round(scenario, keys, lost_port, label):
     before = {key: responder.key(key) for key in keys}
     on_port = {key: state for key, state in before.items() if state is not None and state["port"] == lost_port}
     frames_before = responder.counters(lost_port)
-    link.phy(lost_port, 0, LINK_DOWN)
+    if scenario.arguments.plant != "no-faults":
+        link.phy(lost_port, 0, LINK_DOWN)
     engine.run(DOWN_US)
 
     # while the port is still down
