@@ -40,11 +40,13 @@ ci:
 
 # The testbenches run in one pool of eight. One top-level test goes first to
 # start the long build that the others share, the unit and cell tests run
-# while it builds, and the other top-level tests follow.
+# while it builds, and the other top-level tests follow. The co-simulation
+# scenarios come last.
 ci-simulation:
 	$(MAKE) test-model test-host test-shell
 	TEST_JOBS=8 $(PYTHON) tests/run_tests.py $(firstword $(TOP_TESTS)) $(UNIT_TESTS) $(CELL_TESTS) \
 	    $(wordlist 2,$(words $(TOP_TESTS)),$(TOP_TESTS))
+	$(MAKE) test-cosim
 
 ci-implementation:
 	$(MAKE) synth pack check-hold
