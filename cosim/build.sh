@@ -11,8 +11,10 @@ set -eu
 out=$1
 shift
 
+# -O2 runs the model about a quarter faster than Verilator's default of -Os.
 options="--cc --exe --build --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
-         -DDCI_COSIM --top-module dci_cosim -o dci_cosim"
+         -DDCI_COSIM --top-module dci_cosim -o dci_cosim
+         -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -MAKEFLAGS OPT_SLOW=-O1"
 
 digest=$( { verilator --version; echo "$options"
             for source in "$@"; do
