@@ -195,8 +195,9 @@ traffic drained.
 
 ``--plant`` gives each scenario a fault that one of its checks must report:
 ``image`` flips one byte of the expected payload, ``replay`` flips a context
-bit of the first BIND in the trace file, and ``no-faults`` leaves out the
-link loss, the answer faults or the bridge resets. ``--reset-by-pin`` makes
+bit of the first BIND in the trace file, ``no-faults`` leaves out the link
+loss, the answer faults or the bridge resets, and ``no-forget`` resets the
+core without telling the responder. ``--reset-by-pin`` makes
 the two core reset scenarios use the reset pin in place of the core bit.
 ``make cosim-full`` runs ``bulk``, ``link_loss`` and ``answers`` with four
 times as many rounds, the link loss moving over every port. The scenarios

@@ -35,9 +35,10 @@ FIRST_NODE      = 0x0100
 
 
 # Planted faults: a payload byte flipped before the image compare, a context
-# bit flipped in the first BIND of a trace file before its replay, and the
-# fault settings of a scenario left out.
-PLANTS = ("image", "replay", "no-faults")
+# bit flipped in the first BIND of a trace file before its replay, the fault
+# settings of a scenario left out, and a core reset that the responder is not
+# told of.
+PLANTS = ("image", "replay", "no-faults", "no-forget")
 
 
 class Scenario:
@@ -119,7 +120,10 @@ class Scenario:
         self.responder.set("all", "seed", self.arguments.seed)
 
     def reset_core(self):
+        if self.arguments.plant == "no-forget":
+            self.engine.responder = None
         self.engine.reset(timeout_us=3000, by_pin=self.arguments.reset_by_pin)
+        self.engine.responder = self.responder
 
     def design_us(self):
         return self.link.now_ps() / 1e6
