@@ -25,6 +25,7 @@ The design is described in the following documents under `doc/`.
 | `trace_records.rst` | trace record kinds and fields |
 | `spec/host_software.rst` | co-simulation socket, responder control and host protocol layer |
 | `host_guide.rst` | host library, its API, the `dci-host` tool and workload files |
+| `spec/cosim.rst` | co-simulation harness, its scenarios and limits |
 
 ## 2 Building and testing
 
@@ -40,7 +41,9 @@ collision, migration and smoke tests at both counts), the top-level
 testbench and the cell model testbenches, synthesizes the whole design with
 Yosys and packs it with nextpnr-ecp5, runs the hold check on its four small
 test designs, and runs the live and missed planted faults of
-`tests/mutants.tsv`, each of which must be caught. The simulations and the
+`tests/mutants.tsv`, each of which must be caught. After the testbenches it
+builds the co-simulation harness and the target responder and runs the
+co-simulation scenarios (`make test-cosim`, about 4 minutes). The simulations and the
 synthesis run side by side. `.ci/run` installs what it needs and calls it.
 
 The context count is set once, by the `CONTEXTS` parameter of
@@ -58,7 +61,8 @@ test, the line coverage and the device use of each unit at both context
 counts. It ends by writing the tables of the release record from the
 reports (`flow/release_tables.py`). `make netlist-smoke`, `make coverage` and
 `make unit-sizes` run those steps alone. A release run takes about 45
-minutes on 15 cores.
+minutes on 15 cores. `make cosim-full` runs the full-length co-simulation
+scenarios, which take about 9 minutes side by side.
 
 The tools are those of the machine image: Yosys 0.69 with synth_ecp5,
 nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3.11
@@ -77,6 +81,7 @@ with pytest.
 | `model` | Python reference model and Murphi models |
 | `tests` | testbenches, simulation models, test cases |
 | `host` | host library `dci_host` and the `dci-host` tool |
+| `cosim` | co-simulation harness around `dci_top` |
 | `runs` | run records with report excerpts |
 
 ## 4 Status
@@ -213,5 +218,7 @@ listed here with its reason.
 | 24 | The out-of-context figures of the units other than the binding core and the request queues are those at 256 contexts, made before later RTL changes | they were not repeated; each unit's device use at both counts is given by `flow/unit_sizes.py` in the release run |
 | 25 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
 | 26 | The transmit clock of the committed seed meets 125 MHz with 2.7% to spare (128.40 MHz), and the same kind of path missed on one seed of a closure attempt | the worst path runs inside a MAC from the transmitter through the transmit crossing's fetch logic into the clock enable of its block RAM; it was not restructured (`runs/release_1_1.md`, `runs/pnr_run3.md`) |
-| 27 | The host library's `DeviceLink` has never driven a board, and `CosimLink` has run only against the stand-in harness of `tests/host`, not the Verilator co-simulation | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
+| 27 | The host library's `DeviceLink` has never driven a board; `CosimLink` runs against the Verilator co-simulation in `tests/cosim` | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
 | 28 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
+| 29 | The co-simulation scenarios `core_reset` and `two_hosts` are listed misses | the RTL has no core bit in `DOMAIN_RESET` yet, so the library's reset waits in vain; both pass with the reset pin in its place (`runs/cosim.md`) |
+| 30 | In the co-simulation no frame of an older binding reaches the responder, and a bridge reset from the host falls only between commands | the PHY model carries no frame while its port is down and never reorders frames, and the harness never stops `usb_clock` (`doc/spec/cosim.rst`, section 9) |

@@ -1,0 +1,146 @@
+# Co-simulation harness and scenarios
+
+The harness `dci_cosim` (`doc/spec/cosim.rst`) was built and the scenarios of
+`tests/cosim` were run against it with the target responder of
+`make responder` and the host library `dci_host`, on a shared 15-core machine
+that carried other simulations and place-and-route runs at the same time
+(load average 10 to 27). The RTL is that of release 1.1, without the core bit
+of `DOMAIN_RESET`.
+
+## Runs
+
+`make test-cosim` at commit 8d14ec4, with the harness already built, ran the
+harness check and the six scenarios three at a time:
+
+```
+PASS   harness (3 s)
+PASS   bulk (131 s)
+PASS   link_loss (87 s)
+MISS   core_reset (1 checks failed; listed: the core bit of DOMAIN_RESET is not yet in the RTL, ...)
+PASS   bridge_reset (61 s)
+PASS   answers (39 s)
+MISS   two_hosts (1 checks failed; listed: the core bit of DOMAIN_RESET is not yet in the RTL, ...)
+2 listed misses
+5 passed, 0 failed
+real	2m50.586s
+```
+
+The build of the harness from nothing took 79 s of wall time with `-O2`
+(`make cosim`, 4 jobs), so the CI step takes about 4 minutes 10 s. A
+rebuild after a change to `dci_cosim.cpp` alone recompiles that file.
+
+`make cosim-full` at commit 581edc9 (the same scenarios, built with
+Verilator's default `-Os`) ran the full-length versions:
+
+```
+PASS   bulk (519 s)
+PASS   link_loss (327 s)
+PASS   answers (128 s)
+3 passed, 0 failed
+real	8m39.901s
+```
+
+## Design time per wall second
+
+The harness reports the design time advanced in RUN messages over their
+wall time when it ends. The figures below are those of the runs above.
+
+| Run | Build | Design time | Design us per wall second |
+|---|---|---|---|
+| harness check, no traffic, alone | `-O2` | 0.023 ms | 90.4 |
+| `bulk`, three scenarios side by side | `-O2` | 7.06 ms | 69.5 |
+| `link_loss`, side by side | `-O2` | 5.28 ms | 70.7 |
+| `bridge_reset`, side by side | `-O2` | 3.34 ms | 72.0 |
+| `answers`, side by side | `-O2` | 2.27 ms | 74.9 |
+| `answers`, beside two top-level testbenches | `-Os` | 2.27 ms | 60.9 |
+| `answers`, beside two top-level testbenches | `-O2` | 2.27 ms | 77.3 |
+| `bulk` full length, side by side | `-Os` | 26.44 ms | 62.8 |
+
+`-O2` runs the model 27% faster than `-Os` on the same scenario under the
+same load, and the build uses it since commit 8d14ec4. Start-up, which
+fills both SDRAM models with random values, takes about 6 s of wall time
+before the first message.
+
+## Scenario figures
+
+Each scenario ran from power-up. The test-cosim figures are the following.
+
+| Scenario | Requests | Outcomes | Captures replayed | Other figures |
+|---|---|---|---|---|
+| `bulk` | 2,000 over 320 targets, 290 of 4 KB | 2,000 delivered | 4 of 4, 2,265 to 2,276 records each | 1,031 to 1,289 us from first post to last completion per round; 1,406,720 bytes in the image; no frame resent |
+| `link_loss` | 600, half of 4 KB | 600 delivered | 1, 2,791 records | port 1 lost 200 us after the doorbell by link mode 4; 70 keys on port 1, all 70 on a newer binding on another port while it was down; `LINK_LOSSES` 0, 1, 0, 0; 1 frame ended with TX_ER at the loss; 1 duplicate at the responder, 0 stale |
+| `bridge_reset` | 300 + 300 | 600 delivered, none lost | load round 1,603 records, complete; readback round 256 records before the gap, 1,091 after | load cut: 8 commands cut, 5,639 downstream words emptied, load repeated and read back equal; readback cut: 194 words of the group dropped, 828 upstream words emptied |
+| `answers` | 400, a quarter of 4 KB | 400 delivered | 1, 1,963 records | `RETRANSMISSIONS` 16, 25, 25, 19 against 7, 24, 10, 12 frames dropped by the responder; 1,347 answers delayed, 31 NAK |
+| `core_reset` | 400 + 400 | listed miss | none | the library's reset timed out: the RTL has no core bit |
+| `two_hosts` | 1,500 + 600 | listed miss | none | the second program's reset timed out for the same reason |
+
+With `--reset-by-pin`, which resets the core by the reset pin as the core
+bit is to do, both listed scenarios pass. `core_reset`: 75 delivered and 325
+void before the reset, 400 delivered after it with the same tags, 0 stale,
+1,968 records replayed. `two_hosts`: the first program's 1,500 posted
+requests left `CREDITS` at 548, the second program's 600 were delivered
+after its reset, 2,630 records replayed, and none of the first program's
+requests reached the responder.
+
+The full-length runs gave the following.
+
+| Scenario | Requests | Outcomes | Captures replayed | Other figures |
+|---|---|---|---|---|
+| `bulk`, 16 rounds | 8,000, 1,164 of 4 KB | 8,000 delivered | 16 of 16 | 5,642,752 bytes in the image |
+| `link_loss`, ports 1, 2, 3, 0 in turn | 2,400 | 2,400 delivered | 4 of 4 | keys seen moved while down 70 of 70, 71 of 75, 83 of 93, 72 of 85; `LINK_LOSSES` 1, 1, 1, 1 |
+| `answers`, 4 rounds | 1,600 | 1,600 delivered | 4 of 4 | `RETRANSMISSIONS` 78, 131, 106, 100 against 36, 105, 50, 60 dropped |
+
+The responder sees a key move only when its new binding sends a frame, so
+fewer keys than were bound on the lost port are seen moved.
+
+## Checks seen to fail
+
+Each check was run once on a bad input.
+
+| Check | Bad input | Result |
+|---|---|---|
+| target model, serial-number rule | self-test across the wrap on the model before the change | `TEST FAILED: across the wrap 6 replies, bindings fffffffe fffffffe, 1 stale` |
+| harness check | `--bad`, a wrong ID expected | 2 of 26 checks failed |
+| image compare | `answers --plant image` | `memory image: 4 of 400 requests differ from the payload` |
+| trace replay | `answers --plant replay` | `answers_1: replay failed: line 86: ...` |
+| retransmits and drops | `answers --plant no-faults` | `RETRANSMISSIONS [0, 0, 0, 0] against frames dropped [0, 0, 0, 0]` |
+| keys moved, no frame while down, `LINK_LOSSES` | `link_loss --plant no-faults` | 3 checks failed |
+| cuts, sessions, gap | `bridge_reset --plant no-faults` | 4 checks failed |
+| stale after a core reset | `core_reset --reset-by-pin --plant no-forget` | `1296 frames dropped as stale after the reset`, 188 requests failed with status 2 |
+| harness's bad-frame count | a frame ended with TX_ER at a link loss, first counted as bad | `bad frames from the FPGA`; the harness now counts such frames as aborted |
+
+The answer check first used a retransmit time of 30 us, at which the same
+traffic without faults resent 32 to 55 frames a port, so the check could not
+tell faults from backlog. The scenario now runs at 100 us, where the run
+without faults resends none, and requires on every port at least as many
+resent frames as the responder dropped there.
+
+## Top-level tests after the model changes
+
+The target model's serial-number rule and the co-simulation hooks of
+`tests/top/phy_target_model.v` were run in the existing manifests, which
+passed unchanged:
+
+```
+PASS   top_smoke.f (67.9 s)
+PASS   top_link_loss.f (146.8 s)
+PASS   top_phy_target_model.f (1.5 s)
+PASS   top_usb_bridge_model.f (0.1 s)
+4 passed, 0 failed
+```
+
+## Not run or not met
+
+* `core_reset` and `two_hosts` fail on this RTL and are listed misses until
+  the core bit of `DOMAIN_RESET` is in the RTL.
+* No frame of an older binding reached the responder (stale 0 in every run
+  with a link loss), because the PHY model carries no frame while its port
+  is down, so the responder's stale rule is exercised here only by the
+  planted reset without `forget`.
+* The bridge resets of `bridge_reset` fall between commands, because the
+  harness never stops `usb_clock`; no completion was lost in them, so the
+  library's path for a tag lost in a bridge reset did not run.
+* The library marks a readback cut in its first group as a gap before record
+  0, so nothing of that capture replays; the scenario cuts the second group.
+* The other top-level manifests were not run again, because only the target
+  model and its self-test changed among their sources.
