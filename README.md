@@ -43,7 +43,7 @@ Yosys and packs it with nextpnr-ecp5, runs the hold check on its four small
 test designs, and runs the live and missed planted faults of
 `tests/mutants.tsv`, each of which must be caught. After the testbenches it
 builds the co-simulation harness and the target responder and runs the
-co-simulation scenarios (`make test-cosim`, about 4 minutes). The simulations and the
+co-simulation scenarios (`make test-cosim`, about 3.5 minutes). The simulations and the
 synthesis run side by side. `.ci/run` installs what it needs and calls it.
 
 The context count is set once, by the `CONTEXTS` parameter of

@@ -26,8 +26,11 @@ real	2m50.586s
 ```
 
 The build of the harness from nothing took 79 s of wall time with `-O2`
-(`make cosim`, 4 jobs), so the CI step takes about 4 minutes 10 s. A
-rebuild after a change to `dci_cosim.cpp` alone recompiles that file.
+(`make cosim`, 4 jobs) in the worktree. On a clean clone of commit 34a061f,
+`make test-cosim` built the harness and the responder and ran every scenario
+in 3 min 33 s with the same results (bulk 105 s, link_loss 76 s,
+bridge_reset 56 s, answers 36 s). A rebuild after a change to
+`dci_cosim.cpp` alone recompiles that file.
 
 `make cosim-full` at commit 581edc9 (the same scenarios, built with
 Verilator's default `-Os`) ran the full-length versions:
