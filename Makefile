@@ -170,7 +170,7 @@ cosim:
 test-cosim: cosim responder
 	$(PYTHON) tests/cosim/run_scenarios.py
 
-# Full-length scenarios take 5 to 15 minutes each, too long for CI.
+# Full-length scenarios take 2 to 9 minutes each, too long for CI.
 cosim-full: cosim responder
 	$(PYTHON) tests/cosim/run_scenarios.py --full
 

@@ -138,8 +138,8 @@ fault.
 ``make cosim`` builds ``build/cosim/dci_cosim``. The Verilated model is kept
 in a folder named by a digest of the Verilator version, the options and the
 Verilog sources, so an unchanged design is not verilated again and a change
-to ``dci_cosim.cpp`` recompiles that file alone. A full build takes less than
-a minute on four jobs.
+to ``dci_cosim.cpp`` recompiles that file alone. A full build takes about a
+minute on four jobs.
 
 The responder is started first, or within 10 s of the harness, which
 retries its connection::
