@@ -21,18 +21,15 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 LOGS = os.path.join(ROOT, "build", "cosim_tests")
 
-CORE_BIT_ISSUE = ("the core bit of DOMAIN_RESET is not yet in the RTL, so the library's "
-                  "reset waits in vain for the bridge session of the core reset")
-
 # name, script, scale of the full-length run, known issue
 SCENARIOS = (
     ("harness",      "harness_check.py",         None, None),
     ("bulk",         "scenario_bulk.py",         4,    None),
     ("link_loss",    "scenario_link_loss.py",    4,    None),
-    ("core_reset",   "scenario_core_reset.py",   None, CORE_BIT_ISSUE),
+    ("core_reset",   "scenario_core_reset.py",   None, None),
     ("bridge_reset", "scenario_bridge_reset.py", None, None),
     ("answers",      "scenario_answers.py",      4,    None),
-    ("two_hosts",    "scenario_two_hosts.py",    None, CORE_BIT_ISSUE),
+    ("two_hosts",    "scenario_two_hosts.py",    None, None),
 )
 TIMEOUT = 1800
 

@@ -220,5 +220,4 @@ listed here with its reason.
 | 26 | The transmit clock of the committed seed meets 125 MHz with 2.7% to spare (128.40 MHz), and the same kind of path missed on one seed of a closure attempt | the worst path runs inside a MAC from the transmitter through the transmit crossing's fetch logic into the clock enable of its block RAM; it was not restructured (`runs/release_1_1.md`, `runs/pnr_run3.md`) |
 | 27 | The host library's `DeviceLink` has never driven a board; `CosimLink` runs against the Verilator co-simulation in `tests/cosim` | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
 | 28 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
-| 29 | The co-simulation scenarios `core_reset` and `two_hosts` are listed misses | the RTL has no core bit in `DOMAIN_RESET` yet, so the library's reset waits in vain; both pass with the reset pin in its place (`runs/cosim.md`) |
-| 30 | In the co-simulation no frame of an older binding reaches the responder, and a bridge reset from the host falls only between commands | the PHY model carries no frame while its port is down and never reorders frames, and the harness never stops `usb_clock` (`doc/spec/cosim.rst`, section 9) |
+| 29 | In the co-simulation no frame of an older binding reaches the responder, and a bridge reset from the host falls only between commands | the PHY model carries no frame while its port is down and never reorders frames, and the harness never stops `usb_clock` (`doc/spec/cosim.rst`, section 9) |

@@ -5,7 +5,8 @@ The harness `dci_cosim` (`doc/spec/cosim.rst`) was built and the scenarios of
 `make responder` and the host library `dci_host`, on a shared 15-core machine
 that carried other simulations and place-and-route runs at the same time
 (load average 10 to 27). The RTL is that of release 1.1, without the core bit
-of `DOMAIN_RESET`.
+of `DOMAIN_RESET` until the last run, which was made after the core bit
+(commit 0e246db) had been merged at commit 046897e.
 
 ## Runs
 
@@ -43,6 +44,21 @@ PASS   answers (128 s)
 real	8m39.901s
 ```
 
+With the core bit merged and the two scenarios taken off the list of known
+issues, `make test-cosim` passed every scenario:
+
+```
+PASS   harness (4 s)
+PASS   bulk (105 s)
+PASS   link_loss (77 s)
+PASS   core_reset (38 s)
+PASS   bridge_reset (53 s)
+PASS   answers (35 s)
+PASS   two_hosts (50 s)
+7 passed, 0 failed
+real	2m26.359s
+```
+
 ## Design time per wall second
 
 The harness reports the design time advanced in RUN messages over their
@@ -58,6 +74,8 @@ wall time when it ends. The figures below are those of the runs above.
 | `answers`, beside two top-level testbenches | `-Os` | 2.27 ms | 60.9 |
 | `answers`, beside two top-level testbenches | `-O2` | 2.27 ms | 77.3 |
 | `bulk` full length, side by side | `-Os` | 26.44 ms | 62.8 |
+| `core_reset`, last run, side by side | `-O2` | 2.73 ms | 83.9 |
+| `bulk`, last run, side by side | `-O2` | 7.06 ms | 77.4 |
 
 `-O2` runs the model 27% faster than `-Os` on the same scenario under the
 same load, and the build uses it since commit 8d14ec4. Start-up, which
@@ -78,7 +96,8 @@ Each scenario ran from power-up. The test-cosim figures are the following.
 | `two_hosts` | 1,500 + 600 | listed miss | none | the second program's reset timed out for the same reason |
 
 With `--reset-by-pin`, which resets the core by the reset pin as the core
-bit is to do, both listed scenarios pass. `core_reset`: 75 delivered and 325
+bit is to do, both listed scenarios passed before the core bit was merged,
+and with the core bit they pass with the same outcomes. `core_reset`: 75 delivered and 325
 void before the reset, 400 delivered after it with the same tags, 0 stale,
 1,968 records replayed. `two_hosts`: the first program's 1,500 posted
 requests left `CREDITS` at 548, the second program's 600 were delivered
@@ -134,8 +153,8 @@ PASS   top_usb_bridge_model.f (0.1 s)
 
 ## Not run or not met
 
-* `core_reset` and `two_hosts` fail on this RTL and are listed misses until
-  the core bit of `DOMAIN_RESET` is in the RTL.
+* `core_reset` and `two_hosts` failed on the RTL of release 1.1, whose
+  `DOMAIN_RESET` has no core bit, and pass with it merged.
 * No frame of an older binding reached the responder (stale 0 in every run
   with a link loss), because the PHY model carries no frame while its port
   is down, so the responder's stale rule is exercised here only by the
