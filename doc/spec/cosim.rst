@@ -70,9 +70,9 @@ holds returns without advancing. The time precision of the build is 1 ps,
 and the harness refuses to start with any other.
 
 Messages other than RUN change only the state of the harness or the inputs
-of the model, which the model sees at the next RUN. A WRITE reaches the
-FPGA at the next rising edge of ``usb_clock``, and a PHY or PIN message
-takes effect in the first slot of the next RUN.
+of the model, which the model sees at the next RUN. After a WRITE the chip
+lowers ``usb_rxf_n`` at the next rising edge of ``usb_clock``, and a PHY or
+PIN message takes effect in the first slot of the next RUN.
 
 4 Bridge chip
 =============
