@@ -151,6 +151,12 @@ PASS   top_usb_bridge_model.f (0.1 s)
 4 passed, 0 failed
 ```
 
+After the merge of the core bit, every manifest of `tests/top` was run at
+commit 9472920 with `TEST_JOBS=3 python3 tests/run_tests.py tests/top/*.f`,
+and all 15 passed, among them `top_smoke.f` (65.6 s) and `top_link_loss.f`
+(132.9 s). `make lint`, `make test-host` (44 passed) and `make test-model`
+(150 passed) passed on the same commit.
+
 ## Not run or not met
 
 * `core_reset` and `two_hosts` failed on the RTL of release 1.1, whose
@@ -164,5 +170,8 @@ PASS   top_usb_bridge_model.f (0.1 s)
   library's path for a tag lost in a bridge reset did not run.
 * The library marks a readback cut in its first group as a gap before record
   0, so nothing of that capture replays; the scenario cuts the second group.
-* The other top-level manifests were not run again, because only the target
-  model and its self-test changed among their sources.
+* `make ci` as a whole was not run here, because its pool of eight
+  simulations exceeds what this shared machine was to carry. Its parts were
+  run one at a time as listed above, apart from synthesis, packing, the hold
+  and I/O checks and the planted faults, whose inputs this work does not
+  change except for the merged core bit.
