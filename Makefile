@@ -25,7 +25,8 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
 .PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
         test-model test-host test-responder test-shell test-unit test-top test-cells synth pack mutants model full \
-        netlist-smoke coverage unit-sizes ooc-units responder responder-smoke responder-rate responder-veth clean FORCE
+        netlist-smoke coverage unit-sizes ooc-units responder responder-smoke responder-rate responder-veth cosim \
+        test-cosim cosim-full clean FORCE
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -39,11 +40,13 @@ ci:
 
 # The testbenches run in one pool of eight. One top-level test goes first to
 # start the long build that the others share, the unit and cell tests run
-# while it builds, and the other top-level tests follow.
+# while it builds, and the other top-level tests follow. The co-simulation
+# scenarios come last.
 ci-simulation:
 	$(MAKE) test-model test-host test-shell
 	TEST_JOBS=8 $(PYTHON) tests/run_tests.py $(firstword $(TOP_TESTS)) $(UNIT_TESTS) $(CELL_TESTS) \
 	    $(wordlist 2,$(words $(TOP_TESTS)),$(TOP_TESTS))
+	$(MAKE) test-cosim
 
 ci-implementation:
 	$(MAKE) synth pack check-hold
@@ -156,6 +159,24 @@ responder-smoke: responder
 
 responder-rate: $(BUILD)/responder/rate_core
 	$(BUILD)/responder/rate_core
+
+# ----------------------------------------------------------------------------
+# co-simulation
+# ----------------------------------------------------------------------------
+COSIM_SOURCES := $(CELLS_MODEL) $(ENGINE) $(SHELL_RTL) $(SIM_MODELS) $(TOP_RTL) \
+                 tests/top/sdram_model.v tests/top/phy_target_model.v \
+                 cosim/bridge_chip.v cosim/dci_cosim.v cosim/dci_cosim.cpp
+
+cosim:
+	sh cosim/build.sh $(BUILD)/cosim $(COSIM_SOURCES)
+
+# The scenarios run three at a time, each with its own harness and responder.
+test-cosim: cosim responder
+	$(PYTHON) tests/cosim/run_scenarios.py
+
+# Full-length scenarios take 2 to 9 minutes each, too long for CI.
+cosim-full: cosim responder
+	$(PYTHON) tests/cosim/run_scenarios.py --full
 
 # ----------------------------------------------------------------------------
 # outside continuous integration

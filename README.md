@@ -26,6 +26,7 @@ The design is described in the following documents under `doc/`.
 | `responder_guide.rst` | target responder: rules, fault settings, front ends, running on a NIC, rates |
 | `spec/host_software.rst` | co-simulation socket, responder control and host protocol layer |
 | `host_guide.rst` | host library, its API, the `dci-host` tool and workload files |
+| `spec/cosim.rst` | co-simulation harness, its scenarios and limits |
 
 ## 2 Building and testing
 
@@ -40,10 +41,12 @@ model's tests, the host library's tests, the shell checks, the unit testbenches 
 collision, migration and smoke tests at both counts), the top-level
 testbench and the cell model testbenches, synthesizes the whole design with
 Yosys and packs it with nextpnr-ecp5, runs the hold check on its four small
-test designs, builds the target responder and runs its smoke check, and
-runs the live and missed planted faults of `tests/mutants.tsv`, each of
-which must be caught. The simulations and the synthesis run side by side.
-`.ci/run` installs what it needs and calls it.
+test designs, builds the target responder and runs its smoke check and its
+tests, and runs the live and missed planted faults of `tests/mutants.tsv`,
+each of which must be caught. After the testbenches it builds the
+co-simulation harness and runs the co-simulation scenarios (`make
+test-cosim`, about 3.5 minutes). The simulations and the synthesis run side
+by side. `.ci/run` installs what it needs and calls it.
 
 The context count is set once, by the `CONTEXTS` parameter of
 `rtl/top/dci_top.v`. The test runner passes it to every unit testbench, the
@@ -60,7 +63,8 @@ test, the line coverage and the device use of each unit at both context
 counts. It ends by writing the tables of the release record from the
 reports (`flow/release_tables.py`). `make netlist-smoke`, `make coverage` and
 `make unit-sizes` run those steps alone. A release run takes about 45
-minutes on 15 cores.
+minutes on 15 cores. `make cosim-full` runs the full-length co-simulation
+scenarios, which take about 9 minutes side by side.
 
 `make responder` builds the target responder `build/responder/dci_responder`
 with gcc. `make responder-rate` measures its frame core in memory, and
@@ -85,6 +89,7 @@ with pytest.
 | `tests` | testbenches, simulation models, test cases |
 | `responder` | target responder, its smoke check and its rate programs |
 | `host` | host library `dci_host` and the `dci-host` tool |
+| `cosim` | co-simulation harness around `dci_top` |
 | `runs` | run records with report excerpts |
 
 ## 4 Status
@@ -225,5 +230,6 @@ listed here with its reason.
 | 27 | The responder's raw socket front end handles at best 0.19 to 0.20 M frames a second of the request mix per port on veth in the closed loop, and 0.42 M on one port offered faster, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (221,663 frames a second against 114,300) | on veth the sending thread runs the peer's receive path, so each answer costs about 2.7 us of the port thread's CPU after the receive ring, the fanout over four threads and the generator's rings, and the shared machine leaves too little CPU; AF_XDP was not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
 | 28 | The raw socket front end was never run on a physical NIC, and tagged frames were not tried | no NIC is cabled to a board here; it was run on veth pairs only |
 | 29 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Target Responder, section 2.3) |
-| 30 | The host library's `DeviceLink` has never driven a board, and `CosimLink` has run only against the stand-in harness of `tests/host`, not the Verilator co-simulation | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
+| 30 | The host library's `DeviceLink` has never driven a board; `CosimLink` runs against the Verilator co-simulation in `tests/cosim` | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
 | 31 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
+| 32 | In the co-simulation no frame of an older binding reaches the responder, and a bridge reset from the host falls only between commands | the PHY model carries no frame while its port is down and never reorders frames, and the harness never stops `usb_clock` (`doc/spec/cosim.rst`, section 9) |
