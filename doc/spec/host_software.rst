@@ -123,6 +123,11 @@ Bit  RUN stops early when
 1    the bridge session changes, or ``usb_reset_n`` falls
 ===  ================================================================
 
+A RUN whose stop condition already holds when it arrives returns at once
+without advancing design time. The board behind the socket (power-up reset,
+clock offsets, what happens to frames while a port is down) is described in
+the co-simulation harness specification.
+
 2.4 PHY controls
 ----------------
 
@@ -282,4 +287,13 @@ order, as ``RegisterData(address, data)``, ``Completion(tag, status)``,
 type, a header with a field out of range or a bit set outside its fields, or
 a trace word 0 with bits [31:12] set, and the error text names the word in
 hex and its position in the stream. ``UpstreamParser.new_session()`` drops a
-partial group and returns the number of its words that had arrived.
+partial group and returns the number of its words that had arrived, its
+header word included.
+
+Positions in error texts count words from 0 since the parser was made,
+across sessions. Groups that a ``feed`` call completed before it raised are
+kept in the error's ``groups`` attribute, so none is lost. ``ErrorWord.word``
+is the whole error word. The parser accepts an upstream header only with
+the field ranges of the interface document: a register address up to
+0x01FF, a completion status up to 2, a memory word count that is a multiple
+of 4, and an error cause from 0x01 to 0x05.
