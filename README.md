@@ -23,9 +23,8 @@ The design is described in the following documents under `doc/`.
 | `spec/models.rst` | the three Murphi protocol models and their results |
 | `registers.rst` | register map of the engine and the shell |
 | `trace_records.rst` | trace record kinds and fields |
-| `responder_guide.rst` | target responder: rules, fault settings, front ends, running on a NIC, rates |
 | `spec/host_software.rst` | co-simulation socket, responder control and host protocol layer |
-| `host_guide.rst` | host library, its API, the `dci-host` tool and workload files |
+| `host_guide.rst` | host library, its API, the `dci-host` tool and workload files, and the target responder |
 | `spec/cosim.rst` | co-simulation harness, its scenarios and limits |
 
 ## 2 Building and testing
@@ -229,7 +228,7 @@ listed here with its reason.
 | 26 | The transmit clock of the committed seed meets 125 MHz with 2.7% to spare (128.40 MHz), and the same kind of path missed on one seed of a closure attempt | the worst path runs inside a MAC from the transmitter through the transmit crossing's fetch logic into the clock enable of its block RAM; it was not restructured (`runs/release_1_1.md`, `runs/pnr_run3.md`) |
 | 27 | The responder's raw socket front end handles at best 0.19 to 0.20 M frames a second of the request mix per port on veth in the closed loop, and 0.42 M on one port offered faster, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (221,663 frames a second against 114,300) | on veth the sending thread runs the peer's receive path, so each answer costs about 2.7 us of the port thread's CPU after the receive ring, the fanout over four threads and the generator's rings, and the shared machine leaves too little CPU; AF_XDP was not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
 | 28 | The raw socket front end was never run on a physical NIC, and tagged frames were not tried | no NIC is cabled to a board here; it was run on veth pairs only |
-| 29 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Target Responder, section 2.3) |
+| 29 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Host Software Guide, section 8.1.3) |
 | 30 | The host library's `DeviceLink` has never driven a board; `CosimLink` runs against the Verilator co-simulation in `tests/cosim` | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
 | 31 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
 | 32 | In the co-simulation no frame of an older binding reaches the responder, and a bridge reset from the host falls only between commands | the PHY model carries no frame while its port is down and never reorders frames, and the harness never stops `usb_clock` (`doc/spec/cosim.rst`, section 9) |
