@@ -5,10 +5,11 @@
 """Draw faults into tests/mutants.tsv and run the checks against each.
 
 usage:
-    mutants.py draw --seed N --count K --check TARGET [--operator NAME] FILE...
+    mutants.py draw --seed N --count K --check TARGET [--operator NAME] [--lines FIRST-LAST] FILE...
     mutants.py run [ID...]
 
-draw picks K random lines of the given files to which an operator of the
+draw picks K random lines of the given files (or of the line range given,
+which keeps a draw to one block of a file) to which an operator of the
 fixed list (or the one named) applies, and appends one row per line to the table, with the make
 target that must catch it. Rows are never rewritten by this script; a row
 whose line is gone or that does not build is marked by hand and stays listed.
@@ -76,7 +77,9 @@ def draw(arguments):
     candidates = []
     for path in arguments.files:
         relative = os.path.relpath(os.path.abspath(path), ROOT)
-        for line in open(path):
+        for number, line in enumerate(open(path), 1):
+            if arguments.lines and not arguments.lines[0] <= number <= arguments.lines[1]:
+                continue
             text = line.rstrip("\n")
             stripped = text.strip()
             if not stripped or stripped.startswith("//") or stripped.startswith("#"):
@@ -169,6 +172,13 @@ def run(arguments):
     sys.exit(1 if survived else 0)
 
 
+def line_range(text):
+    match = re.match(r"^(\d+)-(\d+)$", text)
+    if match is None or int(match.group(1)) > int(match.group(2)):
+        raise argparse.ArgumentTypeError("a line range is FIRST-LAST, got %r" % text)
+    return int(match.group(1)), int(match.group(2))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -177,6 +187,7 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--check", required=True)
     drawing.add_argument("--operator", choices=[name for name, _, _ in OPERATORS])
+    drawing.add_argument("--lines", type=line_range)
     drawing.add_argument("files", nargs="+")
     running = commands.add_parser("run")
     running.add_argument("ids", nargs="*")
