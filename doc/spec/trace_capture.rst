@@ -15,10 +15,10 @@ full or the capture is disarmed. The host reads the buffer back through the
 host interface, also while the capture runs.
 
 Records are buffered per source and merged into the buffer at up to two
-records per cycle. The binding core is always served first, so its records,
-the snapshot among them, are never lost while it writes at most one record a
-cycle. A record that finds its buffer full is counted and reported in a LOST
-record.
+records per cycle. The binding core and the request queues are served ahead
+of every other source and of LOST records, so a record of either is never
+lost (section 4.5). A record of the host interface or a port that finds its
+buffer full is counted and reported in a LOST record.
 
 2 Ports
 =======
@@ -141,11 +141,12 @@ the order below, to consecutive buffer slots.
 =====  =================================================================
 Order  Candidate
 =====  =================================================================
-1      TRIGGER, or LOST when it is due (see 4.3)
+1      TRIGGER, or LOST in the last two slots of the buffer
 2      binding core FIFO
 3      request queue FIFO
-4      low FIFO (host interface and ports)
-5      LOST when it is waiting and not due
+4      LOST when it is due (see 4.3)
+5      low FIFO (host interface and ports)
+6      LOST when it is waiting and not due
 =====  =================================================================
 
 Two slots a cycle carry the peak load. During a link loss the queues write a
@@ -162,11 +163,13 @@ Every record that is lost adds one to a pending count and to
 ``capture_lost``. Both saturate at 2^32 - 1. The pending count is written as
 a LOST record, stamped with the cycle in which it is written, and then
 starts again from zero. A waiting LOST record normally takes only a slot
-that no other record wants. It becomes due, and goes ahead of the queue and
+that no other record wants. It becomes due, and goes ahead of the host and
 port records, once 16 records have been written since the previous LOST
-record and whenever fewer than three slots remain. Under a sustained
-overload a LOST record therefore appears about every 17 records and in the
-final slots, without crowding out the records themselves.
+record. It goes ahead of every record when fewer than three slots remain.
+Under an overload of the host and port records a LOST record therefore
+appears about every 17 records and in the final slots. While the binding
+core and the queues fill both slots of every cycle, the count waits and is
+written in the first free slot.
 
 4.4 Order
 ---------
@@ -178,6 +181,56 @@ a stable sort on the cycle stamp, unwrapped modulo 2^32 along the buffer, and
 then on the group (binding, queue, port). TRIGGER and LOST sort with the
 binding group. Records of one group and one cycle from different sources
 have no defined order between them.
+
+4.5 Records that can be lost
+----------------------------
+
+The record kinds that a capture can lose are listed below. A record of a
+class masked off, a record presented before the trigger and a record still
+buffered when the buffer fills (3.2) are not part of the capture and are not
+counted. A capture that is to account for every record must therefore end
+by a disarm, not by a full buffer.
+
+===============================================  =====================  ===========
+Kinds                                            Source                 Can be lost
+===============================================  =====================  ===========
+BIND, HIT, WAIT, RELEASE, ABORT, FREE, MIGRATE,  binding core           never
+FAILED, LINK, SNAP_BEGIN to SNAP_END except
+SNAP_QUEUE
+ENQUEUE, MOVE, COMPLETE, SNAP_QUEUE              request queues         never
+REJECT                                           host interface         yes
+TX_HEADER, RX_HEADER                             packet pipelines       yes
+TRIGGER                                          merge                  never
+LOST                                             merge                  no, its count
+                                                                        stays in
+                                                                        ``capture_lost``
+===============================================  =====================  ===========
+
+The binding core and the request queues each present at most one record a
+cycle, from a single registered output, and each has its own 16-record FIFO,
+which takes a record and gives one up in the same cycle. The merge writes two
+records a cycle, and only TRIGGER and a LOST record in the last two slots go
+ahead of these two FIFOs. In every cycle in which both FIFOs offer a record,
+both are written, except in the one cycle per capture that writes TRIGGER,
+where the queue record waits a cycle. Neither FIFO therefore holds more than
+three records, so neither is ever full and neither source ever loses a
+record. Every record of a link loss comes from these two sources: LINK,
+MIGRATE and the FREE of a HALTING context from the binding core, and MOVE
+from the queues, so none of them can be lost while the capture runs.
+
+The host interface and the ports share the remaining slots through
+one-record holding registers and the low FIFO, and they lose records when a
+source writes more often than every fifth cycle or the binding core and the
+queues take both slots for longer than the low FIFO can wait.
+
+Before this order, a due LOST record went ahead of the queue FIFO. The
+binding core can commit one operation a cycle during a MOVE walk, for example
+lookups that join a wait list, which push no queue command. A capture that
+had already lost port records then gave one slot of the queues in every 17
+records to a LOST record, and the queue FIFO overflowed. The capture scenario of ``trace_capture_smoke``
+with both sources writing every cycle and the ports overloaded lost 52 of 601
+queue records in that way, and loses none with the order of 4.2
+(``runs/link_loss_worst_context.md``).
 
 5 Buffer and readback
 =====================

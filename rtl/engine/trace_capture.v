@@ -403,35 +403,39 @@ module trace_capture (
     wire merging   = (state == STATE_CAPTURE || state == STATE_DRAIN) && !start && !full;
     wire two_slots = write_count < BUFFER_RECORDS - 13'd1;
 
-    // A waiting LOST record takes only a free slot, except that it moves
-    // ahead of the queue and port records once LOST_SPACING records have been
-    // written since the previous one, and in the last two slots. Losses are
-    // then reported under overload without crowding the buffer.
+    // A waiting LOST record never goes ahead of the binding core or the
+    // queues, which present at most one record a cycle each and so always
+    // find a slot. It goes ahead of the host and port records once
+    // LOST_SPACING records have been written since the previous one, and
+    // ahead of everything in the last two slots.
     wire lost_waiting    = lost_pending != 32'd0;
-    wire lost_urgent     = lost_waiting && (lost_spacing == LOST_SPACING
-                                            || write_count >= BUFFER_RECORDS - 13'd2);
-    wire special_urgent  = trigger_pending || lost_urgent;
-    wire special_relaxed = !trigger_pending && lost_waiting && !lost_urgent;
+    wire lost_closing    = lost_waiting && write_count >= BUFFER_RECORDS - 13'd2;
+    wire lost_spaced     = lost_waiting && lost_spacing == LOST_SPACING && !lost_closing;
+    wire special_first   = trigger_pending || lost_closing;
+    wire special_spaced  = !trigger_pending && lost_spaced;
+    wire special_relaxed = !trigger_pending && lost_waiting && !lost_closing && !lost_spaced;
 
     wire [RECORD_BITS-1:0] special_record = trigger_pending
         ? {KIND_TRIGGER, trigger_cycle, 69'd0, trigger_source}
         : {KIND_LOST, cycle, 39'd0, lost_pending};
 
-    // order: urgent special, binding core, queues, host and ports, relaxed special
-    wire [4:0] order      = merging ? {special_relaxed, low_valid, queue_valid, binding_valid, special_urgent}
-                                    : 5'b00000;
-    wire [4:0] first      = order & (~order + 5'd1);
-    wire [4:0] remaining  = order & ~first;
-    wire [4:0] second_any = remaining & (~remaining + 5'd1);
-    wire [4:0] second     = two_slots ? second_any : 5'b00000;
+    // order: TRIGGER or closing LOST, binding core, queues, spaced LOST,
+    // host and ports, relaxed LOST
+    wire [5:0] order      = merging ? {special_relaxed, low_valid, special_spaced, queue_valid, binding_valid,
+                                       special_first}
+                                    : 6'b000000;
+    wire [5:0] first      = order & (~order + 6'd1);
+    wire [5:0] remaining  = order & ~first;
+    wire [5:0] second_any = remaining & (~remaining + 6'd1);
+    wire [5:0] second     = two_slots ? second_any : 6'b000000;
 
     // one-hot over special, binding, queue, low
-    wire [3:0] first_source  = {first[3],  first[2],  first[1],  first[0]  | first[4]};
-    wire [3:0] second_source = {second[3], second[2], second[1], second[0] | second[4]};
+    wire [3:0] first_source  = {first[4],  first[2],  first[1],  first[0]  | first[3]  | first[5]};
+    wire [3:0] second_source = {second[4], second[2], second[1], second[0] | second[3] | second[5]};
     wire [3:0] taken         = first_source | second_source;
 
-    wire write_first  = first != 5'b00000;
-    wire write_second = second != 5'b00000;
+    wire write_first  = first != 6'b000000;
+    wire write_second = second != 6'b000000;
 
     assign binding_pop   = taken[1];
     assign queue_pop     = taken[2];

@@ -299,6 +299,8 @@ module trace_capture_smoke;
                             gaps = gaps + 1;
                         if (!found && number == 0)
                             fail("a binding record was lost");
+                        if (!found && number == 1)
+                            fail("a queue record was lost");
                         next_expected[number] = next_expected[number] + 1;
                     end
                     if (!found)
@@ -460,6 +462,21 @@ module trace_capture_smoke;
         #1;
         set_rates(0, 0, 0, 0);
         disarm_and_wait;
+        read_all(16);
+        check_capture(0, 1, 0);
+        paced = 1;
+
+        // link loss under header overload: the binding core and the queues
+        // write every cycle while the ports lose records
+        paced = 0;
+        set_rates(256, 256, 256, 256);
+        arm(0, 6'h3F);
+        repeat (600) @(posedge clock);
+        #1;
+        set_rates(0, 0, 0, 0);
+        disarm_and_wait;
+        if (capture_lost == 0)
+            fail("header overload lost nothing");
         read_all(16);
         check_capture(0, 1, 0);
         paced = 1;
