@@ -273,6 +273,11 @@ FIGURES = [
     ("halt spread", r"halt storm: releases within ([\d.]+) us of each other, idle time (\d+) us, (\d+) aborted"),
     ("first frame", r"  first frame received by the PHYs ([\d.]+) us after (\d+) us from the write"),
     ("trace", r"trace: (\d+) records, status [0-9a-f]+, (\d+) lost"),
+    ("lost groups", r"trace lost by group: binding (\d+), queue (\d+), port (\d+), snapshot (\d+); "
+                    r"migration records lost (\d+)"),
+    ("move presented", r"last MOVE stamped (-?[\d.]+) us after the first loss, presented ([\d.]+) us after it"),
+    ("worst context", r"worst context: context (\d+) holds (\d+) requests, the other (\d+) contexts on port (\d) "
+                      r"hold (\d+)"),
 ]
 
 # Model and testbench reports that carry no figure of the release tables.
@@ -434,6 +439,15 @@ def summarize(name, figures, replays):
                      % (len(long_losses), max(links), max(lasts)))
     for values in pick(figures, "worst loss"):
         parts.append("%s contexts bound on port %s with %s descriptors in use" % values[:3])
+    for context, requests, others, port, held in pick(figures, "worst context"):
+        parts.append("context %s holding %s requests and %s others holding %s on port %s"
+                     % (context, requests, others, held, port))
+    lost_groups = pick(figures, "lost groups")
+    if lost_groups:
+        sums = [sum(int(values[index]) for values in lost_groups) for index in range(5)]
+        parts.append("trace records lost by group: binding %d, queue %d, port %d, snapshot %d in %s, "
+                     "migration records lost %d" % tuple(sums[:4] + [count(len(lost_groups), "capture", "captures")]
+                                                        + sums[4:]))
     for values in pick(figures, "halt storm"):
         parts.append("%s contexts bound, %s HALT frames, %s RELEASE and %s FREE records, pool refilled %s us "
                      "after it emptied" % values)

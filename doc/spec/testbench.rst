@@ -279,6 +279,13 @@ lost, and the file is written with the configuration line of the reference
 model and then one record of 27 hexadecimal digits a line.
 The runner then replays it with the reference model.
 
+A probe on the trace unit counts every record that it drops, by the group of
+the record's kind (binding, queue, port and snapshot), from the start of each
+capture. Every link-loss scenario prints these counts for each capture, and
+fails when their sum differs from ``TRACE_LOST`` or when a LINK, MIGRATE or
+MOVE record, or a FREE of a context HALTING on a lost port, was dropped. The
+probe reads inside the engine and is left out under ``NETLIST``.
+
 3.4 Four states
 ---------------
 
@@ -305,7 +312,16 @@ The full-length link-loss scenarios replay the captured records in the order
 of the model (by cycle, then binding, queue and port group). Each MIGRATE of
 a lost port takes over the queue count of its old context, as last given by
 SNAP_QUEUE, ENQUEUE or COMPLETE, and the MOVE records must then follow in
-migration order until that count is used up. The checks are the following.
+migration order until that count is used up.
+
+Every MOVE record of one walk carries the stamp of its MOVE command, and
+record k of the walk is presented to the trace unit at that stamp plus
+2 + k (request queue specification, section 5). Every bound below takes a
+MOVE at that cycle, not at its stamp, because the queue unit takes no other
+operation until the walk ends. These scenarios and ``link_loss`` print the
+stamp and the presentation cycle of the last MOVE of each capture, and fail
+when the presentation cycle differs from the cycle in which the probe of 3.3
+saw the last MOVE presented. The checks are the following.
 
 =================================  ===================================================================
 Check                              Fails when
@@ -568,6 +584,12 @@ Scenario                Traffic and checks
                         RXC stopped, and every context and request moves to port 1. The capture is
                         checked as in 3.6, the snapshot must show N contexts bound on port 0, and
                         the last MIGRATE or MOVE must follow the loss within 100 us.
+``link_loss_worst_``    as ``link_loss_worst``, but N - 1 keys first take one request each, which
+``context``             completes at once, and their contexts stay bound with empty queues under an
+                        idle time of 3 ms. The last key then takes all 2,048 requests with every
+                        reply held, so its context, the last one walked, holds the whole store.
+                        The snapshot must show N contexts on port 0, one queue of 2,048 and no
+                        other request, and the capture is checked as in 3.6.
 ``halt_storm``          one 128-byte request to each of N keys with an idle time of 200 us. The pool
                         must be empty before the first context can go idle, every context must then
                         be released within one idle time of the first release, send HALT and be

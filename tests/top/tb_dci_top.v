@@ -2955,13 +2955,23 @@ module tb_dci_top;
         reg         link_seen;
         integer     migrations;
         integer     moves;
+        reg [31:0]  walk_stamp;
+        reg [8:0]   walk_context;
+        integer     walk_index;
+        reg [31:0]  last_move_stamp;
+        reg [31:0]  last_move_presented;
         begin
-            link_seen  = 1'b0;
-            last_cycle = loss_cycle;
-            link_cycle = 32'd0;
-            cause      = 3'd7;
-            migrations = 0;
-            moves      = 0;
+            last_move_stamp     = 32'd0;
+            last_move_presented = 32'd0;
+            link_seen    = 1'b0;
+            last_cycle   = loss_cycle;
+            link_cycle   = 32'd0;
+            cause        = 3'd7;
+            migrations   = 0;
+            moves        = 0;
+            walk_stamp   = 32'd0;
+            walk_context = 9'd0;
+            walk_index   = -1;
             for (record = first_record; record < trace_count; record = record + 1) begin
                 value = trace_records[record];
                 kind  = value[107:103];
@@ -2979,11 +2989,17 @@ module tb_dci_top;
                     end
                     if (kind == 5'h09) begin
                         moves = moves + 1;
-                        if (stamp > last_cycle)
-                            last_cycle = stamp;
+                        move_walk_step(stamp, value[59:51], walk_stamp, walk_context, walk_index);
+                        if (stamp + 2 + walk_index > last_cycle)
+                            last_cycle = stamp + 2 + walk_index;
+                        if (stamp + 2 + walk_index > last_move_presented) begin
+                            last_move_stamp     = stamp;
+                            last_move_presented = stamp + 2 + walk_index;
+                        end
                     end
                 end
             end
+            check_move_presented(loss_cycle, last_move_stamp, last_move_presented);
             $display("loss %0d on port %0d: LINK cause %0d after %0.2f us, %0d migrations and %0d moves, last after %0.2f us",
                      detector, port, cause, (link_cycle - loss_cycle) * 0.02, migrations, moves,
                      (last_cycle - loss_cycle) * 0.02);
@@ -3073,6 +3089,7 @@ module tb_dci_top;
                 units     = 8'h30 + number % 10;
                 file_name = number < 10 ? {"link_loss_", units, ".txt"} : {"link_loss_", tens, units, ".txt"};
                 read_trace(file_name, first_record);
+                report_trace_losses;
                 check_migration(port, detector, loss_cycle, first_record);
                 for (frame = 0; frame < 4; frame = frame + 1)
                     phy.ack_delay[frame] = 0.0;
@@ -4057,7 +4074,17 @@ module tb_dci_top;
         reg [31:0]  snapshot_end;
         reg         return_seen;
         reg [31:0]  detect_from;
+        reg [31:0]  walk_stamp;
+        reg [8:0]   walk_context;
+        integer     walk_index;
+        reg [31:0]  last_move_stamp;
+        reg [31:0]  last_move_presented;
         begin
+            walk_stamp          = 32'd0;
+            walk_context        = 9'd0;
+            walk_index          = -1;
+            last_move_stamp     = 32'd0;
+            last_move_presented = 32'd0;
             head           = 0;
             tail           = 0;
             changes        = 0;
@@ -4161,8 +4188,13 @@ module tb_dci_top;
                             moving_left[head] = moving_left[head] - 1;
                             owner = moving_loss[head];
                             loss_moves[owner] = loss_moves[owner] + 1;
-                            if (stamp > loss_last_cycle[owner])
-                                loss_last_cycle[owner] = stamp;
+                            move_walk_step(stamp, value[59:51], walk_stamp, walk_context, walk_index);
+                            if (stamp + 2 + walk_index > loss_last_cycle[owner])
+                                loss_last_cycle[owner] = stamp + 2 + walk_index;
+                            if (stamp + 2 + walk_index > last_move_presented) begin
+                                last_move_stamp     = stamp;
+                                last_move_presented = stamp + 2 + walk_index;
+                            end
                         end
                     end
                     default: ;
@@ -4177,6 +4209,7 @@ module tb_dci_top;
             end
             if (changes > 0)
                 fail("a request completed or a context was freed between the check and the loss");
+            check_move_presented(loss_cycles[0], last_move_stamp, last_move_presented);
 
             last_cycle = 32'd0;
             for (loss = 0; loss < loss_total; loss = loss + 1) begin
@@ -4323,6 +4356,7 @@ module tb_dci_top;
                 else
                     file_name = "link_loss_snapshot.txt";
                 read_trace(file_name, 0);
+                report_trace_losses;
                 account_losses(read_cycle, loss_case == "all_ports" ? 0 : -1, loss_case == "snapshot");
                 restore_ports;
             end
@@ -4417,6 +4451,7 @@ module tb_dci_top;
             add_loss(0, 1);
             sleep_us(150);
             read_trace("link_loss_worst.txt", 0);
+            report_trace_losses;
 
             // every context bound on port 0 at the snapshot
             bound = -1;
@@ -4429,6 +4464,228 @@ module tb_dci_top;
                      2048 - credits[11:0], free[9:0]);
             if (bound != contexts)
                 fail("not every context was bound on the lost port");
+            account_losses(read_cycle, -1, 0);
+            restore_ports;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Migration records in the trace
+    // ------------------------------------------------------------------------
+    // The MOVE records of one walk share the stamp of the MOVE command and are
+    // presented one a cycle from two cycles after it, so record k of a walk
+    // is presented at its stamp plus 2 + k.
+    task automatic move_walk_step(input [31:0] stamp, input [8:0] old_context, inout [31:0] walk_stamp,
+                                  inout [8:0] walk_context, inout integer walk_index);
+        begin
+            if (walk_index >= 0 && stamp == walk_stamp && old_context == walk_context)
+                walk_index = walk_index + 1;
+            else begin
+                walk_stamp   = stamp;
+                walk_context = old_context;
+                walk_index   = 0;
+            end
+        end
+    endtask
+
+`ifndef NETLIST
+    // Records that the trace unit drops, by group from the start of a
+    // capture, and the cycle in which the queues present its last MOVE.
+    integer    trace_lost_binding;
+    integer    trace_lost_queue;
+    integer    trace_lost_port;
+    integer    trace_lost_snapshot;
+    integer    trace_lost_migration;
+    reg [31:0] trace_last_move;
+
+    initial begin
+        trace_lost_binding   = 0;
+        trace_lost_queue     = 0;
+        trace_lost_port      = 0;
+        trace_lost_snapshot  = 0;
+        trace_lost_migration = 0;
+        trace_last_move      = 32'd0;
+    end
+
+    always @(posedge dut.core_clock) begin : trace_loss_probe
+        integer   source;
+        reg [4:0] kind;
+        if (dut.engine.trace.start) begin
+            trace_lost_binding   = 0;
+            trace_lost_queue     = 0;
+            trace_lost_port      = 0;
+            trace_lost_snapshot  = 0;
+            trace_lost_migration = 0;
+            trace_last_move      = 32'd0;
+        end
+        for (source = 0; source < 7; source = source + 1)
+            if (dut.engine.trace.lost_now[source]) begin
+                kind = dut.engine.trace.source_kind[5 * source +: 5];
+                if (kind >= 5'h01 && kind <= 5'h07 || kind == 5'h0F)
+                    trace_lost_binding = trace_lost_binding + 1;
+                else if (kind >= 5'h08 && kind <= 5'h0B)
+                    trace_lost_queue = trace_lost_queue + 1;
+                else if (kind >= 5'h0C && kind <= 5'h0E)
+                    trace_lost_port = trace_lost_port + 1;
+                else
+                    trace_lost_snapshot = trace_lost_snapshot + 1;
+                if (kind == 5'h07 || kind == 5'h09 || kind == 5'h0C
+                    || kind == 5'h06 && source == 0 && dut.engine.binding_trace_record[61:60] == 2'd2)
+                    trace_lost_migration = trace_lost_migration + 1;
+            end
+        if (dut.engine.trace.accepting && dut.engine.queue_trace_valid
+            && dut.engine.queue_trace_record[107:103] == 5'h09)
+            trace_last_move = dut.engine.cycle;
+    end
+`endif
+
+    // A capture of a link loss fails when it lost a LINK, MIGRATE or MOVE
+    // record, or a FREE of a context HALTING on a lost port.
+    task automatic report_trace_losses;
+        reg [31:0] lost;
+        begin
+            read_register(TRACE_LOST, lost);
+`ifndef NETLIST
+            $display("trace lost by group: binding %0d, queue %0d, port %0d, snapshot %0d; migration records lost %0d",
+                     trace_lost_binding, trace_lost_queue, trace_lost_port, trace_lost_snapshot,
+                     trace_lost_migration);
+            if (trace_lost_binding + trace_lost_queue + trace_lost_port + trace_lost_snapshot != lost)
+                fail("records lost by group differ from TRACE_LOST");
+            if (trace_lost_migration != 0)
+                fail("the capture lost a LINK, MIGRATE, MOVE or FREE record of a link loss");
+`else
+            $display("trace lost: %0d records, not split by group in the netlist", lost);
+`endif
+        end
+    endtask
+
+    task automatic check_move_presented(input [31:0] loss_cycle, input [31:0] stamp, input [31:0] presented);
+        begin
+            $display("last MOVE stamped %0.2f us after the first loss, presented %0.2f us after it",
+                     (stamp - loss_cycle) * 0.02, (presented - loss_cycle) * 0.02);
+`ifndef NETLIST
+            if (presented != trace_last_move)
+                $display("TEST FAILED: last MOVE derived at cycle %0d, presented at cycle %0d", presented,
+                         trace_last_move);
+            if (presented != trace_last_move)
+                failures = failures + 1;
+`endif
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // link_loss_worst_context
+    // ------------------------------------------------------------------------
+    // Ports 1 to 3 are down, so every context binds on port 0. Every key but
+    // the last takes one request that completes at once, and its context
+    // stays bound with an empty queue under a long idle time. The last key
+    // then takes the whole store with every reply held, so one context holds
+    // 2,048 requests and every other context none when port 1 returns and
+    // port 0 is lost. Its queue is the last one walked.
+    localparam WORST_CONTEXT_IDLE_US = 3000;
+
+    task run_link_loss_worst_context;
+        integer     port;
+        integer     count;
+        integer     tag;
+        integer     offset;
+        integer     record;
+        integer     bound;
+        integer     deep_context;
+        integer     deep_count;
+        integer     other_queues;
+        reg [31:0]  read_cycle;
+        reg [31:0]  credits;
+        reg [31:0]  free;
+        reg [107:0] value;
+        realtime    started;
+        realtime    loss_time;
+        begin
+            power_up;
+            configure(WORST_CONTEXT_IDLE_US, FILL_RETRANSMIT, 3);
+            add_targets(contexts);
+            load_host_memory(16384);
+            for (port = 1; port < 4; port = port + 1)
+                phy.set_link_mode(port, 3);
+            wait_live_ports(4'b0001, 100);
+
+            // every context but one bound and empty
+            for (count = 0; count < contexts - 1; count = count + 1) begin
+                random(1016, offset);
+                post_to(count, 128, PAYLOAD_BASE + offset * 16, tag);
+                if (count % 8 == 7 || count == contexts - 2)
+                    doorbell;
+            end
+            drain(3000);
+            read_register(FREE_CONTEXTS, free);
+            if (free[9:0] != 10'd1)
+                fail("the other contexts are not all bound");
+
+            // the whole store to the last key, every reply held back
+            loss_total       = 0;
+            fill_completions = completions;
+            fill_data_frames = 0;
+            for (port = 0; port < 4; port = port + 1) begin
+                fill_data_frames    = fill_data_frames + phy.data_frames_in[port];
+                phy.ack_delay[port] = FILL_REPLY_DELAY;
+            end
+            started = $realtime;
+            for (count = 0; count < 2048; count = count + 1) begin
+                random(1016, offset);
+                post_to(contexts - 1, 128, PAYLOAD_BASE + offset * 16, tag);
+                if (count % 8 == 7)
+                    doorbell;
+            end
+            credits = 32'd1;
+            while (credits[11:0] != 12'd0 && $realtime - started < 600000.0) begin
+                sleep_us(10);
+                read_register(CREDITS, credits);
+            end
+            read_register(FREE_CONTEXTS, free);
+            $display("store filled %0.1f us after the first post", ($realtime - started) / 1000.0);
+            if (credits[11:0] != 12'd0 || free[9:0] != 10'd0)
+                fail("store not full or pool not empty before the port returned");
+
+            // port 1 back, then port 0 lost with its clock stopped
+            loss_time = started + FILL_REPLY_DELAY + 60000.0;
+            while ($realtime < loss_time - 100000.0)
+                #100;
+            phy.set_link_mode(1, 0);
+            wait_live_ports(4'b0011, 60);
+            arm_trace;
+            sleep_us(20);
+            while ($realtime < loss_time - 4000.0)
+                #100;
+            check_full(read_cycle);
+            add_loss(0, 1);
+            sleep_us(150);
+            read_trace("link_loss_worst_context.txt", 0);
+            report_trace_losses;
+
+            // the snapshot: every context on port 0, one queue holding the store
+            bound        = -1;
+            deep_context = -1;
+            deep_count   = 0;
+            other_queues = 0;
+            for (record = 0; record < trace_count && record < 16384; record = record + 1) begin
+                value = trace_records[record];
+                if (value[107:103] == 5'h10)
+                    bound = value[39:31];
+                if (value[107:103] == 5'h14) begin
+                    if (value[61:50] > deep_count) begin
+                        other_queues = other_queues + deep_count;
+                        deep_context = value[70:62];
+                        deep_count   = value[61:50];
+                    end else
+                        other_queues = other_queues + value[61:50];
+                end
+            end
+            $display("worst context: context %0d holds %0d requests, the other %0d contexts on port 0 hold %0d",
+                     deep_context, deep_count, bound - 1, other_queues);
+            if (bound != contexts)
+                fail("not every context was bound on the lost port");
+            if (deep_count != 2048 || other_queues != 0)
+                fail("one context does not hold the whole store");
             account_losses(read_cycle, -1, 0);
             restore_ports;
         end
@@ -4565,6 +4822,7 @@ module tb_dci_top;
             "link_loss_full":  run_link_loss_full;
             "pll_lock_loss":   run_pll_lock_loss;
             "link_loss_worst": run_link_loss_worst;
+            "link_loss_worst_context": run_link_loss_worst_context;
             "halt_storm":      run_halt_storm;
             default:           fail("unknown scenario");
         endcase
