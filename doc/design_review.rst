@@ -444,10 +444,15 @@ The findings are listed below.
      - Budget derived again (specification, section 7.1). The migration is
        redesigned if the run misses the limit. Full-length run 3 measured
        the last MOVE 52.90 us after the loss at 280 contexts, with all 280
-       contexts and 2,048 of 2,048 requests moved and the trace replayed, so
-       no redesign is needed.
+       contexts and 2,048 of 2,048 requests moved and the trace replayed.
+       The budget's worst case, one context holding all 2,048 requests,
+       presented its last MOVE 68.58 us after the loss against a serial sum
+       of 87.7 us, so no redesign is needed
+       (``runs/link_loss_worst_context.md``).
      - ``tests/full/top_link_loss_worst.f``, a full-length run of exactly
-       this case at 280 with every move traced and replayed
+       this case at 280 with every move traced and replayed, and
+       ``tests/full/top_link_loss_worst_context.f`` with one context
+       holding the whole store
 
 1.6 Faults open at release 1.0
 ------------------------------

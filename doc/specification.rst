@@ -246,15 +246,36 @@ margin against 100 us                                                         23
 At 256 contexts the same sum is 2,048 + 6 x 256 + 100 = 3,684 cycles
 (73.7 us). A context holding fewer than two requests costs eight cycles, up
 to two more than n + 6, so the sum is largest when one context holds every
-request: 279 x 8 + 2,054 + 100 = 4,386 cycles (87.7 us), still within the
-limit. The full-length run ``tests/full/top_link_loss_worst.f`` measures
-this case at 280 contexts.
+request and every other context none: 279 x 8 + 2,054 + 100 = 4,386 cycles
+(87.7 us), still within the limit.
 
-Full-length run 3 measured the case at 280 contexts with every descriptor in
-a context queue. LINK came 0.72 us after the loss and the last MOVE 52.90 us
-after it. The walk runs ahead of the queue unit, so only the n + 2 cycles of
-each move are in series, 2,048 + 2 x 280 = 2,608 cycles (52.2 us) from the
-LINK record. The budget above keeps the serial sum, which no run has reached.
+A move ends when the queue unit presents its last MOVE record, because the
+unit takes no other operation until then. The MOVE records of one walk all
+carry the stamp of the MOVE command, and record k of the walk is presented
+at that stamp plus 2 + k, so the last record of a walk of n requests follows
+its stamp by n + 1 cycles. The runs measure the bound to that cycle.
+
+Both ends of the budget were run at 280 contexts, with 2,048 descriptors in
+use, the pool empty, every context bound on port 0 and port 0 lost with its
+RXC stopped. The figures are given below, from
+``runs/link_loss_worst_context.md``.
+
+===================================  ======================================  ===========  ===========  =========
+Case                                 Manifest                                Serial sum   Last MOVE    Stamp
+===================================  ======================================  ===========  ===========  =========
+every context holding 7 or 8         ``tests/full/top_link_loss_worst.f``    76.6 us      53.06 us     52.90 us
+requests
+one context holding 2,048, the       ``tests/full/top_link_loss_worst_``     87.7 us      68.58 us     27.60 us
+other 279 none                       ``context.f``
+===================================  ======================================  ===========  ===========  =========
+
+In the second case LINK came 68 cycles after the loss. The walk runs ahead
+of the queue unit, and the 280 MIGRATE operations followed each other every
+3 to 5 cycles, 1,302 cycles from the first to the last, so an empty move
+costs about 4.7 cycles in series against 8 in the budget. The move of the
+last context then held the queue unit for 2,049 cycles (41.0 us). The total
+of 3,429 cycles leaves 31.4 us to the limit, so the migration needs no
+redesign.
 
 8 Port losses between binding core and ports
 ============================================

@@ -804,6 +804,25 @@ halt storm, releases of all 280 contexts              within 157.78 us        on
                                                                               200 us
 ====================================================  ======================  ================
 
+Those bounds took each MOVE at its stamp. The link-loss manifests were run
+again with MOVE records taken at their presentation cycle (3.6), together
+with ``link_loss_worst_context`` (``runs/link_loss_worst_context.md``). The
+figures of that run are given below. No capture lost a record in any
+group.
+
+====================================================  ======================  ================
+Figure                                                Measured                Target
+====================================================  ======================  ================
+loss to last MOVE presented, store full               12.44 to 13.36 us       100 us
+loss to last MOVE presented, every context on the     53.06 us                100 us
+lost port
+loss to last MOVE presented, one context holding      68.58 us                100 us
+the whole store
+loss to last MOVE presented, long run of 20 losses    at most 11.04 us        100 us
+records lost, any group, any link-loss capture        0                       0 of LINK,
+                                                                              MIGRATE, MOVE
+====================================================  ======================  ================
+
 The checks below were seen to fail on a bad input.
 
 ==========================================  =====================================================
@@ -844,6 +863,9 @@ SDRAM cycles on an unlocked clock (3.7)     a memory PLL loss with a fast clock,
 window replay (5.3)                         a window with one context bit of an ENQUEUE
                                             flipped, an empty and a missing list, and two
                                             overlapping windows
+migration records lost (3.3)                copy forcing the full flag of the queue FIFO of the
+                                            trace unit high for 2 us during a MOVE walk
+last MOVE at its presentation (3.6)         copy taking each MOVE at its stamp
 ==========================================  =====================================================
 
 8 Limits
@@ -883,5 +905,6 @@ The testbench leaves the following out.
 * Not yet seen to fail on a bad input: the bridge contention probe and the
   byte-enable and unknown-data checks, SDRAM tRP, tRC, tRRD, tRFC, tMRD,
   setup, hold and power-up wait, the frame header, binding and remote-overwrite
-  checks of the targets, a second completion of a tag, and the 2 us and
-  100 us bounds of the link-loss scenarios.
+  checks of the targets, a second completion of a tag, the 2 us and
+  100 us bounds of the link-loss scenarios, and the comparison of the lost
+  records by group with ``TRACE_LOST``.

@@ -227,10 +227,10 @@ Before this order, a due LOST record went ahead of the queue FIFO. The
 binding core can commit one operation a cycle during a MOVE walk, for example
 lookups that join a wait list, which push no queue command. A capture that
 had already lost port records then gave one slot of the queues in every 17
-records to a LOST record, and the queue FIFO overflowed. The capture scenario of ``trace_capture_smoke``
-with both sources writing every cycle and the ports overloaded lost 52 of 601
-queue records in that way, and loses none with the order of 4.2
-(``runs/link_loss_worst_context.md``).
+records to a LOST record, and the queue FIFO overflowed. The capture of
+``trace_capture_smoke`` in which both sources write every cycle and the ports
+are overloaded lost 52 of 601 queue records in that way, and loses none with
+the order of 4.2 (``runs/link_loss_worst_context.md``).
 
 5 Buffer and readback
 =====================
@@ -275,7 +275,10 @@ asynchronously, since the gate is closed during reset.
 
 Out of context the unit takes 2,189 LUT4, 108 carry cells, 81 distributed
 RAMs of 16 x 4, 1,658 flip-flops and 24 block RAMs. It closes at 78.5 MHz or
-better on three placement seeds against the 67 MHz target. The customer's
+better on three placement seeds against the 67 MHz target. The merge order of
+4.2 added 22 LUT4 to the synthesis of the unit (1,717 to 1,739 with the
+present cell wrappers), and one heap-placer seed of the unit closed at
+68.79 MHz against 71.85 MHz before (``runs/link_loss_worst_context.md``). The customer's
 estimate of 4,500 LUT and 30 block RAMs is shared with the host bridge and
 the register bus, so the unit takes about two thirds of the LUT share and
 four fifths of the block RAM share.

@@ -84,7 +84,10 @@ the release run, `make full` on a clean checkout of commit c2ed45e
 1.0 (commit 357bac3, 256 contexts) is recorded in `runs/release_1_0.md`.
 The commits after c2ed45e change documents, run records, the order of the
 CI testbenches and the planted-fault runner, which now runs its rows side
-by side; none of them changes the design, its constraints or `make full`.
+by side, and add a full-length link-loss manifest to `make full`. One of
+them changes the design: the trace capture unit serves the binding core
+and the queues ahead of every LOST record (`runs/link_loss_worst_context.md`),
+and no place and route of the whole design was run after it.
 
 ### 4.1 Met
 
@@ -112,6 +115,8 @@ by side; none of them changes the design, its constraints or `make full`.
 | Request rate | 0.999 M completions a second of 128-byte requests over 4,096 targets | release run |
 | Bursts at one bucket | four bursts of 1,024 looked up at 49.4, 49.3, 49.4 and 23.4 M a second over 1.000 M requests a second of background, each against 10 M; the 4-target burst hits on every lookup and is held to the queue unit's enqueue rate; 35 snapshot windows replay | release run, K4, K7 |
 | Link loss | with 2,048 descriptors in use and all 280 contexts bound, each of four kinds: last move at most 13.20 us after the loss; two ports in turn 20.78 us; during a snapshot 27.00 us; all four lost, 48.18 us after one returns; twenty losses at most 11.16 us; every binding on the lost port (review finding M5) 52.90 us, 2,048 of 2,048 requests moved; bound 100 us, every move accounted for in the trace and replayed | release run |
+| Worst migration | one context on the lost port holding all 2,048 requests and the other 279 none: last MOVE presented 68.58 us after the loss against the serial budget of 87.7 us, 2,048 of 2,048 moved, the trace replayed; every context holding 7 or 8 requests, 53.06 us at presentation (52.90 us at the stamp) | `tests/full/top_link_loss_worst_context.f`, `runs/link_loss_worst_context.md` |
+| Migration records never lost | LINK, MIGRATE, MOVE and every other record of the binding core and the queues are served ahead of LOST, host and port records, so none can be lost while a capture runs; the 33 captures of the link-loss manifests lost 0 records in every group; a capture made to lose MOVE records fails | `doc/spec/trace_capture.rst` section 4.5, `runs/link_loss_worst_context.md` |
 | Idle-halt storm | 280 contexts bound go idle together: 280 HALT frames, 280 RELEASE and 280 FREE records, the pool refills, the trace replays | release run |
 | Protocol models | transport 2,592,742 states, hash pipeline 1,521,524 states, port flow 73,470 states, all pass | `make model`, `doc/spec/models.rst`, `runs/halt_event_room.md` |
 | Python model | 150 pytest tests, each rule with a stream that must fail | `make test-model` |
@@ -194,10 +199,10 @@ listed here with its reason.
 | 8 | The gaps between the snapshot windows of the bucket bursts (6% to 17% of each burst's cycles) are not replayed, and the burst of the request-rate scenario is captured with the binding class only | readback runs at about 7.5 records a microsecond against 6.5 written (K4, `runs/full_length_run3.md`) |
 | 9 | Two HALT_ACKs are never accepted in the same cycle | the binding core takes one event a cycle, so review case R7 is covered only with the events presented together |
 | 10 | In-band link status is read only between frames | RGMII carries status in the interframe gap; the 2 us bound assumes the PHY ends a frame when it loses link |
-| 11 | Trace records from the host interface and the ports can be lost when a source writes more often than every fifth cycle | each of these sources has a one-record holding register; losses are counted in LOST records (`doc/spec/trace_capture.rst`) |
-| 12 | A migration holds the queue unit for up to 2,050 cycles while it walks the moved list | each moved request writes its MOVE record |
+| 11 | Trace records from the host interface and the ports (REJECT, TX_HEADER and RX_HEADER) can be lost when a source writes more often than every fifth cycle, or while the binding core and the queues fill both merge slots | each of these sources has a one-record holding register and shares the slots left by the binding core and the queues, whose records are never lost; losses are counted in LOST records and, in the top-level testbench, by group (`doc/spec/trace_capture.rst`, section 4.5) |
+| 12 | A migration holds the queue unit for up to 2,050 cycles while it walks the moved list, 41.0 us of the 68.58 us of the worst migration run | each moved request writes its MOVE record (`runs/link_loss_worst_context.md`) |
 | 13 | The external trace trigger never fires | the board has no trigger pin, so `trigger_in` is tied low |
-| 14 | The worst link-loss migration was run with every context on the lost port holding requests, not with one context holding all 2,048 | the serial budget of that case is 87.7 us of 100 us (specification, section 7.1); the run made is 52.90 us in full-length run 3 |
+| 14 | The Python model checks the 100 us migration bound at the stamps of the MOVE records, which precede their presentation by up to 2,049 cycles in a walk of 2,048 requests, and the cross-check of the presentation cycle reads inside the engine | every MOVE record of a walk carries the stamp of its MOVE command; the top-level testbench takes each MOVE at its stamp plus 2 + k and checks it against a probe of the queue trace port, which is left out under `NETLIST` (`doc/spec/testbench.rst`, section 3.6) |
 | 15 | The hash pipeline uses 21 EBR against 16 estimated, and the host and trace group more LUT4 than the 4,500 estimated | the wait store and the waiting-bucket FIFO were not in the estimate, and the trace unit writes two records a cycle (section 4.2) |
 | 16 | The hash pipeline model takes up to 191 s of its 300 s limit (134 s in the last run, `runs/halt_event_room.md`) and leaves out trace records, the snapshot, more than one bucket and REWIND | a larger size runs past five minutes (`doc/spec/models.rst`) |
 | 17 | The netlist smoke test runs the smoke scenario only, in two states and without timing, and under NETLIST the testbench leaves out its bus contention probe, the crossing checks at the FIFO ports, the engine cycle count check, the memory PLL lock loss, and the checks of the transmit and bridge pins before the first frame and through a bridge reset | the netlist is simulated in Verilator for speed, and those checks reach inside the design (`runs/netlist_coverage.md`) |
