@@ -279,6 +279,13 @@ lost, and the file is written with the configuration line of the reference
 model and then one record of 27 hexadecimal digits a line.
 The runner then replays it with the reference model.
 
+A probe on the trace unit counts every record that it drops, by the group of
+the record's kind (binding, queue, port and snapshot), from the start of each
+capture. Every link-loss scenario prints these counts for each capture, and
+fails when their sum differs from ``TRACE_LOST`` or when a LINK, MIGRATE or
+MOVE record, or a FREE of a context HALTING on a lost port, was dropped. The
+probe reads inside the engine and is left out under ``NETLIST``.
+
 3.4 Four states
 ---------------
 
@@ -305,7 +312,16 @@ The full-length link-loss scenarios replay the captured records in the order
 of the model (by cycle, then binding, queue and port group). Each MIGRATE of
 a lost port takes over the queue count of its old context, as last given by
 SNAP_QUEUE, ENQUEUE or COMPLETE, and the MOVE records must then follow in
-migration order until that count is used up. The checks are the following.
+migration order until that count is used up.
+
+Every MOVE record of one walk carries the stamp of its MOVE command, and
+record k of the walk is presented to the trace unit at that stamp plus
+2 + k (request queue specification, section 5). Every bound below takes a
+MOVE at that cycle, not at its stamp, because the queue unit takes no other
+operation until the walk ends. These scenarios and ``link_loss`` print the
+stamp and the presentation cycle of the last MOVE of each capture, and fail
+when the presentation cycle differs from the cycle in which the probe of 3.3
+saw the last MOVE presented. The checks are the following.
 
 =================================  ===================================================================
 Check                              Fails when
@@ -568,6 +584,12 @@ Scenario                Traffic and checks
                         RXC stopped, and every context and request moves to port 1. The capture is
                         checked as in 3.6, the snapshot must show N contexts bound on port 0, and
                         the last MIGRATE or MOVE must follow the loss within 100 us.
+``link_loss_worst_``    as ``link_loss_worst``, but N - 1 keys first take one request each, which
+``context``             completes at once, and their contexts stay bound with empty queues under an
+                        idle time of 3 ms. The last key then takes all 2,048 requests with every
+                        reply held, so its context, the last one walked, holds the whole store.
+                        The snapshot must show N contexts on port 0, one queue of 2,048 and no
+                        other request, and the capture is checked as in 3.6.
 ``halt_storm``          one 128-byte request to each of N keys with an idle time of 200 us. The pool
                         must be empty before the first context can go idle, every context must then
                         be released within one idle time of the first release, send HALT and be
@@ -782,6 +804,25 @@ halt storm, releases of all 280 contexts              within 157.78 us        on
                                                                               200 us
 ====================================================  ======================  ================
 
+Those bounds took each MOVE at its stamp. The link-loss manifests were run
+again with MOVE records taken at their presentation cycle (3.6), together
+with ``link_loss_worst_context`` (``runs/link_loss_worst_context.md``). The
+figures of that run are given below. No capture lost a record in any
+group.
+
+====================================================  ======================  ================
+Figure                                                Measured                Target
+====================================================  ======================  ================
+loss to last MOVE presented, store full               12.44 to 13.36 us       100 us
+loss to last MOVE presented, every context on the     53.06 us                100 us
+lost port
+loss to last MOVE presented, one context holding      68.58 us                100 us
+the whole store
+loss to last MOVE presented, long run of 20 losses    at most 11.04 us        100 us
+records lost, any group, any link-loss capture        0                       0 of LINK,
+                                                                              MIGRATE, MOVE
+====================================================  ======================  ================
+
 The checks below were seen to fail on a bad input.
 
 ==========================================  =====================================================
@@ -822,6 +863,9 @@ SDRAM cycles on an unlocked clock (3.7)     a memory PLL loss with a fast clock,
 window replay (5.3)                         a window with one context bit of an ENQUEUE
                                             flipped, an empty and a missing list, and two
                                             overlapping windows
+migration records lost (3.3)                copy forcing the full flag of the queue FIFO of the
+                                            trace unit high for 2 us during a MOVE walk
+last MOVE at its presentation (3.6)         copy taking each MOVE at its stamp
 ==========================================  =====================================================
 
 8 Limits
@@ -861,5 +905,6 @@ The testbench leaves the following out.
 * Not yet seen to fail on a bad input: the bridge contention probe and the
   byte-enable and unknown-data checks, SDRAM tRP, tRC, tRRD, tRFC, tMRD,
   setup, hold and power-up wait, the frame header, binding and remote-overwrite
-  checks of the targets, a second completion of a tag, and the 2 us and
-  100 us bounds of the link-loss scenarios.
+  checks of the targets, a second completion of a tag, the 2 us and
+  100 us bounds of the link-loss scenarios, and the comparison of the lost
+  records by group with ``TRACE_LOST``.
