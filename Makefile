@@ -23,7 +23,7 @@ LEGAL_CONTEXTS := 256
 TOP_TESTS   := $(sort $(wildcard tests/top/*.f))
 CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 
-.PHONY: ci ci-simulation ci-implementation constraints lint check-io check-hold check-crossing \
+.PHONY: ci ci-simulation ci-cosimulation ci-implementation constraints lint check-io check-hold check-crossing \
         test-model test-host test-responder test-shell test-unit test-top test-cells synth pack mutants model full \
         netlist-smoke coverage unit-sizes ooc-units responder responder-smoke responder-rate responder-veth cosim \
         test-cosim cosim-full clean FORCE
@@ -31,25 +31,26 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 # ----------------------------------------------------------------------------
 # continuous integration
 # ----------------------------------------------------------------------------
-# Synthesis takes about as long as every simulation together, so the two
-# groups run side by side. Each group keeps its own order.
+# Three groups run side by side, each in its own order: the testbenches, the
+# co-simulation, and synthesis followed by the planted faults.
 ci:
 	$(MAKE) constraints lint check-io responder-smoke test-responder
-	$(MAKE) -j2 --output-sync=recurse ci-simulation ci-implementation
-	$(MAKE) mutants
+	$(MAKE) -j3 --output-sync=recurse ci-simulation ci-cosimulation ci-implementation
 
 # The testbenches run in one pool of eight. One top-level test goes first to
 # start the long build that the others share, the unit and cell tests run
-# while it builds, and the other top-level tests follow. The co-simulation
-# scenarios come last.
+# while it builds, and the other top-level tests follow.
 ci-simulation:
 	$(MAKE) test-model test-host test-shell
 	TEST_JOBS=8 $(PYTHON) tests/run_tests.py $(firstword $(TOP_TESTS)) $(UNIT_TESTS) $(CELL_TESTS) \
 	    $(wordlist 2,$(words $(TOP_TESTS)),$(TOP_TESTS))
+
+ci-cosimulation:
 	$(MAKE) test-cosim
 
 ci-implementation:
 	$(MAKE) synth pack check-hold
+	$(MAKE) mutants
 
 constraints:
 	$(PYTHON) constraints/pin_plan.py --check
