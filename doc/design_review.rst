@@ -625,3 +625,101 @@ given a test or run first, then a fix. They are listed below.
        packed netlist shows ``CEOMUX`` at 1 in all 32 data I/O cells.
      - ``make pack`` read with the I/O cell reader, ``host_bridge_smoke``,
        the top-level scenarios, ``runs/bridge_pin_reset.md``
+
+1.7 Host software review
+------------------------
+
+The host library, the target responder and the co-simulation harness were
+reviewed before their code by working host programs, responder cases and
+co-simulated runs through their plan. Four serious and two minor faults
+were found, each fixed in the plan before the code was written. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The target keeps each key's newest binding number. After a core
+       reset the engine's counter restarts at 0, so the first CONNECT to a
+       key seen before (binding 0 against 987) is dropped as stale, resent
+       every retransmit time and failed with status 2 at the retry limit. At
+       a million bindings a second the 32-bit counter wraps in about 72
+       minutes, and every key then looks stale without any reset.
+     - high
+     - Binding numbers compare in serial-number arithmetic (the signed
+       32-bit difference) in the responder, the interface document (section
+       5.4) and the testbench's target model. The responder forgets every
+       key on command, and the host tool and the co-simulation scenarios
+       send that command at every core reset.
+     - ``tests/responder/test_responder.py`` (wrap and forget cases),
+       ``tests/top/top_phy_target_model.f`` (the target model across the
+       wrap), co-simulation scenario ``core_reset``, which also fails as
+       planted without the forget command (``runs/cosim.md``)
+   * - H2
+     - A trace readback of 4,097 words is cut after 1,500 by a bridge
+       pulse. A link that passes only words leaves the parser expecting
+       2,597 trace words, so the next completion is taken as trace data, its
+       tag is never reported, and the trace file holds garbage. Words written
+       while the bridge chip is in reset vanish.
+     - high
+     - Bridge sessions are part of the link contract. The co-simulation
+       socket reports each session and holds words written while
+       ``usb_reset_n`` is low, one command per write. On a new session the
+       protocol layer drops the partial group, and the engine API reports
+       the commands in flight as lost, marks the capture gap and reads
+       ``CREDITS`` again.
+     - ``tests/host/test_link.py``, ``tests/host/test_engine.py`` (sessions,
+       cut commands, cut readback), ``tests/host/test_protocol.py``
+       (``new_session``), co-simulation scenario ``bridge_reset``
+   * - H3
+     - With the PHY target model replaced by frame sockets, the PHY pins are
+       undriven: the interrupt pin reads active and BMSR reads link down, so
+       no port comes up. The PHY reset time of 11 ms takes hours of
+       Verilator time, and a link loss cannot be provoked.
+     - high
+     - The harness keeps the PHY half of the PHY target model, under the
+       library's control, with the testbench's short PHY reset time. Only
+       the target rules move to the responder.
+     - co-simulation scenario ``link_loss``: a port lost by link mode 4,
+       every key seen on a newer binding on another port, every request
+       delivered, the trace replayed (``runs/cosim.md``)
+   * - H4
+     - No register resets the core. A program stopped with 1,500 requests
+       posted and no doorbell leaves them behind. The next program's
+       doorbell releases them, their completions carry tags that it reuses,
+       and ``CREDITS`` reads 548.
+     - high
+     - A core bit in ``DOMAIN_RESET`` (bit 3), handled by the shell's reset
+       control block with the reset pin's sequence. The engine API's reset
+       uses it and waits for full ``FREE_CONTEXTS`` and ``CREDITS``.
+     - ``tests/top/top_domain_resets.f`` (the core bit in mid-traffic, an
+       access in the first cycle after it), ``top_domain_resets_mid_command.f``
+       (words behind the write), co-simulation scenarios ``core_reset`` and
+       ``two_hosts``
+   * - H5
+     - The plan's 107,000 DATA frames a second counted frame overhead twice
+       (line rate gives 114,300), and its 750,000 frames a second per port
+       held only with four ports live. With one lost, each of three carries
+       about 1.0 M frames a second each way.
+     - low
+     - Figures corrected before the rate programs were written.
+     - ``make responder-rate`` (met in memory), ``make responder-veth``
+       (4 KB writes met, the request mix missed, known issue),
+       ``runs/responder_rates.md``
+   * - H6
+     - A lockstep that waits for one answer per frame stops for good on a
+       frame that gets none (stale binding, drop setting, frame cut by a
+       transmit reset), and a delay in wall time never lets the retransmit
+       timer fire.
+     - low
+     - Zero or more answers per frame, each with a delay in design time,
+       placed on RGMII receive while design time runs on.
+     - co-simulation scenario ``answers``: every port's retransmissions at
+       least the frames the responder dropped, every request delivered
+       (``runs/cosim.md``)
