@@ -187,7 +187,8 @@ module dci_engine #(
     wire [5:0]   capture_class_mask;
     wire [1:0]   capture_trigger_source;
     wire [4:0]   capture_trigger_kind;
-    wire [12:0]  capture_count;
+    wire [31:0]  capture_count;
+    wire [12:0]  capture_peak;
     wire         capture_triggered;
     wire         capture_full;
     wire         capture_snapshot;
@@ -296,6 +297,7 @@ module dci_engine #(
         .capture_trigger_source      (capture_trigger_source),
         .capture_trigger_kind        (capture_trigger_kind),
         .capture_count               (capture_count),
+        .capture_peak                (capture_peak),
         .capture_triggered           (capture_triggered),
         .capture_full                (capture_full),
         .capture_lost                (capture_lost),
@@ -613,6 +615,7 @@ module dci_engine #(
         .trigger_in             (trigger_in),
         .snapshot_request       (snapshot_request),
         .capture_count          (capture_count),
+        .capture_peak           (capture_peak),
         .capture_triggered      (capture_triggered),
         .capture_full           (capture_full),
         .capture_snapshot       (capture_snapshot),

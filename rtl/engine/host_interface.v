@@ -64,7 +64,8 @@ module host_interface #(
     output reg  [5:0]   capture_class_mask,
     output reg  [1:0]   capture_trigger_source,
     output reg  [4:0]   capture_trigger_kind,
-    input  wire [12:0]  capture_count,
+    input  wire [31:0]  capture_count,
+    input  wire [12:0]  capture_peak,
     input  wire         capture_triggered,
     input  wire         capture_full,
     input  wire         capture_snapshot,
@@ -185,9 +186,11 @@ module host_interface #(
     reg          beat_loaded;
     wire [127:0] beat_data;
 
-    // trace readback
+    // trace readback, the record being sent and the one behind it
     reg          record_loaded;
     reg  [107:0] record;
+    reg          record_waiting;
+    reg  [107:0] record_next;
 
     // rejection completions
     reg  [15:0]  reject_tag [0:REJECT_DEPTH-1];
@@ -305,8 +308,11 @@ module host_interface #(
     end
 
     wire         record_word_load = (state == S_TRACE_WORDS) && record_loaded && response_free;
+    wire         record_sent = record_word_load && (word_select == 2'd3);
 
-    assign trace_read_ready = (state == S_TRACE_WORDS) && !record_loaded;
+    // The next record is taken while the current one is sent, so a group
+    // leaves at one word a cycle and the ready needs no upstream state.
+    assign trace_read_ready = (state == S_TRACE_WORDS) && !record_waiting;
 
     // ========================================================================
     // Register decode
@@ -439,8 +445,10 @@ module host_interface #(
                                      3'd0, capture_arm};
                 8'h11: local_read = {27'd0, capture_trigger_kind};
                 8'h12: local_read = {13'd0, capture_snapshot, capture_full, capture_triggered, 3'd0,
-                                     capture_count};
+                                     trace_unread};
                 8'h13: local_read = capture_lost;
+                8'h14: local_read = capture_count;
+                8'h15: local_read = {19'd0, capture_peak};
                 default: local_read = 32'd0;
             endcase
         end
@@ -659,6 +667,8 @@ module host_interface #(
             beat_loaded               <= 1'b0;
             record_loaded             <= 1'b0;
             record                    <= 108'd0;
+            record_waiting            <= 1'b0;
+            record_next               <= 108'd0;
             trace_read_request        <= 1'b0;
             trace_read_count          <= 13'd0;
         end else begin
@@ -887,17 +897,25 @@ module host_interface #(
 
                 S_TRACE_WORDS: begin
                     if (trace_read_valid && trace_read_ready) begin
-                        record        <= trace_read_data;
-                        record_loaded <= 1'b1;
+                        record_next    <= trace_read_data;
+                        record_waiting <= 1'b1;
                     end
+
+                    if (record_waiting && (!record_loaded || record_sent)) begin
+                        record         <= record_next;
+                        record_loaded  <= 1'b1;
+                        record_waiting <= 1'b0;
+                    end else if (record_sent) begin
+                        record_loaded <= 1'b0;
+                    end
+
                     if (record_word_load) begin
                         response_valid <= 1'b1;
                         response_data  <= record_word;
                         response_last  <= (records_left == 13'd1) && (word_select == 2'd3);
                         word_select    <= word_select + 1'b1;
                         if (word_select == 2'd3) begin
-                            record_loaded <= 1'b0;
-                            records_left  <= records_left - 1'b1;
+                            records_left <= records_left - 1'b1;
                             if (records_left == 13'd1)
                                 state <= S_HEADER;
                         end

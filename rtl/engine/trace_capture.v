@@ -25,7 +25,8 @@ module trace_capture (
     input  wire [4:0]   capture_trigger_kind,
     input  wire         trigger_in,
     output reg          snapshot_request,
-    output wire [12:0]  capture_count,
+    output wire [31:0]  capture_count,
+    output reg  [12:0]  capture_peak,
     output reg          capture_triggered,
     output wire         capture_full,
     output reg          capture_snapshot,
@@ -388,28 +389,57 @@ module trace_capture (
     end
 
     // ------------------------------------------------------------------------
+    // Ring occupancy
+    // ------------------------------------------------------------------------
+    // Both pointers count modulo 8,192, twice the ring, so a full ring and an
+    // empty one differ. The capture ends only when 4,096 records are unread.
+    reg  [31:0] write_count;
+    reg  [12:0] read_pointer;
+    reg         filled;
+
+    wire [12:0] unread = write_count[12:0] - read_pointer;
+
+    assign full          = unread == BUFFER_RECORDS;
+    assign capture_full  = filled;
+    assign capture_count = write_count;
+    assign trace_unread  = unread;
+
+    always @(posedge buffer_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            filled       <= 1'b0;
+            capture_peak <= 13'd0;
+        end else if (buffer_enable) begin
+            if (start) begin
+                filled       <= 1'b0;
+                capture_peak <= 13'd0;
+            end else begin
+                if ((state == STATE_CAPTURE || state == STATE_DRAIN) && full)
+                    filled <= 1'b1;
+                if (unread > capture_peak)
+                    capture_peak <= unread;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Merge, two records per cycle
     // ------------------------------------------------------------------------
-    reg  [12:0] write_count;
     reg  [4:0]  lost_spacing;
 
-    assign full          = write_count == BUFFER_RECORDS;
-    assign capture_full  = full;
-    assign capture_count = write_count;
     assign drained       = binding_empty && queue_empty && low_empty && held == {LOW_SOURCES{1'b0}}
                         && !trigger_pending && lost_pending == 32'd0
                         && lost_flags == {SOURCES{1'b0}};
 
     wire merging   = (state == STATE_CAPTURE || state == STATE_DRAIN) && !start && !full;
-    wire two_slots = write_count < BUFFER_RECORDS - 13'd1;
+    wire two_slots = unread < BUFFER_RECORDS - 13'd1;
 
     // A waiting LOST record takes only a free slot, except that it moves
     // ahead of the queue and port records once LOST_SPACING records have been
-    // written since the previous one, and in the last two slots. Losses are
-    // then reported under overload without crowding the buffer.
+    // written since the previous one, and in the last two free slots. Losses
+    // are then reported under overload without crowding the buffer.
     wire lost_waiting    = lost_pending != 32'd0;
     wire lost_urgent     = lost_waiting && (lost_spacing == LOST_SPACING
-                                            || write_count >= BUFFER_RECORDS - 13'd2);
+                                            || unread >= BUFFER_RECORDS - 13'd2);
     wire special_urgent  = trigger_pending || lost_urgent;
     wire special_relaxed = !trigger_pending && lost_waiting && !lost_urgent;
 
@@ -468,14 +498,14 @@ module trace_capture (
 
     always @(posedge buffer_clock or negedge reset_n) begin
         if (!reset_n) begin
-            write_count  <= 13'd0;
+            write_count  <= 32'd0;
             lost_spacing <= 5'd0;
         end else if (buffer_enable) begin
             if (start) begin
-                write_count  <= 13'd0;
+                write_count  <= 32'd0;
                 lost_spacing <= 5'd0;
             end else begin
-                write_count <= write_count + {11'd0, written};
+                write_count <= write_count + {30'd0, written};
                 if (write_lost)
                     lost_spacing <= 5'd0;
                 else if (lost_spacing < LOST_SPACING - 5'd1)
@@ -487,9 +517,8 @@ module trace_capture (
     end
 
     // ------------------------------------------------------------------------
-    // Trace buffer, even and odd records, four banks of 1,024
+    // Trace ring, even and odd records, four banks of 1,024
     // ------------------------------------------------------------------------
-    reg  [12:0]              read_pointer;
     reg  [12:0]              read_remaining;
     reg                      fetch_pending;
     reg                      fetch_zero;
@@ -525,11 +554,11 @@ module trace_capture (
     // ------------------------------------------------------------------------
     // Readback
     // ------------------------------------------------------------------------
-    assign read_busy    = read_remaining != 13'd0 || fetch_pending || trace_read_valid;
-    assign trace_unread = (read_pointer >= write_count) ? 13'd0 : write_count - read_pointer;
+    assign read_busy = read_remaining != 13'd0 || fetch_pending || trace_read_valid;
 
-    // Records past those written read as zero, so a record of kind 0 marks
-    // the end of the capture.
+    // A fetch with no record unread returns zero, a record of kind 0, and
+    // leaves the read pointer where it is, so it never passes a slot that
+    // the merge has yet to fill.
     always @(posedge buffer_clock or negedge reset_n) begin
         if (!reset_n) begin
             read_pointer     <= 13'd0;
@@ -553,9 +582,10 @@ module trace_capture (
 
                 fetch_pending <= fetch;
                 if (fetch) begin
-                    read_pointer <= read_pointer + 13'd1;
-                    fetch_zero   <= read_pointer >= write_count;
-                    fetch_bank   <= {read_pointer[0], read_pointer[11]};
+                    if (unread != 13'd0)
+                        read_pointer <= read_pointer + 13'd1;
+                    fetch_zero <= unread == 13'd0;
+                    fetch_bank <= {read_pointer[0], read_pointer[11]};
                 end
 
                 if (fetch_pending) begin

@@ -64,6 +64,7 @@ module host_interface_smoke;
     wire [1:0]   capture_trigger_source;
     wire [4:0]   capture_trigger_kind;
     reg  [12:0]  capture_count = 13'd0;
+    wire [31:0]  capture_written = {19'd0, capture_count};
     wire         trace_read_request;
     wire [12:0]  trace_read_count;
     reg          trace_read_valid = 1'b0;
@@ -131,7 +132,8 @@ module host_interface_smoke;
         .capture_class_mask          (capture_class_mask),
         .capture_trigger_source      (capture_trigger_source),
         .capture_trigger_kind        (capture_trigger_kind),
-        .capture_count               (capture_count),
+        .capture_count               (capture_written),
+        .capture_peak                (13'h1ABC),
         .capture_triggered           (1'b0),
         .capture_full                (1'b0),
         .capture_snapshot            (1'b0),
@@ -249,6 +251,7 @@ module host_interface_smoke;
     // ========================================================================
     integer records_pending = 0;
     integer records_sent = 0;
+    integer trace_steady = 0;
 
     always @(posedge clock)
         if (trace_read_request)
@@ -261,7 +264,7 @@ module host_interface_smoke;
             records_sent = records_sent + 1;
             records_pending = records_pending - 1;
         end
-        trace_read_valid = (records_pending > 0) && ($random(seed) & 1);
+        trace_read_valid = (records_pending > 0) && (trace_steady || ($random(seed) & 1));
         trace_read_data  = {5'h0D, records_sent[31:0], 71'h55_AAAA_AAAA_0000_0000 | records_sent};
         #2 record_taken = trace_read_valid && trace_read_ready;
     end
@@ -282,12 +285,22 @@ module host_interface_smoke;
     integer     group_left = 0;
     integer     upstream_stall = 0;
     integer     upstream_words = 0;
+    integer     cycles = 0;
+    integer     trace_header_cycle = 0;
+    integer     trace_word_cycle = 0;
+
+    always @(posedge clock)
+        cycles = cycles + 1;
 
     always @(negedge clock) begin
-        upstream_ready = upstream_stall ? 1'b0 : (($random(seed) & 7) != 0);
+        upstream_ready = upstream_stall ? 1'b0 : trace_steady ? 1'b1 : (($random(seed) & 7) != 0);
         #1;
         if (upstream_valid && upstream_ready) begin
             upstream_words = upstream_words + 1;
+            if (group_left == 0 && upstream_data[31:28] == 4'h4)
+                trace_header_cycle = cycles;
+            else if (group_left != 0 && group_header[31:28] == 4'h4)
+                trace_word_cycle = cycles;
             if (group_left == 0) begin
                 group_header = upstream_data;
                 case (upstream_data[31:28])
@@ -665,6 +678,32 @@ module host_interface_smoke;
         capture_count = 13'd0;
         send(32'h7000_0005);
         check_data(32'h4000_0000);
+
+        // a long trace read leaves at one word a cycle when nothing waits
+        trace_steady = 1;
+        capture_count = 13'd300;
+        send(32'h7000_0100);
+        check_data(32'h4000_0100);
+        for (i = 3; i < 259; i = i + 1) begin
+            check_data({20'd0, 5'h0D, i[31:25]});
+            check_data({i[24:0], 7'h55});
+            check_data(32'hAAAA_AAAA);
+            check_data(i);
+        end
+        $display("host_interface_smoke: 256 trace records in %0d cycles after their header",
+                 trace_word_cycle - trace_header_cycle);
+        if (trace_word_cycle - trace_header_cycle > 4 * 256 + 8) begin
+            $display("ERROR trace readback slower than one word a cycle");
+            errors = errors + 1;
+        end
+        trace_steady = 0;
+        capture_count = 13'd0;
+        read_register(16'h0012, 32'h0000_0000);
+        capture_count = 13'd17;
+        read_register(16'h0012, 32'h0000_0011);
+        read_register(16'h0014, 32'h0000_0011);
+        read_register(16'h0015, 32'h0000_1ABC);
+        capture_count = 13'd0;
 
         // memory_port may answer a read at any rate
         random_memory = 0;

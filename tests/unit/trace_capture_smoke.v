@@ -9,6 +9,8 @@ module trace_capture_smoke;
     // ------------------------------------------------------------------------
     localparam SOURCES = 7;
     localparam LIMIT   = 16384;
+    localparam KEPT    = 32768;
+    localparam RING    = 4096;
 
     integer seed;
     integer errors;
@@ -38,7 +40,8 @@ module trace_capture_smoke;
     reg  [4:0]   capture_trigger_kind = 5'h0C;
     reg          trigger_in = 1'b0;
     wire         snapshot_request;
-    wire [12:0]  capture_count;
+    wire [31:0]  capture_count;
+    wire [12:0]  capture_peak;
     wire         capture_triggered;
     wire         capture_full;
     wire         capture_snapshot;
@@ -70,6 +73,7 @@ module trace_capture_smoke;
         .trigger_in             (trigger_in),
         .snapshot_request       (snapshot_request),
         .capture_count          (capture_count),
+        .capture_peak           (capture_peak),
         .capture_triggered      (capture_triggered),
         .capture_full           (capture_full),
         .capture_snapshot       (capture_snapshot),
@@ -198,7 +202,7 @@ module trace_capture_smoke;
     // ------------------------------------------------------------------------
     // Readback
     // ------------------------------------------------------------------------
-    reg [107:0] buffer [0:8191];
+    reg [107:0] buffer [0:KEPT-1];
     integer     buffer_count;
     integer     signature;
 
@@ -210,7 +214,8 @@ module trace_capture_smoke;
         if (trace_read_valid && trace_read_ready) begin
             if (!reading)
                 fail("readback returned more records than asked");
-            buffer[buffer_count % 8192] = trace_read_data;
+            if (buffer_count < KEPT)
+                buffer[buffer_count] = trace_read_data;
             signature = signature * 31 + trace_read_data[31:0] + trace_read_data[63:32]
                       + trace_read_data[95:64] + trace_read_data[107:96];
             buffer_count = buffer_count + 1;
@@ -243,6 +248,41 @@ module trace_capture_smoke;
         end
     endtask
 
+    // reads what is unread in chunks until streaming is cleared
+    integer streaming;
+
+    task read_while_streaming;
+        integer chunk;
+        begin
+            while (streaming) begin
+                if (trace_unread != 0) begin
+                    chunk = 1 + ($random(seed) & 255);
+                    if (chunk > trace_unread)
+                        chunk = trace_unread;
+                    read_records(chunk, 0);
+                end else begin
+                    @(posedge clock);
+                    #1;
+                end
+            end
+        end
+    endtask
+
+    task stream_for;
+        input integer cycles;
+        begin
+            streaming = 1;
+            fork
+                begin
+                    repeat (cycles) @(posedge clock);
+                    #1;
+                    streaming = 0;
+                end
+                read_while_streaming;
+            join
+        end
+    endtask
+
     task read_all;
         input integer stall;
         integer chunk;
@@ -271,6 +311,8 @@ module trace_capture_smoke;
         begin
             if (buffer_count != capture_count)
                 fail("readback count differs from capture_count");
+            if (buffer_count > KEPT)
+                fail("more records than the testbench keeps");
             record = buffer[0];
             if (record[107:103] != 5'h1F || record[2:0] != trigger_code || record[70:3] != 0)
                 fail("first record is not the TRIGGER record");
@@ -379,6 +421,7 @@ module trace_capture_smoke;
         errors = 0;
         signature = 0;
         reading = 0;
+        streaming = 0;
         read_stall = 0;
         snapshot_requests = 0;
         snapshot_previous = 0;
@@ -487,6 +530,33 @@ module trace_capture_smoke;
             if (buffer[index][107:103] == 5'h0D || buffer[index][107:103] == 5'h0E)
                 fail("a masked header record was captured");
 
+        // ring: the readback frees slots while the capture runs, three times round
+        set_rates(24, 24, 8, 8);
+        arm(0, 6'h3F);
+        stream_for(40000);
+        if (capture_full || dut.state == 0)
+            fail("a capture read while it runs filled its ring");
+        disarm_and_wait;
+        read_all(0);
+        check_capture(0, 1, 1);
+        $display("trace_capture_smoke: ring of %0d, %0d records written, at most %0d held", RING,
+                 capture_count, capture_peak);
+        if (capture_count < 3 * RING || capture_peak == 0 || capture_peak >= RING / 2)
+            fail("the ring was not read round while the capture ran");
+
+        // ring filled by a reader that stops after its first turn
+        arm(0, 6'h3F);
+        stream_for(12000);
+        wait (capture_full);
+        repeat (20) @(posedge clock);
+        #1;
+        if (dut.state != 0 || trace_unread != RING || capture_peak != RING || capture_count <= RING)
+            fail("a stopped reader did not end the capture with a full ring");
+        $display("trace_capture_smoke: ring filled after %0d records, %0d unread", capture_count, trace_unread);
+        read_all(32);
+        check_capture(0, 0, 1);
+        capture_arm <= 1'b0;
+
         // force trigger under the force-only source, and a force before arming
         set_rates(20, 20, 0, 20);
         capture_force <= 1'b1;
@@ -517,7 +587,7 @@ module trace_capture_smoke;
     end
 
     initial begin
-        #(20 * 200000);
+        #(20 * 400000);
         $display("TEST FAILED (timeout)");
         $finish;
     end
