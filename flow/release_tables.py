@@ -246,12 +246,15 @@ FIGURES = [
     ("lookups", r"burst: (\d+) lookups of the burst keys in (\d+) cycles, ([\d.]+) M lookups a second"),
     ("drained", r"burst and background drained ([\d.]+) us after the burst"),
     ("burst", r"burst (\d): bucket ([0-9a-f]{3}), (\d+) targets"),
-    ("window", r"burst (\d) window (\d+): (\d+) records, cycles (\d+) to (\d+), (-?[\d.]+) to ([\d.]+) us after "
-               r"the first post"),
+    ("capture", r"burst (\d) capture: (\d+) records, cycles (\d+) to (\d+), (-?[\d.]+) to ([\d.]+) us after "
+                r"the first post"),
+    ("readback", r"burst (\d) readback: at most (\d+) of (\d+) records held, (\d+) full groups read in ([\d.]+) to "
+                 r"([\d.]+) us"),
+    ("burst whole", r"burst (\d): (\d+) of 1024 completions captured, (\d+) of (\d+) cycles from the first post to "
+                    r"the drain captured \(([\d.]+)%\)"),
     ("burst lookups", r"burst (\d): (\d+) lookups of the burst keys in (\d+) cycles, ([\d.]+) M lookups a second, "
                       r"(\d+) joined a wait list, (\d+) retries captured"),
-    ("burst drained", r"burst (\d): drained ([\d.]+) us after its first post, (\d+) requests left, (\d+) windows"),
-    ("burst drained", r"burst (\d): drained ([\d.]+) us after its first post, (\d+) requests left()"),
+    ("burst drained", r"burst (\d): drained ([\d.]+) us after its first post, (\d+) requests left"),
     ("background bursts", r"background during the bursts: ([\d.]+) M completions a second, (\d+) posted"),
     ("filled", r"store filled ([\d.]+) us after the first post"),
     ("at loss", r"at the loss: (\d+) descriptors in use, (\d+) contexts free, (\d+) DATA frames sent, "
@@ -297,8 +300,6 @@ REPORTS = [
 REPLAY = [
     ("replay", r"replay: PASS (\S+): (\d+) records, cycles (\d+) to (\d+), from (.+)"),
     ("replay failed", r"replay: FAIL (\S+)"),
-    ("windows", r"replay_windows: (\d+) windows, (\d+) of (\d+) cycles captured \(([\d.]+)%\), (\d+) failed"),
-    ("overlap", r"replay_windows: (\S+) cycles (\d+) to (\d+) overlap the window before"),
     (None, r"  bind \d+  hit \d+  wait .*"),
     (None, r"  at end: .*"),
     (None, r"  \d+ records before the snapshot were not replayed"),
@@ -337,7 +338,7 @@ def test_log(build, name):
             command = line[2:].split()
             if command[0].endswith("/simulation") or command[0] == "vvp":
                 section, simulated = "simulation", True
-            elif "dci_model.replay" in command or "tests/full/replay_windows.py" in command:
+            elif "dci_model.replay" in command:
                 section = "check"
             elif command[0] in ("verilator", "iverilog"):
                 section = "compile"
@@ -441,12 +442,11 @@ def summarize(name, figures, replays):
         parts.append("releases within %s us against an idle time of %s us" % values[:2])
     for unknown, in pick(figures, "unknown outputs"):
         parts.append("%s unknown control outputs" % unknown)
+    wholes = pick(figures, "burst whole")
+    if wholes:
+        parts.append("bursts captured whole in %s%% of their cycles" % listing(values[4] for values in wholes))
     passed = [values for kind, values in replays if kind == "replay"]
-    windows = [values for kind, values in replays if kind == "windows"]
-    if windows:
-        parts.append("%d windows replayed, %s failed" % (sum(int(values[0]) for values in windows),
-                                                          sum(int(values[4]) for values in windows)))
-    elif passed:
+    if passed:
         parts.append("%s replayed" % count(len(passed), "trace", "traces"))
     return "; ".join(parts) if parts else "no figures"
 
@@ -468,20 +468,24 @@ def full_length(build):
             notes.append("%s: %s" % (name, failure))
 
         # A burst row opens at its lookup figure, after the burst's own line
-        # where the scenario prints one.
-        burst = ["-", "-", "-"]
+        # and its capture lines where the scenario prints them.
+        burst, held, captured = ["-", "-", "-"], "-", "-"
         for kind, values in figures:
             if kind == "burst":
-                burst = [values[0], "0x" + values[1].upper(), values[2]]
+                burst, held, captured = [values[0], "0x" + values[1].upper(), values[2]], "-", "-"
+            elif kind == "readback":
+                held = values[1]
+            elif kind == "burst whole":
+                captured = values[4] + "%"
             elif kind in ("lookups", "burst lookups"):
                 lookups, cycles, rate = values[-3:] if kind == "lookups" else values[1:4]
                 waits = values[4] if kind == "burst lookups" else "-"
                 verdict = "met" if float(rate) >= 10.0 and lookups == "1024" else "NOT MET"
-                burst_rows.append([name] + burst + [lookups, cycles, rate, verdict, waits, "-", "-"])
+                burst_rows.append([name] + burst + [lookups, cycles, rate, verdict, waits, "-", captured, held])
             elif kind == "burst drained" and burst_rows and burst_rows[-1][1] == values[0]:
-                burst_rows[-1][-2:] = [values[1], values[3] or "-"]
+                burst_rows[-1][-3] = values[1]
             elif kind == "drained" and burst_rows and burst_rows[-1][0] == name:
-                burst_rows[-1][-2] = values[0]
+                burst_rows[-1][-3] = values[0]
         # With every port down the bound runs from the returning port's LINK.
         returns = pick(figures, "return")
         for values in pick(figures, "loss"):
@@ -507,7 +511,8 @@ def full_length(build):
     if burst_rows:
         text += ("\n\nEach burst is judged against ten million lookups a second.\n\n"
                  + table(["Manifest", "Burst", "Bucket", "Targets", "Lookups", "Cycles", "M lookups/s", "10 M/s",
-                          "Joined a wait list", "Drained after us", "Windows"], burst_rows))
+                          "Joined a wait list", "Drained after us", "Cycles captured", "Most records held"],
+                         burst_rows))
     if loss_rows:
         text += ("\n\nEach link loss is judged against the 100 us bound.\n\n"
                  + table(["Manifest", "Loss", "Port", "Kind", "LINK cause", "LINK after us", "Migrations",

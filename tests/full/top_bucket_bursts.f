@@ -2,10 +2,10 @@
 // top: tb_dci_top
 // timeout: 3600
 // arguments: +scenario=bucket_bursts +timeout_us=60000
-// check: python3 tests/full/replay_windows.py {out}/bucket_burst_1.windows
-// check: python3 tests/full/replay_windows.py {out}/bucket_burst_2.windows
-// check: python3 tests/full/replay_windows.py {out}/bucket_burst_3.windows
-// check: python3 tests/full/replay_windows.py {out}/bucket_burst_4.windows
+// check: env PYTHONPATH=model python3 -m dci_model.replay {out}/bucket_burst_1.txt
+// check: env PYTHONPATH=model python3 -m dci_model.replay {out}/bucket_burst_2.txt
+// check: env PYTHONPATH=model python3 -m dci_model.replay {out}/bucket_burst_3.txt
+// check: env PYTHONPATH=model python3 -m dci_model.replay {out}/bucket_burst_4.txt
 rtl/cells/model/cell_clock_gate.v
 rtl/cells/model/cell_sram_dc.v
 rtl/cells/model/cell_sram_sp.v

@@ -420,6 +420,8 @@ module tb_dci_top;
     localparam [15:0] TRACE_CONTROL      = 16'h0010;
     localparam [15:0] TRACE_STATUS       = 16'h0012;
     localparam [15:0] TRACE_LOST         = 16'h0013;
+    localparam [15:0] TRACE_WRITTEN      = 16'h0014;
+    localparam [15:0] TRACE_PEAK         = 16'h0015;
     localparam [15:0] PORT_COUNTERS      = 16'h0020;
     localparam [15:0] LINK_STATE         = 16'h0100;
     localparam [15:0] LINK_CAUSE         = 16'h0101;
@@ -655,7 +657,8 @@ module tb_dci_top;
     reg        memory_read_raw     [0:255];
     reg [31:0] memory_raw_words    [0:1023];
 
-    reg [107:0] trace_records [0:16383];
+    localparam  TRACE_KEPT = 65536;
+    reg [107:0] trace_records [0:TRACE_KEPT-1];
     integer    trace_count;
     integer    trace_groups;
     integer    trace_last_group;
@@ -788,7 +791,7 @@ module tb_dci_top;
                         if (record_words == 0 && word[31:12] != 20'd0)
                             fail("trace word 0 with upper bits set");
                         if (record_words == 3) begin
-                            if (trace_count < 16384)
+                            if (trace_count < TRACE_KEPT)
                                 trace_records[trace_count] = record;
                             trace_count = trace_count + 1;
                         end
@@ -1168,7 +1171,7 @@ module tb_dci_top;
             end
             if (trace_count - first_record != status[12:0])
                 fail("trace readback count differs from the status");
-            if (trace_count > 16384)
+            if (trace_count > TRACE_KEPT)
                 fail("more trace records than the testbench keeps");
             file = $fopen(file_name, "w");
             $fdisplay(file, "# configuration 0x%h", configuration);
@@ -3651,35 +3654,29 @@ module tb_dci_top;
     // next one starts, within the limit below, without a rejection.
     localparam BURST_DRAIN_LIMIT_US = 10000;
 
-    // A window is closed by a disarm once it holds this many records. A full
-    // buffer drops the records still waiting in the merge FIFOs, and the
-    // replay would then miss queue records of cycles it has already passed,
-    // so the window stops short of 4,096. Records are read in groups of 256
-    // below 2,048 records and of 64 above. Between two looks at the count the
-    // buffer can take one group read, the 2 us poll and a register round
-    // trip, at most about 14 us or 700 records at one record a cycle.
-    localparam BURST_WINDOW_RECORDS = 3072;
-
     integer    burst_tags [0:1023];
     reg        background_on;
     integer    burst_lookups;
     integer    burst_waits;
     integer    burst_retries;
+    integer    burst_completions;
     reg [31:0] burst_first_lookup;
     reg [31:0] burst_last_lookup;
 
     initial background_on = 1'b0;
 
     // Lookups of the burst keys are the BIND, HIT and WAIT records without
-    // the retry bit, retries those with it.
+    // the retry bit, retries those with it. Completions are the COMPLETE
+    // records of the burst tags.
     task automatic count_burst_records(input integer first_target, input integer targets);
         integer     record;
         integer     target;
+        integer     request;
         reg [107:0] value;
         reg [4:0]   kind;
         reg         burst_key;
         begin
-            for (record = 0; record < trace_count && record < 16384; record = record + 1) begin
+            for (record = 0; record < trace_count && record < TRACE_KEPT; record = record + 1) begin
                 value = trace_records[record];
                 kind  = value[107:103];
                 burst_key = 1'b0;
@@ -3696,6 +3693,10 @@ module tb_dci_top;
                     if (kind == 5'h03)
                         burst_waits = burst_waits + 1;
                 end
+                if (kind == 5'h0A)
+                    for (request = 0; request < 1024; request = request + 1)
+                        if (value[50:35] == burst_tags[request])
+                            burst_completions = burst_completions + 1;
             end
         end
     endtask
@@ -3719,99 +3720,127 @@ module tb_dci_top;
         end
     endtask
 
-    // The burst is captured in windows until it has drained. Each window is
-    // a capture of its own, starts with a snapshot and is replayed alone.
-    // Records are read back while the window runs, so the gap between two
-    // windows is only the last reads, the new arm and its snapshot. The list
-    // file names every window with its first and last cycle.
+    // The burst is captured whole, in one capture armed before its first
+    // post and disarmed once it has drained, and read back while it runs.
+    // The next trace read is sent as soon as the header of the one before
+    // arrives, so it waits in the command stream and the readback runs at
+    // the rate of the host interface whenever records are unread.
     task automatic capture_burst(input integer burst, input integer first_target, input integer targets,
                                  input [31:0] first_cycle, input realtime burst_time);
         integer     count;
         integer     left;
-        integer     window;
-        integer     list;
         integer     file;
         integer     record;
         integer     returned;
+        integer     previous;
+        integer     full_groups;
         reg [31:0]  status;
         reg [31:0]  lost;
+        reg [31:0]  written;
+        reg [31:0]  peak;
         reg [31:0]  low;
         reg [31:0]  high;
         reg [31:0]  cycle;
+        reg [31:0]  drain_cycle;
+        reg [31:0]  span;
+        reg [31:0]  covered;
         reg         done;
-        reg         close;
         reg [8*40-1:0] file_name;
+        realtime    header_time;
+        realtime    group_time;
+        realtime    fastest;
+        realtime    slowest;
         real        rate;
         begin
-            $sformat(file_name, "bucket_burst_%0d.windows", burst);
-            list   = $fopen(file_name, "w");
-            window = 0;
-            left   = 1024;
-            done   = 1'b0;
+            trace_count = 0;
+            previous    = 0;
+            full_groups = 0;
+            fastest     = 0.0;
+            slowest     = 0.0;
+            header_time = $realtime;
+            left        = 1024;
+            done        = 1'b0;
             while (!done) begin
-                window      = window + 1;
-                trace_count = 0;
-                close       = 1'b0;
-                if (window > 1)
-                    arm_trace;
-                while (!close) begin
-                    sleep_us(2);
-                    left = 0;
-                    for (count = 0; count < 1024; count = count + 1)
-                        if (phy.request_state[burst_tags[count]] == 1)
-                            left = left + 1;
-                    done = left == 0 || $realtime - burst_time > BURST_DRAIN_LIMIT_US * 1000.0;
-                    read_register(TRACE_STATUS, status);
+                read_trace_group(256, returned);
 
-                    // a window ends after its snapshot, never inside it
-                    if (status[12:0] >= BURST_WINDOW_RECORDS || done && status[16] && !status[18])
-                        close = 1'b1;
-                    else if (status[12:0] < BURST_WINDOW_RECORDS - 1024 && status[12:0] - trace_count >= 256)
-                        read_trace_group(256, returned);
-                    else if (status[12:0] - trace_count >= 64)
-                        read_trace_group(64, returned);
+                // two full groups in turn time the readback itself
+                if (returned == 256 && previous == 256) begin
+                    group_time = $realtime - header_time;
+                    if (full_groups == 0 || group_time < fastest)
+                        fastest = group_time;
+                    if (full_groups == 0 || group_time > slowest)
+                        slowest = group_time;
+                    full_groups = full_groups + 1;
                 end
+                header_time = $realtime;
+                previous    = returned;
+                if (returned == 0)
+                    sleep_us(1);
 
-                // disarm, then read what is left
-                write_register(TRACE_CONTROL, TRACE_MASK);
-                sleep_us(2);
-                read_register(TRACE_STATUS, status);
-                read_register(TRACE_LOST, lost);
-                returned = 1;
-                while (returned != 0)
-                    read_trace_group(256, returned);
-                if (lost != 0 || status[17])
-                    fail("trace capture lost records or filled");
-                if (trace_count != status[12:0])
-                    fail("trace readback count differs from the status");
-
-                $sformat(file_name, "bucket_burst_%0d_%0d.txt", burst, window);
-                file = $fopen(file_name, "w");
-                $fdisplay(file, "# configuration 0x%h", configuration);
-                low  = 32'hFFFF_FFFF;
-                high = 32'd0;
-                for (record = 0; record < trace_count && record < 16384; record = record + 1) begin
-                    $fdisplay(file, "%h", trace_records[record]);
-                    cycle = trace_records[record][102:71];
-                    if (cycle < low)
-                        low = cycle;
-                    if (cycle > high)
-                        high = cycle;
-                end
-                $fclose(file);
-                $fdisplay(list, "%0s %0d %0d", file_name, low, high);
-                $display("burst %0d window %0d: %0d records, cycles %0d to %0d, %0.1f to %0.1f us after the first post",
-                         burst, window, trace_count, low, high, $signed(low - first_cycle) * 0.02,
-                         $signed(high - first_cycle) * 0.02);
-                count_burst_records(first_target, targets);
+                left = 0;
+                for (count = 0; count < 1024; count = count + 1)
+                    if (phy.request_state[burst_tags[count]] == 1)
+                        left = left + 1;
+                done = left == 0 || $realtime - burst_time > BURST_DRAIN_LIMIT_US * 1000.0;
             end
-            $fclose(list);
+            drain_cycle = core_cycle;
+
+            // disarm, then read what is left
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            sleep_us(2);
+            read_register(TRACE_STATUS, status);
+            read_register(TRACE_LOST, lost);
+            read_register(TRACE_WRITTEN, written);
+            read_register(TRACE_PEAK, peak);
+            returned = 1;
+            while (returned != 0)
+                read_trace_group(256, returned);
+            if (lost != 0 || status[17])
+                fail("trace capture lost records or filled");
+            if (status[18])
+                fail("burst capture ended inside its snapshot");
+            if (trace_count != written)
+                fail("trace readback count differs from the records written");
+            if (trace_count > TRACE_KEPT)
+                fail("more trace records than the testbench keeps");
+
+            $sformat(file_name, "bucket_burst_%0d.txt", burst);
+            file = $fopen(file_name, "w");
+            $fdisplay(file, "# configuration 0x%h", configuration);
+            low  = 32'hFFFF_FFFF;
+            high = 32'd0;
+            for (record = 0; record < trace_count && record < TRACE_KEPT; record = record + 1) begin
+                $fdisplay(file, "%h", trace_records[record]);
+                cycle = trace_records[record][102:71];
+                if (cycle < low)
+                    low = cycle;
+                if (cycle > high)
+                    high = cycle;
+            end
+            $fclose(file);
+            $display("burst %0d capture: %0d records, cycles %0d to %0d, %0.1f to %0.1f us after the first post",
+                     burst, trace_count, low, high, $signed(low - first_cycle) * 0.02,
+                     $signed(high - first_cycle) * 0.02);
+            $display("burst %0d readback: at most %0d of 4096 records held, %0d full groups read in %0.2f to %0.2f us",
+                     burst, peak, full_groups, fastest / 1000.0, slowest / 1000.0);
+
+            count_burst_records(first_target, targets);
+
+            // the burst runs from its first post until the host has seen its
+            // last completion
+            span    = drain_cycle - first_cycle + 1;
+            covered = high < low ? 32'd0 : (high < drain_cycle ? high : drain_cycle)
+                                         - (low > first_cycle ? low : first_cycle) + 1;
+            $display("burst %0d: %0d of 1024 completions captured, %0d of %0d cycles from the first post to the drain captured (%0.1f%%)",
+                     burst, burst_completions, covered, span, 100.0 * covered / span);
+            if (burst_completions != 1024 || covered != span)
+                fail("burst not captured whole");
 
             rate = burst_lookups / ((burst_last_lookup - burst_first_lookup + 1) * 0.02);
             $display("burst %0d: %0d lookups of the burst keys in %0d cycles, %0.1f M lookups a second, %0d joined a wait list, %0d retries captured",
                      burst, burst_lookups, burst_last_lookup - burst_first_lookup + 1, rate, burst_waits, burst_retries);
-            $display("burst %0d: drained %0.1f us after its first post, %0d requests left, %0d windows", burst,
-                     ($realtime - burst_time) / 1000.0, left, window);
+            $display("burst %0d: drained %0.1f us after its first post, %0d requests left", burst,
+                     ($realtime - burst_time) / 1000.0, left);
             if (burst_lookups != 1024)
                 fail("burst lookups missing from the trace");
             if (rate < 10.0)
@@ -3871,9 +3900,10 @@ module tb_dci_top;
                     for (burst = 1; burst <= 4; burst = burst + 1) begin
                         first_target = burst <= 2 ? 4096 : burst == 3 ? 4112 : 4128;
                         targets      = burst <= 3 ? 16 : 4;
-                        burst_lookups = 0;
-                        burst_waits   = 0;
-                        burst_retries = 0;
+                        burst_lookups     = 0;
+                        burst_waits       = 0;
+                        burst_retries     = 0;
+                        burst_completions = 0;
                         arm_trace;
                         sleep_us(20);
                         burst_time  = $realtime;
