@@ -393,11 +393,12 @@ module trace_capture (
     // ------------------------------------------------------------------------
     // Both pointers count modulo 8,192, twice the ring, so a full ring and an
     // empty one differ. The capture ends only when 4,096 records are unread.
+    // The unread count is kept in its own register, not taken as the pointer
+    // difference, to keep a subtractor off the merge path.
     reg  [31:0] write_count;
     reg  [12:0] read_pointer;
+    reg  [12:0] unread;
     reg         filled;
-
-    wire [12:0] unread = write_count[12:0] - read_pointer;
 
     assign full          = unread == BUFFER_RECORDS;
     assign capture_full  = filled;
@@ -559,9 +560,12 @@ module trace_capture (
     // A fetch with no record unread returns zero, a record of kind 0, and
     // leaves the read pointer where it is, so it never passes a slot that
     // the merge has yet to fill.
+    wire freed = fetch && unread != 13'd0;
+
     always @(posedge buffer_clock or negedge reset_n) begin
         if (!reset_n) begin
             read_pointer     <= 13'd0;
+            unread           <= 13'd0;
             read_remaining   <= 13'd0;
             fetch_pending    <= 1'b0;
             fetch_zero       <= 1'b0;
@@ -571,6 +575,7 @@ module trace_capture (
         end else if (buffer_enable) begin
             if (start) begin
                 read_pointer     <= 13'd0;
+                unread           <= 13'd0;
                 read_remaining   <= 13'd0;
                 fetch_pending    <= 1'b0;
                 trace_read_valid <= 1'b0;
@@ -580,11 +585,12 @@ module trace_capture (
                 else if (fetch)
                     read_remaining <= read_remaining - 13'd1;
 
+                unread        <= unread + {11'd0, written} - {12'd0, freed};
                 fetch_pending <= fetch;
                 if (fetch) begin
-                    if (unread != 13'd0)
+                    if (freed)
                         read_pointer <= read_pointer + 13'd1;
-                    fetch_zero <= unread == 13'd0;
+                    fetch_zero <= !freed;
                     fetch_bank <= {read_pointer[0], read_pointer[11]};
                 end
 

@@ -188,6 +188,8 @@ module trace_capture_smoke;
                 fail("snapshot_request is longer than one cycle");
         end
         snapshot_previous = snapshot_request;
+        if (dut.unread !== dut.write_count[12:0] - dut.read_pointer)
+            fail("unread count differs from the ring pointers");
     end
 
     task fail;
