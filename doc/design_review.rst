@@ -516,12 +516,12 @@ given a test or run first, then a fix. They are listed below.
        model never judged them request for request. A whole burst with its
        background does not fit the 4,096-record buffer.
      - medium
-     - Each burst is captured in snapshot windows with the binding, queue,
-       rejection and link classes. A window is read back while it runs and
-       closes at 3,072 records, never inside its snapshot, and each window
-       replays on its own.
-     - ``tests/full/top_bucket_bursts.f`` with
-       ``tests/full/replay_windows.py``, ``runs/full_length_run3.md``
+     - The trace buffer is a ring that the readback frees as it goes, and
+       the readback sends one word a cycle. Each burst is captured whole in
+       one capture with the binding, queue, rejection and link classes, read
+       back while it runs, and replayed from its snapshot.
+     - ``tests/full/top_bucket_bursts.f``,
+       ``tests/unit/trace_capture_smoke.f``, ``runs/trace_bursts.md``
    * - K5
      - The bridge outputs left their I/O registers through 118 taps of an
        uncompensated ``DELAYG``, and the output setup and hold margins of

@@ -300,8 +300,10 @@ one SDRAM device            a refresh that falls due is issued within 12 cycles 
 MDIO bus of one side        the two PHYs of a side are read in turn, one read a turn; a host MDIO
                             command waits only for the read in progress (shell specification, MDIO)
 trace readback              a readback returns exactly the records asked for from the read pointer,
-                            records not yet written read as kind 0, and a new arm resets the read
-                            pointer; the host must ask for at most the unread count and wait for the
-                            last record of one readback before the next (trace capture
+                            a record asked for when none is unread reads as kind 0 and leaves the
+                            read pointer in place, and a new arm resets the read pointer; a record
+                            read frees its slot of the ring in the next cycle, and the merge writes
+                            only into free slots; the host must ask for at most the unread count and
+                            wait for the last record of one readback before the next (trace capture
                             specification, readback)
 ==========================  ==========================================================================

@@ -10,7 +10,7 @@ word (see 4.8).
 Address            Owner    Contents
 =================  =======  ======================================================
 0x0000 to 0x000E   engine   identity, control, configuration and engine status
-0x0010 to 0x0013   engine   trace capture (4.5)
+0x0010 to 0x0015   engine   trace capture (4.5)
 0x0020 to 0x005F   engine   per-port counters, 16 words per port (4.4)
 0x0100 to 0x013F   shell    link monitor and MAC counters (shell specification)
 0x0140 to 0x015F   shell    memory subsystem (memory specification)
@@ -125,9 +125,13 @@ Address  Name                    Type  Reset        Fields
 0x0010   ``TRACE_CONTROL``       mix   0x003F0000   [0] arm (RW), [1] force trigger (P), [5:4] trigger source
                                                     (RW), [21:16] class mask (RW)
 0x0011   ``TRACE_TRIGGER_KIND``  RW    0x0000000C   [4:0] record kind that fires a kind trigger
-0x0012   ``TRACE_STATUS``        RO    0x00000000   [12:0] records in the buffer, [16] triggered, [17] full,
-                                                    [18] snapshot in progress
+0x0012   ``TRACE_STATUS``        RO    0x00000000   [12:0] records written and not yet read, [16] triggered,
+                                                    [17] full, [18] snapshot in progress
 0x0013   ``TRACE_LOST``          RO    0x00000000   [31:0] records not written since the capture was armed
+0x0014   ``TRACE_WRITTEN``       RO    0x00000000   [31:0] records written since the capture was armed, modulo
+                                                    2^32
+0x0015   ``TRACE_PEAK``          RO    0x00000000   [12:0] most records written and not yet read at once since
+                                                    the capture was armed
 =======  ======================  ====  ===========  ==========================================================
 
 The trigger source selects what starts the capture once it is armed. Its
@@ -158,9 +162,10 @@ Bit  Class                            Record kinds
 ===  ===============================  ====================
 
 Setting the arm bit while it is clear empties the buffer, clears the
-trigger, full and lost state and starts a new capture. Clearing it stops
-the capture, and the records already written stay readable. Hardware never
-writes the arm bit, so a full buffer leaves it set with the full bit set.
+trigger, full and lost state and the counts, and starts a new capture.
+Clearing it stops the capture, and the records already written stay
+readable. Hardware never writes the arm bit, so a full buffer leaves it set
+with the full bit set.
 A write with the force trigger bit set while the capture is not armed has
 no effect.
 
@@ -168,6 +173,18 @@ A trace read (opcode 0x7) with record count R returns the oldest records not
 yet read since arming, at most R of them, and the header of the trace data
 group gives the number actually returned, which can be zero. Records can be
 read while the capture is running.
+
+The buffer is a ring of 4,096 records, and a record that has been read frees
+its place. The capture therefore runs on for as long as the host keeps fewer
+than 4,096 records unread. It fills, and sets the full bit, only when 4,096
+records are written and not yet read, so a capture that is not read while it
+runs holds exactly 4,096 records, as a plain buffer would. The readback
+sends one word a cycle, 12.5 records a microsecond, while no other upstream
+group waits. A host that sends its next trace read as soon as the header of
+the previous group arrives keeps the readback busy whenever records are
+unread. ``TRACE_WRITTEN`` equals the number of records read once a disarmed
+capture has been read to its end, and ``TRACE_PEAK`` shows how close the
+ring came to filling.
 
 4.6 Shell registers
 -------------------

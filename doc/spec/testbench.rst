@@ -551,8 +551,8 @@ Scenario                Traffic and checks
                         requests on top, one at a time: 16 keys of bucket 0x2AA twice, 16 keys of
                         bucket 0x0F0, and 4 keys of bucket 0x155. Each burst's lookups must run at
                         10 M/s or more and the burst must drain within 10 ms, and the background
-                        must keep 0.95 M/s. Each burst is captured in windows that are replayed
-                        (5.3).
+                        must keep 0.95 M/s. Each burst is captured whole in one capture that is
+                        replayed (5.3).
 ``link_loss_full``      the store is filled with 2,048 requests over N + 44 keys (300 at 256
                         contexts) while every reply is held for 800 us, so at the loss the store is
                         full, every context is bound and no request has completed. ``+loss_case`` selects ``kinds`` (one loss of each
@@ -583,39 +583,33 @@ N is the context count of the image, read from ``CONFIGURATION``.
 5.3 Bucket bursts
 -----------------
 
-A 16-key burst and the background around it write about 30,000 records of
-the binding and queue classes while the burst drains, seven times what the
-trace buffer holds. Each burst is therefore captured in windows. A window is a
-capture of its own with the mask of 3.3. It starts with a snapshot, its
-records are read back while it runs, and it is disarmed once
-``TRACE_STATUS`` shows 3,072 records or the burst has drained, whichever
-comes first. The next window is armed at once. A window never ends inside
-its snapshot. It is closed well short of 4,096 records because a full buffer
-drops the records still waiting in the merge FIFOs, and the replay would then
-miss queue records of cycles that it has already passed. The count is polled
-every 2 us. Records are read in groups of 256 while the window holds fewer
-than 2,048 and in groups of 64 after that, so between two polls the buffer
-can take at most one group read and a register round trip, about 14 us or
-700 records at one record a cycle.
+Each burst is captured whole, in one capture with the mask of 3.3 that is
+armed 20 us before the first post and disarmed once every request of the
+burst has completed. The capture is read back while it runs. A trace read of
+256 records is sent as soon as the header of the previous trace data group
+arrives, so the next read already waits in the command stream when a group
+ends, and the testbench waits 1 us after a group that carries no record.
+The buffer is a ring, so the capture never fills while the readback keeps up
+on average. A 16-key burst with its background writes about 28,500 records
+while it drains, seven times the ring.
 
-Each window is written to ``bucket_burst_B_W.txt`` and listed with its first
-and last cycle in ``bucket_burst_B.windows``. ``tests/full/replay_windows.py``
-replays every listed window alone, from its own snapshot, and fails on a
-missing or empty list, a window that overlaps the one before, or any replay
-that fails. A replay covers the part of the run from its window's snapshot to
-its disarm. The gaps between windows are not replayed. Requests that wait,
-bind or complete in a gap are known to the next window only by the counts of
-its snapshot, as section 2.3 of the reference model specification describes.
-The first window of a burst holds every lookup of the burst, so the lookup
-rate is always taken from replayed records.
+After the disarm the rest is read, and the capture must have lost no record,
+must not have filled, and must have returned exactly ``TRACE_WRITTEN``
+records. The file ``bucket_burst_B.txt`` is replayed from its snapshot by
+the reference model. The capture must hold the COMPLETE record of every one
+of the 1,024 burst tags, and its cycle stamps must cover every cycle from the
+first post to the drain, the cycle in which the testbench has seen the last
+completion of the burst. ``TRACE_PEAK`` is reported against the 4,096
+records of the ring.
 
-The readback carries about 7.5 records a microsecond and the background
-writes about 6.5, so the records of the lookups are still being read when the
-first window closes. In full-length run 3 the first gap was 212 to 218 us
-for a 16-key burst and 368 us for the 4-key burst, and every later gap 12 to
-14 us, the time of the next arm and snapshot. The windows captured 93.7% to
-93.8% of the cycles from the first snapshot to the drain of each 16-key burst
-and 83.0% of the 4-key burst.
+The readback sends a group at one word a cycle, but the host interface takes
+commands in order and one at a time. The work requests and doorbells that
+the background posts while a group is sent wait behind the next trace read
+until the group ends, and each takes about 12 cycles of the host interface.
+At 1 M requests a second that is about a quarter of its cycles, so full
+groups of 256 records are 27 us apart (9.5 records a microsecond) against
+about 6.5 written. The ring holds the peak of the lookups and the snapshot,
+at most 2,649 records in the 4-key burst (``runs/trace_bursts.md``).
 
 The lookup rate is taken from the first to the last lookup of the burst keys
 (BIND, HIT and WAIT records without the retry bit), and every burst is judged
@@ -853,8 +847,8 @@ The testbench leaves the following out.
   target side, where the binding number drops them. The stale ACKs sent to the
   engine are checked only through ``FRAMES_DROPPED``.
 * The burst capture of ``request_rate`` holds the binding class only and is
-  used for the lookup rate, not replayed. The windows of ``bucket_bursts``
-  are replayed, but the gaps between them are not (5.3).
+  used for the lookup rate, not replayed. The bursts of ``bucket_bursts`` are
+  captured and replayed whole (5.3).
 * The saturation case is limited by the host path over the bridge, so the
   controllers are busy on about 75% of their cycles and the figure is a lower
   bound of what the SDRAMs can carry.

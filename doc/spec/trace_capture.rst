@@ -5,14 +5,16 @@ Trace Capture
 1 Design
 ========
 
-``trace_capture`` collects the trace records of the engine into a buffer of
-4,096 records of 108 bits. Seven sources present records to it: the binding
-core, the request queues, the host interface and the four packet pipelines.
-Each may present one record in every cycle, all seven in the same cycle, and
-none of them can be held off. A capture is armed by the host, starts on a
-trigger, asks the binding core for a snapshot and ends when the buffer is
-full or the capture is disarmed. The host reads the buffer back through the
-host interface, also while the capture runs.
+``trace_capture`` collects the trace records of the engine into a ring
+buffer of 4,096 records of 108 bits. Seven sources present records to it:
+the binding core, the request queues, the host interface and the four packet
+pipelines. Each may present one record in every cycle, all seven in the same
+cycle, and none of them can be held off. A capture is armed by the host,
+starts on a trigger, asks the binding core for a snapshot and ends when the
+capture is disarmed or 4,096 records are waiting to be read. The host reads
+the records back through the host interface, also while the capture runs,
+and every record read frees its slot. A capture that is read back at least
+as fast as it is written therefore has no length limit.
 
 Records are buffered per source and merged into the buffer at up to two
 records per cycle. The binding core is always served first, so its records,
@@ -45,12 +47,13 @@ Port                              Width   Dir    Function
 ``capture_trigger_kind``          5       in     register, record kind for trigger source 2
 ``trigger_in``                    1       in     external trigger, synchronized to ``clock``
 ``snapshot_request``              1       out    one-cycle pulse to the binding core at the trigger
-``capture_count``                 13      out    records written since arm, 0 to 4,096
+``capture_count``                 32      out    records written since arm, modulo 2^32
+``capture_peak``                  13      out    most records held unread at once since arm, 0 to 4,096
 ``capture_triggered``             1       out    the trigger has occurred since arm
-``capture_full``                  1       out    4,096 records have been written
+``capture_full``                  1       out    the capture ended with 4,096 records unread
 ``capture_snapshot``              1       out    from the trigger until the binding core's SNAP_END is written
 ``capture_lost``                  32      out    records not written since arm, saturating
-``trace_unread``                  13      out    records written and not yet read back
+``trace_unread``                  13      out    records written and not yet read back, 0 to 4,096
 ``trace_read_request``            1       in     one-cycle pulse, starts a readback
 ``trace_read_count``              13      in     records to return, with the request, at most ``trace_unread``
 ``trace_read_valid/ready``        1/1     out    record stream to the host interface
@@ -89,11 +92,13 @@ from that cycle until the binding core presents SNAP_END.
 3.2 End of a capture
 --------------------
 
-The capture ends when 4,096 records have been written, and
-``capture_full`` is then high. Records still buffered at that point are
-dropped and are not counted as lost. When ``capture_arm`` falls, records are
-taken up to and including that cycle, and the records, lost counts and LOST
-record still buffered are written before the capture ends. A capture can be
+The capture ends when 4,096 records have been written and not yet read,
+and ``capture_full`` is then high until the next arm. Records still buffered
+at that point are dropped and are not counted as lost. A capture that is not
+read while it runs therefore ends after exactly 4,096 records. When
+``capture_arm`` falls, records are taken up to and including that cycle, and
+the records, lost counts and LOST record still buffered are written before
+the capture ends. A capture can be
 restarted only by a new rising edge of ``capture_arm``.
 
 3.3 Classes
@@ -164,7 +169,7 @@ a LOST record, stamped with the cycle in which it is written, and then
 starts again from zero. A waiting LOST record normally takes only a slot
 that no other record wants. It becomes due, and goes ahead of the queue and
 port records, once 16 records have been written since the previous LOST
-record and whenever fewer than three slots remain. Under a sustained
+record and whenever fewer than three free slots remain. Under a sustained
 overload a LOST record therefore appears about every 17 records and in the
 final slots, without crowding out the records themselves.
 
@@ -186,23 +191,40 @@ have no defined order between them.
 ----------
 
 The buffer is made of four ``cell_sram_tp`` cells of 1,024 x 108 bits, 24
-block RAMs on the FPGA. Record n is held in the even cells when n is even and
-in the odd cells when it is odd, at row n / 2, so the two records of one
-cycle always go to different cells. The readback port reads all four cells
-at one row and selects one.
+block RAMs on the FPGA. Record n, counted from the arm, is held in slot
+n modulo 4,096. Slot m is in the even cells when m is even and in the odd
+cells when it is odd, at row m / 2, so the two records of one cycle always
+go to different cells. The readback port reads all four cells at one row and
+selects one.
+
+The write and read pointers count records modulo 8,192, twice the ring, so
+a full ring and an empty one differ. The merge writes only into free slots,
+so it never needs the slot that the readback reads in the same cycle. The
+unread count equals the difference of the two pointers, but it is kept in a
+register of its own, which adds the records written and subtracts the record
+read in every cycle, so that no subtractor lies on the merge path.
+``capture_peak`` keeps its largest value since the arm.
 
 5.2 Readback
 ------------
 
 A ``trace_read_request`` pulse with ``trace_read_count`` R returns exactly R
 records on ``trace_read_valid``, ``trace_read_ready`` and
-``trace_read_data``, starting at the read pointer, which then advances by R.
-The first record is offered four cycles after the request, and one record
-follows every two cycles while ``trace_read_ready`` is high. A record at or
-beyond ``capture_count`` reads as all zero, which is kind 0. The host
-interface must not request more than ``trace_unread`` records and must wait
-for the last record of one request before it makes the next. A new arm
-resets the read pointer.
+``trace_read_data``, starting at the read pointer. The first record is
+offered four cycles after the request, and one record follows every two
+cycles while ``trace_read_ready`` is high. The read pointer advances by one
+for each record returned, and the slot of that record is free from the next
+cycle. A record asked for when none is unread reads as all zero, which is
+kind 0, and leaves the read pointer where it is. The host interface must not
+request more than ``trace_unread`` records and must wait for the last record
+of one request before it makes the next. A new arm resets both pointers.
+
+The host interface sends each record as four upstream words, one a cycle,
+and takes the next record while it sends the last word of the one before, so
+a trace data group leaves at 12.5 records a microsecond when no other group
+waits. The first record reaches the host interface about six cycles after
+the request, and after that the unit offers a record every two cycles, so
+it never holds the group back.
 
 6 Clock gating
 ==============
@@ -220,9 +242,14 @@ asynchronously, since the gate is closed during reset.
 7 Resources and timing
 ======================
 
-Out of context the unit takes 2,189 LUT4, 108 carry cells, 81 distributed
-RAMs of 16 x 4, 1,658 flip-flops and 24 block RAMs. It closes at 78.5 MHz or
-better on three placement seeds against the 67 MHz target. The customer's
-estimate of 4,500 LUT and 30 block RAMs is shared with the host bridge and
-the register bus, so the unit takes about two thirds of the LUT share and
-four fifths of the block RAM share.
+Out of context the unit took 2,189 LUT4, 108 carry cells, 81 distributed
+RAMs of 16 x 4, 1,658 flip-flops and 24 block RAMs in its first out-of-context
+run, and closed at 78.5 MHz or better on three placement seeds against the
+67 MHz target (``runs/ooc_trace_capture.md``). With the ring it takes 1,758
+LUT4, 122 carry cells, 81 distributed RAMs, 1,243 flip-flops and the same 24
+block RAMs, and meets 71.16 to 77.61 MHz on three seeds of the heap placer,
+against 71.85 to 77.89 MHz for the RTL before the ring
+(``runs/trace_bursts.md``). The customer's estimate of 4,500 LUT and 30
+block RAMs is shared with the host bridge and the register bus. The unit
+with the ring takes 2,582 logic cells in nextpnr, about three fifths of the
+LUT share, and four fifths of the block RAM share.

@@ -84,7 +84,9 @@ the release run, `make full` on a clean checkout of commit c2ed45e
 1.0 (commit 357bac3, 256 contexts) is recorded in `runs/release_1_0.md`.
 The commits after c2ed45e change documents, run records, the order of the
 CI testbenches and the planted-fault runner, which now runs its rows side
-by side; none of them changes the design, its constraints or `make full`.
+by side. The trace ring and its faster readback (`runs/trace_bursts.md`)
+then change the trace capture and the host interface. The release figures
+below were not repeated on that RTL, except where a row names another run.
 
 ### 4.1 Met
 
@@ -110,7 +112,7 @@ by side; none of them changes the design, its constraints or `make full`.
 | Line rate, 4 KB writes | 115.7 to 116.7 MB/s of payload on each of four ports | release run |
 | SDRAM efficiency | 96.4% of busy cycles carry data at line rate (462.2 MB/s against 500 MB/s); 95.6% and 573.5 MB/s in saturation, against 560 MB/s at 70% | release run |
 | Request rate | 0.999 M completions a second of 128-byte requests over 4,096 targets | release run |
-| Bursts at one bucket | four bursts of 1,024 looked up at 49.4, 49.3, 49.4 and 23.4 M a second over 1.000 M requests a second of background, each against 10 M; the 4-target burst hits on every lookup and is held to the queue unit's enqueue rate; 35 snapshot windows replay | release run, K4, K7 |
+| Bursts at one bucket | four bursts of 1,024 looked up at 49.4, 49.3, 49.4 and 23.4 M a second over 1.000 M requests a second of background, each against 10 M; the 4-target burst hits on every lookup and is held to the queue unit's enqueue rate; each burst is captured whole in one capture, 100% of its cycles from the first post to the drain, and replays | release run, K4, K7, `runs/trace_bursts.md` |
 | Link loss | with 2,048 descriptors in use and all 280 contexts bound, each of four kinds: last move at most 13.20 us after the loss; two ports in turn 20.78 us; during a snapshot 27.00 us; all four lost, 48.18 us after one returns; twenty losses at most 11.16 us; every binding on the lost port (review finding M5) 52.90 us, 2,048 of 2,048 requests moved; bound 100 us, every move accounted for in the trace and replayed | release run |
 | Idle-halt storm | 280 contexts bound go idle together: 280 HALT frames, 280 RELEASE and 280 FREE records, the pool refills, the trace replays | release run |
 | Protocol models | transport 2,592,742 states, hash pipeline 1,521,524 states, port flow 73,470 states, all pass | `make model`, `doc/spec/models.rst`, `runs/halt_event_room.md` |
@@ -177,6 +179,11 @@ contexts: the bridge pin resets and the data copy of the bridge (70), the
 transport's event-room rule and the one-hot scan select (54) and the port-fall rule of the context pool
 (20), against small savings elsewhere.
 
+After the release, the trace ring and the readback at one word a cycle add
+79 LUT4 and 45 flip-flops to the trace capture and 39 LUT4 and 109
+flip-flops to the host interface at 280 contexts, and no block RAM
+(`runs/trace_bursts.md`).
+
 ## 5 Known issues
 
 Every missed target, failing test, part not yet built and weakness found is
@@ -191,7 +198,7 @@ listed here with its reason.
 | 5 | Hold is computed by the project's own walk of nextpnr's SDF, with zero delay on the primary clock network, at the least delays of speed grade 8, and not on paths from or to pins. The walk takes a clock path shared by launch and capture at both ends of its delay range, which costs 0.463 ns on a pin clock | nextpnr 0.11's own hold analysis missed a real violation and reported a false one on small test designs; the Trellis database has no clock network delay and no faster corner; the shared-path pessimism was not measured on the whole design (`runs/hold_check.md`) |
 | 6 | The crossing check bounds the pointer bits of a crossing only by the worst routed delay of its clock pair, and checks no recovery or removal time on a reset release, the bridge reset at the bridge I/O cells included | nextpnr reports one cross-domain delay per clock pair, which is set by the reset paths; the check also does not look for glitches of a reset LUT with several inputs, accepts an inverter ahead of a synchronizer, and matches a FIFO's RAM to its pointer synchronizers by name (`runs/crossings.md`, `runs/bridge_pin_reset.md`) |
 | 7 | Resets in mid-command are tested at one cut point per command. A bridge reset by `DOMAIN_RESET` cannot cut a command, so cuts inside a command use a stopped bridge clock, and core resets use the reset pin. A trace readback cut by a bridge reset loses the rest of its group, so that capture is checked by counts and not replayed | the host stream is ordered, and the read pointer has passed the group when it is cut (K3, `runs/domain_resets_mid_command.md`) |
-| 8 | The gaps between the snapshot windows of the bucket bursts (6% to 17% of each burst's cycles) are not replayed, and the burst of the request-rate scenario is captured with the binding class only | readback runs at about 7.5 records a microsecond against 6.5 written (K4, `runs/full_length_run3.md`) |
+| 8 | The burst of the request-rate scenario is captured with the binding class only and is not replayed | its capture is used for the lookup rate only; the same 16 keys of bucket 0x2AA are captured whole and replayed in the bucket-burst scenario (`runs/trace_bursts.md`) |
 | 9 | Two HALT_ACKs are never accepted in the same cycle | the binding core takes one event a cycle, so review case R7 is covered only with the events presented together |
 | 10 | In-band link status is read only between frames | RGMII carries status in the interframe gap; the 2 us bound assumes the PHY ends a frame when it loses link |
 | 11 | Trace records from the host interface and the ports can be lost when a source writes more often than every fifth cycle | each of these sources has a one-record holding register; losses are counted in LOST records (`doc/spec/trace_capture.rst`) |
