@@ -148,9 +148,9 @@ cell wrappers, and placed and routed with `nextpnr-ecp5 --85k --package
 CABGA756 --speed 8 --out-of-context --freq 67 --threads 1`. The static
 placer of `flow/ooc/run_ooc.sh` did not finish placing the first version of
 the ring on seeds 1 and 2 within the script's 5,400 s limit on the shared
-machine, and a run of the RTL of efcdbcd with the same script was still
-placing when this record was written, so these runs count as failed and give
-no figure. The heap placer was therefore run on both versions and on the RTL
+machine. A run of the RTL of efcdbcd with the same script behaved the same,
+still iterating with a rising penalty after 58 minutes (iteration 38,750),
+and was stopped. These runs count as failed and give no figure. The heap placer was therefore run on both versions and on the RTL
 of efcdbcd, with the same synthesis and the same target.
 
 | RTL | LUT4 / CCU2C / FF / EBR | Seed 1 | Seed 2 | Seed 3 |
