@@ -4,6 +4,7 @@
 # ============================================================================
 # usage: flow/ooc/run_ooc.sh UNIT_TOP "file list" ["seeds"] ["parameters"]
 # A seed whose place and route runs past OOC_TIMEOUT seconds counts as failed.
+# OOC_PLACER chooses the nextpnr placer, static unless set.
 # Parameters are NAME=VALUE pairs set on the unit top, and name the build folder.
 set -eu
 
@@ -50,7 +51,7 @@ yosys -q -l yosys.log \
 pids=""
 for seed in $seeds; do
     timeout "${OOC_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
-        --json unit.json --freq 67 --placer static --threads 1 --seed "$seed" \
+        --json unit.json --freq 67 --placer "${OOC_PLACER:-static}" --threads 1 --seed "$seed" \
         --report "report_seed$seed.json" --log "nextpnr_seed$seed.log" \
         > /dev/null 2>&1 &
     pids="$pids $!"

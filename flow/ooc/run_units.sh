@@ -38,7 +38,9 @@ for unit in $units; do
             sh "$root/flow/ooc/run_ooc.sh" host_interface "$engine/host_interface.v" \
                 "$seeds" "CONTEXTS=$contexts" || status=1 ;;
         trace_capture)
-            sh "$root/flow/ooc/run_ooc.sh" trace_capture "$engine/sram_fifo.v $engine/trace_capture.v" \
+            # The static placer did not finish this unit within 90 minutes,
+            # on the RTL of release 1.1 or on the trace ring, so it takes heap.
+            OOC_PLACER=heap sh "$root/flow/ooc/run_ooc.sh" trace_capture "$engine/sram_fifo.v $engine/trace_capture.v" \
                 "$seeds" || status=1 ;;
         host_bridge)
             sh "$root/flow/ooc/host_bridge_ooc.sh" "$seeds" || status=1 ;;
