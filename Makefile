@@ -26,7 +26,7 @@ CELL_TESTS  := $(sort $(wildcard tests/netlist/*cell*.f))
 .PHONY: ci ci-simulation ci-cosimulation ci-implementation constraints lint check-io check-hold check-crossing \
         test-model test-host test-responder test-shell test-unit test-top test-cells synth pack mutants model full \
         netlist-smoke coverage unit-sizes ooc-units responder responder-smoke responder-rate responder-veth cosim \
-        test-cosim cosim-full clean FORCE
+        test-cosim cosim-full check-responder check-core-reset clean FORCE
 
 # ----------------------------------------------------------------------------
 # continuous integration
@@ -127,6 +127,12 @@ check-trace:
 
 check-host:
 	$(PYTHON) tests/run_tests.py tests/unit/host_interface_smoke.f
+
+check-responder:
+	$(MAKE) responder test-responder
+
+check-core-reset:
+	$(PYTHON) tests/run_tests.py tests/top/top_domain_resets.f
 
 check-crossing:
 	sh tests/unit/run_shell_tests.sh quick
