@@ -87,6 +87,13 @@ Testbench knobs add random stalls of ``usb_rxf_n`` (1 to 8 edges) and of
 A stopped clock starts a new session, so the upstream parser can drop a group
 cut by the bridge reset. ``usb_reset_n`` low empties the downstream queue.
 
+An upstream cut point makes the chip take a set number of words of one group
+and then hold ``usb_txe_n`` high, as a full FIFO would. It is armed with the
+group's header word and the number of words, header included. The word
+count starts at the first upstream word equal to that header, and the cut
+point is disarmed by the next chip reset. The testbench arms it only while
+no other group that could hold the same word is on its way up.
+
 2.2 SDRAM
 ---------
 
@@ -298,6 +305,11 @@ The check makes no exception for a reset that is not planned, such as a loss
 of PLL lock. A reset that falls in the time step of the edge itself is not
 counted, because either order of evaluation may show it.
 
+Every core reset that is not a loss of core PLL lock must find the core ends
+of every crossing closed (``bridge_close``, ``memory_close`` and the
+transmit and receive closes of each port) at each of the eight core clock
+edges before it asserts, or the test fails.
+
 3.6 Link-loss accounting
 ------------------------
 
@@ -363,10 +375,12 @@ are given below.
 ==========  ===========================  ===============================  ==========================================
 Domain      Reset by                     Access in the first cycle        Checked after the reset
 ==========  ===========================  ===============================  ==========================================
-core        ``reset_n`` low for 1 us     register reads sent as soon as   requests out at the reset never complete,
-                                         ``usb_reset_n`` rises, waiting   ``CREDITS`` 2,048, pool full, every other
+core        ``reset_n`` low for 1 us,    register reads sent as soon as   requests out at the reset never complete,
+            or ``DOMAIN_RESET`` bit 3    ``usb_reset_n`` rises, waiting   ``CREDITS`` 2,048, pool full, every other
                                          in the chip or at the command    domain out of reset, CKE and the PHY resets
-                                         crossing                         unchanged, host memory kept
+                                         crossing                         unchanged, host memory kept; for bit 3 also
+                                                                          no other domain leaves reset and the core
+                                                                          is in reset for 66 core cycles
 transmit    ``DOMAIN_RESET`` bit 0       a frame offered by the engine    a frame reaches a PHY, no port goes down,
                                          on some port                     every request completes with status 0
 SDRAM       ``DOMAIN_RESET`` bit 1, or   a host memory read sent during   the read returns the pattern, CKE of both
@@ -424,10 +438,10 @@ at least four frames queued            transmit port before the close and not st
                                        most one frame a port is cut, the frames missing at the
                                        target equal those lost, and each lost frame is handed
                                        again with the same type, context, generation and sequence
-bridge, ``DOMAIN_RESET`` bit 2, with   none of the 264 words behind the write takes effect: the
-a 256-word memory write, a work        scratch area is unchanged, the target never sees the tag,
-request and a register read behind     and the read is not answered
-the write
+bridge or core, ``DOMAIN_RESET``       none of the 264 words behind the write takes effect: the
+bit 2 or 3, with a 256-word memory     scratch area is unchanged, the target never sees the tag,
+write, a work request and a register   and the read is not answered
+read behind the write
 bridge, ``usb_clock`` stopped, after   the request never reaches the target and no completion
 two words of a work request            carries its tag
 bridge, ``usb_clock`` stopped, after   the 64 words are written and the other 192 are zero
@@ -446,6 +460,84 @@ The first access after each reset is checked by the probes of 4.2. The
 capture around the transmit and bridge resets and a capture of traffic after
 the core resets are replayed. A capture read across a bridge reset has a gap,
 so the readback case is checked by counts only.
+
+4.4 Cut points
+--------------
+
+Two scenarios cut every command kind at its first word, in its middle and
+before its last word, with the bridge and the core reset, while requests are
+out and traffic runs between the cuts. A register write of ``DOMAIN_RESET``
+is itself a command of the ordered host stream, so it cannot meet the words
+of a work request or memory write. Those commands are cut by a stopped
+``usb_clock`` and by the reset pin once the words before the cut have
+reached the core. The groups that the host reads are cut by all four means,
+because a write of ``DOMAIN_RESET`` sent behind the read is taken once the
+engine has handed on the whole group, while the host has taken only the words
+before the cut (cut point of 2.1). The cases and their outcomes are given
+below.
+
+===========================  =========================  ==========================================
+Command and cut, in words    Reset                      Checked
+===========================  =========================  ==========================================
+work request (5), after      stopped ``usb_clock``,     the request never reaches the target
+1, 3 and 4                   reset pin
+memory write (258), after    stopped ``usb_clock``      after 1, the scratch area is unchanged;
+1, 2, 130 and 257                                       otherwise the data words that arrived are
+                                                        written and the rest of the 256 are zero
+memory write (258), after    reset pin                  after 1 and 2, the scratch area is
+1, 2, 130 and 257                                       unchanged; otherwise each beat is as before
+                                                        or as sent, and no beat with a word that
+                                                        did not arrive is written
+memory read (2), after 1     stopped ``usb_clock``,     no memory data arrives
+                             reset pin
+memory read group (257),     ``DOMAIN_RESET`` bit 2,    exactly the words before the cut reach the
+after 1, 129 and 256         stopped ``usb_clock``,     host, each with its data; the read is then
+                             bit 3, reset pin           repeated whole
+trace read group (1,025),    ``DOMAIN_RESET`` bit 2,    exactly the whole records before the cut
+after 1, 513 and 1,024       stopped ``usb_clock``      reach the host (0, 128 and 255), and the
+                                                        reads after the reset return exactly the
+                                                        records after the group, none of kind 0
+trace read group (1,025),    ``DOMAIN_RESET`` bit 3,    exactly the whole records before the cut
+after 1, 513 and 1,024       reset pin                  reach the host, ``TRACE_STATUS`` reads 0
+                                                        and a trace read returns zero records
+===========================  =========================  ==========================================
+
+Every cut also has the checks of its reset in 4.1 and 4.3: ``usb_reset_n``
+falls once, reads wait in the first cycle after the reset, and after a core
+reset ``CREDITS``, ``FREE_CONTEXTS`` and ``TRACE_STATUS`` read their reset
+values.
+
+4.5 PLL losses together and in a memory write
+---------------------------------------------
+
+The scenario ``pll_lock_loss_together`` loses the core and memory PLLs in the
+same instant, 3.3 ns after an SDRAM edge, for 3 us with their clocks at 0.75
+of their period, at 1.5 or stopped. One PLL relocks 3 us before the other,
+in both orders. The cases and their checks are given below, with those of
+3.7 throughout.
+
+===========================  ====================================================================
+Case                         Checked
+===========================  ====================================================================
+core relocks first           ``usb_reset_n`` falls once, reads sent when it rises show the memory
+                             PLL unlocked and the SDRAM domain in reset, a memory read sent then
+                             waits in the first SDRAM cycle after the memory PLL relocks; core,
+                             bridge and SDRAM domains each leave reset once with an access
+                             waiting
+memory relocks first         ``usb_reset_n`` falls once; the core and bridge domains leave reset
+                             once with an access waiting, the SDRAM domain once with none,
+                             because the engine is still in reset
+both orders                  no SDRAM cycle on an unlocked clock, CKE of each SDRAM falls once,
+                             ``CLOCK_EVENTS`` and ``MEMORY_RESETS`` read 0 (the core reset clears
+                             both, and an SDRAM reset that the core reset meets is part of the
+                             core side's flush), host memory kept
+core PLL lost in a 256-word  the loss comes once 4, 128 and 252 data words of the write have
+memory write                 been taken by the engine; each beat of the scratch area is as before
+                             or as sent, no beat with a word that was not taken is written, CKE
+                             does not fall
+===========================  ====================================================================
+
+Traffic after the losses is captured and replayed.
 
 5 Scenarios
 ===========
@@ -471,12 +563,18 @@ Scenario             Traffic and checks
 ``domain_resets``    the traffic of ``smoke`` without the ACK delay. The transmit, SDRAM and
                      bridge domains are reset through ``DOMAIN_RESET`` and the memory PLL loses
                      lock, then each receive domain is reset through ``DOMAIN_RESET``, then the
-                     core through its pin. Three captures are replayed: the first group of
-                     resets, the receive resets (each port down once with cause 1), and traffic
-                     after the core reset.
+                     core through its pin and through ``DOMAIN_RESET``. Three captures are
+                     replayed: the first group of resets, the receive resets (each port down
+                     once with cause 1), and traffic after the core resets.
 ``domain_resets_``   56 keys and requests of 64 to 1,500 bytes, and of 1,024 to 4,096 bytes
 ``mid_command``      around the transmit reset, without drops, NAKs or bad FCS. Each reset meets
                      a command or queued frames as in 4.3. Two captures are replayed.
+``domain_resets_``   56 keys and requests of 64 to 1,500 bytes in batches of eight while the
+``cut_commands``     cuts of the work request, memory write and memory read commands of 4.4
+                     run, 16 in all. Traffic after them is captured and replayed.
+``domain_resets_``   the traffic of ``domain_resets_cut_commands`` while the memory read and
+``cut_reads``        trace read groups of 4.4 are cut, 24 in all. Traffic after them is
+                     captured and replayed.
 ``overfill``         the dispatcher is stopped and 2,088 requests are posted, so 40 find the
                      store full. ``ID``, ``CREDITS`` (0) and ``REJECTED`` (40) are read behind
                      them, rejections plus ``REJECTS_LOST`` must be 40, the 40 must be exactly
@@ -518,6 +616,10 @@ Scenario             Traffic and checks
                      bridge releases, CKE unchanged and host memory kept. The memory losses and
                      traffic after the core losses are captured and replayed, and 3.7 applies
                      throughout. The scenario needs the RTL.
+``pll_lock_loss_``   the traffic of ``domain_resets`` in batches of eight while both PLLs are
+``together``         lost together four times and the core PLL three times in a memory write,
+                     as in 4.5. Traffic after the losses is captured and replayed. The scenario
+                     needs the RTL.
 ``four_state``       Icarus, 24 requests over 8 keys with the unknown-output check of 3.4.
 ===================  ==============================================================================
 

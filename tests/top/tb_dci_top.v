@@ -571,10 +571,13 @@ module tb_dci_top;
         else
             engine_cycle <= engine_cycle + 32'd1;
 
+    // A core reset by DOMAIN_RESET asserts at a core clock edge, which can
+    // be that of an MDC rise, so a rise in the time step of the reset is not
+    // judged.
     always @(posedge mdio_clock[0])
         if (reset_n === 1'b1) begin
             #0.01;
-            if (mdc_cycle != engine_cycle) begin
+            if (mdc_cycle != engine_cycle && dut.core_reset_n === 1'b1) begin
                 cycle_mismatches = cycle_mismatches + 1;
                 failures         = failures + 1;
                 if (cycle_mismatches <= 4)
@@ -648,6 +651,7 @@ module tb_dci_top;
 
     integer    memory_reads_sent;
     integer    memory_reads_received;
+    integer    memory_words_received;
     reg [31:0] memory_read_address [0:255];
     integer    memory_read_words   [0:255];
 
@@ -671,6 +675,7 @@ module tb_dci_top;
         reads_received        = 0;
         memory_reads_sent     = 0;
         memory_reads_received = 0;
+        memory_words_received = 0;
         trace_count           = 0;
         trace_groups          = 0;
         trace_last_group      = 0;
@@ -776,6 +781,7 @@ module tb_dci_top;
                             failures = failures + 1;
                         end
                         word_index = word_index + 1;
+                        memory_words_received = memory_words_received + 1;
                         if (remaining == 0)
                             memory_reads_received = memory_reads_received + 1;
                     end
@@ -1863,9 +1869,10 @@ module tb_dci_top;
     endtask
 
     // Each domain is reset alone through DOMAIN_RESET in mid-traffic, the
-    // memory PLL loses lock, and the core is reset by its pin. Three
-    // captures are replayed: the transmit, SDRAM and bridge resets, the four
-    // receive resets, and traffic after the core reset.
+    // memory PLL loses lock, and the core is reset by its pin and by its
+    // DOMAIN_RESET bit. Three captures are replayed: the transmit, SDRAM and
+    // bridge resets, the four receive resets, and traffic after the core
+    // resets.
     task run_domain_resets;
         integer port;
         begin
@@ -1923,12 +1930,14 @@ module tb_dci_top;
                 check_link_cause(port, 3'd1);
             check_idle(0);
 
-            // the core, then captured traffic after it
+            // the core by its pin and its bit, then captured traffic
             fork
-                traffic(120, 0, target_count, 64, 1500, 96);
+                traffic(160, 0, target_count, 64, 1500, 96);
                 begin
                     sleep_us(40);
                     core_reset;
+                    sleep_us(40);
+                    core_bit_reset;
                 end
             join
             drain(2000);
@@ -2791,7 +2800,8 @@ module tb_dci_top;
     // Every reset meets a command or frames in flight: the transmit domain
     // with frames queued, the bridge domain behind a DOMAIN_RESET write and in
     // a work request, a memory write and a trace read, and the core domain in
-    // the same three commands. Two captures are replayed.
+    // the same three commands and behind a DOMAIN_RESET write. Two captures
+    // are replayed.
     task run_domain_resets_mid_command;
         reg [31:0] value;
         begin
@@ -2849,6 +2859,8 @@ module tb_dci_top;
                     core_cut(CUT_MEMORY);
                     sleep_us(20);
                     core_cut(CUT_TRACE);
+                    sleep_us(20);
+                    core_register_cut;
                 end
             join
             drain(2000);
@@ -2859,6 +2871,855 @@ module tb_dci_top;
             drain(2000);
             sleep_us(150);
             read_trace("domain_resets_mid_command_2.txt", 0);
+            check_idle(0);
+`else
+            fail("the scenario watches signals inside the design");
+`endif
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // core bit, cut points and PLL losses together
+    // ------------------------------------------------------------------------
+`ifndef NETLIST
+    // Crossings closed ahead of a core reset
+    // Every core reset but a core PLL loss must find the core ends of every
+    // crossing closed for the eight cycles of the core lead.
+    integer  core_closed_cycles;
+    integer  core_resets_planned;
+    realtime core_reset_fall;
+    realtime core_reset_rise;
+
+    initial begin
+        core_closed_cycles  = 0;
+        core_resets_planned = 0;
+        core_reset_fall     = 0.0;
+        core_reset_rise     = 0.0;
+    end
+
+    always @(posedge dut.core_reset_n)
+        core_reset_rise = $realtime;
+
+    always @(posedge dut.core_clock)
+        if (dut.bridge_close === 1'b1 && dut.memory_close === 1'b1 && &dut.transmit_close === 1'b1 &&
+            &dut.receive_close === 1'b1)
+            core_closed_cycles = core_closed_cycles + 1;
+        else
+            core_closed_cycles = 0;
+
+    always @(negedge dut.core_reset_n)
+        if (dut.control_reset_n === 1'b1 && $realtime > 0.0) begin
+            core_resets_planned = core_resets_planned + 1;
+            core_reset_fall     = $realtime;
+            if (core_closed_cycles < 8) begin
+                $display("TEST FAILED: core reset asserted %0d cycles after the crossings closed at %t",
+                         core_closed_cycles, $realtime);
+                failures = failures + 1;
+            end
+        end
+
+    // command words taken from the command crossing and by the engine
+    integer crossing_command_words;
+    integer engine_command_words;
+
+    initial begin
+        crossing_command_words = 0;
+        engine_command_words   = 0;
+    end
+
+    always @(posedge dut.core_clock) begin
+        if (dut.bridge.crossing_command_valid === 1'b1 && dut.bridge.crossing_command_ready === 1'b1)
+            crossing_command_words = crossing_command_words + 1;
+        if (dut.command_valid === 1'b1 && dut.command_ready === 1'b1)
+            engine_command_words = engine_command_words + 1;
+    end
+`endif
+
+    localparam CUT_MEMORY_READ = 3;
+
+    // traffic runs in batches of eight until the resets are done
+    reg resets_running;
+
+    initial resets_running = 1'b0;
+
+    task batches;
+        while (resets_running)
+            traffic(8, 0, target_count, 64, 1500, 64);
+    endtask
+
+    localparam RESET_BRIDGE_REGISTER = 0;
+    localparam RESET_BRIDGE_CLOCK    = 1;
+    localparam RESET_CORE_REGISTER   = 2;
+    localparam RESET_CORE_PIN        = 3;
+
+    function [8*24-1:0] means_name(input integer means);
+        case (means)
+            RESET_BRIDGE_REGISTER: means_name = "bridge bit";
+            RESET_BRIDGE_CLOCK:    means_name = "stopped bridge clock";
+            RESET_CORE_REGISTER:   means_name = "core bit";
+            default:               means_name = "reset pin";
+        endcase
+    endfunction
+
+    function [8*16-1:0] command_name(input integer cut);
+        case (cut)
+            CUT_REQUEST: command_name = "work request";
+            CUT_MEMORY:  command_name = "memory write";
+            CUT_TRACE:   command_name = "trace read";
+            default:     command_name = "memory read";
+        endcase
+    endfunction
+
+    // The domain must not have left reset since its probe was marked.
+    task automatic check_probe_quiet(input integer domain, input [8*16-1:0] name);
+        integer  releases;
+        integer  waiting;
+        realtime released;
+        begin
+            read_probe(domain, releases, waiting, released);
+            if (releases != probe_releases[domain]) begin
+                $display("TEST FAILED: %0s domain left reset %0d times, expected never at %t", name,
+                         releases - probe_releases[domain], $realtime);
+                failures = failures + 1;
+            end
+        end
+    endtask
+
+    // The SDRAM domain left reset once while the core was still in reset, so
+    // no access could wait.
+    task automatic check_probe_idle(input integer domain, input [8*16-1:0] name);
+        integer  releases;
+        integer  waiting;
+        realtime released;
+        begin
+`ifndef NETLIST
+            read_probe(domain, releases, waiting, released);
+            releases = releases - probe_releases[domain];
+            waiting  = waiting - probe_waiting[domain];
+            $display("  %0s domain: %0d release, %0d with an access waiting in the first cycle, last at %t", name,
+                     releases, waiting, released);
+            if (releases != 1 || waiting != 0) begin
+                $display("TEST FAILED: %0s domain left reset %0d times with %0d accesses waiting, expected once with none at %t",
+                         name, releases, waiting, $realtime);
+                failures = failures + 1;
+            end
+`endif
+        end
+    endtask
+
+    task automatic wait_chip_reset_start(input integer falls_before, input integer limit_us);
+        realtime started;
+        begin
+            started = $realtime;
+            while (usb_reset_falls == falls_before && $realtime - started < limit_us * 1000.0)
+                #10;
+            if (usb_reset_falls == falls_before)
+                fail("usb_reset_n did not fall after a write of the core bit");
+        end
+    endtask
+
+    // The core bit is written, and the requests out are void once the core
+    // reset has asserted, eight core cycles after the close that usb_reset_n
+    // follows. The engine cycle count is then rebuilt from the next MDC
+    // rise, as after the reset pin.
+    task automatic core_bit_write(input integer limit_us);
+        integer falls;
+        begin
+            falls = usb_reset_falls;
+            write_register(DOMAIN_RESET, 32'h8);
+            wait_chip_reset_start(falls, limit_us);
+            #200;
+            phy.void_session;
+            mdc_cycle = -1;
+        end
+    endtask
+
+    task automatic core_reads_after(input [8*40-1:0] moment);
+        begin
+            expect_register_later(CREDITS, 32'h0000_0FFF, 32'd2048);
+            expect_register_later(FREE_CONTEXTS, 32'h0000_03FF, contexts);
+            expect_register_later(TRACE_STATUS, 32'h0007_1FFF, 32'd0);
+            expect_register_later(DOMAIN_RESET, 32'h0000_00FF, 32'd0);
+            expect_register_later(RESET_STATUS, 32'h0000_00F7, 32'd0);
+            expect_register_later(CLOCK_STATUS, 32'h0000_00F7, 32'h0000_00F7);
+            check_later(moment);
+        end
+    endtask
+
+    // The core domain is reset by the core bit of DOMAIN_RESET, which does
+    // what the reset pin does. The bridge chip is reset with it, reads sent
+    // as soon as usb_reset_n rises find every other domain running, and no
+    // other domain leaves reset. Host memory keeps its contents, and the PHY
+    // resets and CKE do not move.
+    task automatic core_bit_reset;
+        integer falls;
+        integer falls_a;
+        integer falls_b;
+        integer phy_changes;
+        integer planned;
+        begin
+            traffic_hold = 1'b1;
+            #1000;
+            expect_register(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            $display("core reset by DOMAIN_RESET with %0d requests out at %t", phy.requests_outstanding, $realtime);
+            falls       = usb_reset_falls;
+            falls_a     = cke_falls_a;
+            falls_b     = cke_falls_b;
+            phy_changes = phy_reset_changes;
+            planned     = 0;
+`ifndef NETLIST
+            planned     = core_resets_planned;
+`endif
+            usb_reset_allowed = 1'b1;
+            mark_probe(CORE_DOMAIN);
+            mark_probe(TRANSMIT_DOMAIN);
+            mark_probe(SDRAM_DOMAIN);
+            mark_probe(BRIDGE_DOMAIN);
+            core_bit_write(20);
+            wait_chip_reset(falls, 5);
+            usb_reset_allowed = 1'b0;
+            core_reads_after("after the core reset by DOMAIN_RESET");
+            check_probe(CORE_DOMAIN, "core");
+            check_probe_quiet(TRANSMIT_DOMAIN, "transmit");
+            check_probe_quiet(SDRAM_DOMAIN, "SDRAM");
+            check_probe_quiet(BRIDGE_DOMAIN, "bridge");
+`ifndef NETLIST
+            $display("  core domain in reset for %0d core cycles", $rtoi((core_reset_rise - core_reset_fall) / core_period + 0.5));
+            if (core_resets_planned != planned + 1)
+                fail("the core bit did not reset the core exactly once");
+            else if ($rtoi((core_reset_rise - core_reset_fall) / core_period + 0.5) != 66)
+                fail("the core bit did not hold the core in reset for 66 cycles");
+`endif
+            if (cke_falls_a != falls_a || cke_falls_b != falls_b)
+                fail("CKE fell in a core reset by DOMAIN_RESET");
+            if (phy_reset_changes != phy_changes)
+                fail("a PHY reset pin changed in a core reset by DOMAIN_RESET");
+            configure(configured_idle, configured_retransmit, configured_retry_limit);
+            wait_ready;
+            read_back_host_memory;
+            traffic_hold = 1'b0;
+        end
+    endtask
+
+    // The scratch area is written with its content before a cut and read
+    // back, so no beat of that write is still on its way to an SDRAM when a
+    // core reset comes.
+    task scratch_ready;
+        begin
+            scratch_write(SCRATCH_WORDS, 2'd1);
+            scratch_check(SCRATCH_BEFORE, 0, "before the cut");
+        end
+    endtask
+
+    // A write of the core bit of DOMAIN_RESET is followed at once by a memory
+    // write, a work request and a register read. None of them may take
+    // effect, as behind a write of the bridge bit.
+    task automatic core_register_cut;
+        integer falls;
+        integer taken;
+        integer tag;
+        begin
+            traffic_hold = 1'b1;
+            #1000;
+            scratch_ready;
+            expect_register(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            $display("core reset by DOMAIN_RESET with 264 host words behind it, %0d requests out at %t",
+                     phy.requests_outstanding, $realtime);
+            falls = usb_reset_falls;
+            taken = bridge.words_down;
+            usb_reset_allowed = 1'b1;
+            mark_probe(CORE_DOMAIN);
+            write_register(DOMAIN_RESET, 32'h8);
+            scratch_write(SCRATCH_WORDS, 2'd2);
+            post_partial(5, tag);
+            send({4'h2, 12'd0, STATUS});
+            wait_chip_reset_start(falls, 20);
+            #200;
+            phy.void_session;
+            mdc_cycle = -1;
+            wait_chip_reset(falls, 5);
+            usb_reset_allowed = 1'b0;
+            taken = bridge.words_down - taken - 2;
+            $display("  %0d words behind the write read from the chip, %0d lost in the chip", taken, 264 - taken);
+            core_reads_after("after the core reset by DOMAIN_RESET");
+            check_probe(CORE_DOMAIN, "core");
+            configure(configured_idle, configured_retransmit, configured_retry_limit);
+            wait_ready;
+            scratch_check(SCRATCH_BEFORE, 0, "behind the core bit write");
+            doorbell;
+            read_back_host_memory;
+            traffic_hold = 1'b0;
+        end
+    endtask
+
+    // A bridge or core reset by the given means, and the checks after it.
+    // The bridge chip is reset once, reads sent as soon as it returns wait
+    // in the first cycle after the domain's reset, and after a core reset
+    // the engine is set up again. A register write of DOMAIN_RESET waits
+    // behind the command before it.
+    task automatic cut_reset(input integer means);
+        integer falls;
+        integer falls_a;
+        integer falls_b;
+        integer phy_changes;
+        begin
+            falls       = usb_reset_falls;
+            falls_a     = cke_falls_a;
+            falls_b     = cke_falls_b;
+            phy_changes = phy_reset_changes;
+            usb_reset_allowed = 1'b1;
+            if (means == RESET_BRIDGE_REGISTER || means == RESET_BRIDGE_CLOCK) begin
+                mark_bridge_window;
+                mark_probe(BRIDGE_DOMAIN);
+                if (means == RESET_BRIDGE_REGISTER) begin
+                    write_register(DOMAIN_RESET, 32'h4);
+                    wait_chip_reset(falls, 200);
+                end else begin
+                    bridge.stop_clock;
+                    sleep_us(4);
+                    bridge.start_clock;
+                    wait_chip_reset(falls, 30);
+                end
+                usb_reset_allowed = 1'b0;
+                bridge_reads_after("after the bridge reset");
+                check_probe(BRIDGE_DOMAIN, "bridge");
+                if (means == RESET_BRIDGE_CLOCK) begin
+                    expect_register(CLOCK_EVENTS, 32'h0000_0004, 32'h0000_0004);
+                    write_register(CLOCK_EVENTS, 32'h0000_0004);
+                end
+            end else begin
+                mark_probe(CORE_DOMAIN);
+                if (means == RESET_CORE_REGISTER)
+                    core_bit_write(200);
+                else begin
+                    reset_n = 1'b0;
+                    #200;
+                    phy.void_session;
+                    #800;
+                    reset_n = 1'b1;
+                end
+                wait_chip_reset(falls, 5);
+                usb_reset_allowed = 1'b0;
+                core_reads_after("after the core reset");
+                check_probe(CORE_DOMAIN, "core");
+                if (cke_falls_a != falls_a || cke_falls_b != falls_b)
+                    fail("CKE fell in a core reset");
+                if (phy_reset_changes != phy_changes)
+                    fail("a PHY reset pin changed in a core reset");
+                configure(configured_idle, configured_retransmit, configured_retry_limit);
+                wait_ready;
+            end
+        end
+    endtask
+
+    // The first words of a command: a work request of 5 words, a 256-word
+    // memory write over the scratch area (258 words) or a memory read of 256
+    // words (2 words). A work request has a tag that the target model does
+    // not expect, and a memory read is not counted, so either one fails the
+    // test if it takes effect.
+    task send_command_start(input integer cut, input integer words);
+        integer word;
+        integer tag;
+        begin
+            case (cut)
+                CUT_REQUEST: post_partial(words, tag);
+                CUT_MEMORY:
+                    for (word = 0; word < words; word = word + 1)
+                        send(word == 0 ? {4'h5, 12'd0, SCRATCH_WORDS} : word == 1 ? SCRATCH_BASE :
+                             scratch_word(SCRATCH_BASE + 4 * (word - 2), 2'd2));
+                default: begin
+                    send({4'h6, 12'd0, 16'd256});
+                    if (words > 1)
+                        send(PAYLOAD_BASE + 8192);
+                end
+            endcase
+        end
+    endtask
+
+    function integer command_words(input integer cut);
+        command_words = cut == CUT_REQUEST ? 5 : cut == CUT_MEMORY ? 2 + SCRATCH_WORDS : 2;
+    endfunction
+
+    // A command is cut after its first words by a stopped bridge clock or by
+    // the reset pin, once those words have left the command crossing at its
+    // core end. A work request
+    // and a memory read are lost, and so is a memory write of which only the
+    // header arrived. A bridge reset completes any other memory write with
+    // zeros behind the words that arrived. A core reset writes each beat of
+    // them whole or not at all, and nothing when no data word arrived.
+    task automatic command_cut(input integer cut, input integer words, input integer means);
+        integer  taken;
+        integer  arrived;
+        integer  data;
+        integer  expected;
+        realtime started;
+        begin
+            traffic_hold = 1'b1;
+            #1000;
+            if (cut == CUT_MEMORY)
+                scratch_ready;
+            expect_register(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            $display("%0s cut after %0d of %0d words by the %0s, %0d requests out at %t", command_name(cut), words,
+                     command_words(cut), means_name(means), phy.requests_outstanding, $realtime);
+            taken   = bridge.words_down;
+            arrived = 0;
+`ifndef NETLIST
+            arrived = crossing_command_words;
+`endif
+            send_command_start(cut, words);
+            wait_commands_taken;
+            started = $realtime;
+`ifndef NETLIST
+            while (crossing_command_words - arrived < words && $realtime - started < 100000.0)
+                #100;
+            arrived = crossing_command_words - arrived;
+`endif
+            sleep_us(1);
+            taken = bridge.words_down - taken;
+            $display("  %0d words of the cut command read from the chip, %0d taken from the command crossing", taken,
+                     arrived);
+            if (taken != words || arrived != words)
+                fail("words of the cut command that reached the core differ from those sent");
+            cut_reset(means);
+
+            data = words > 2 ? words - 2 : 0;
+            case (cut)
+                CUT_REQUEST: doorbell;
+                CUT_MEMORY: begin
+                    if (words == 1 || (words == 2 && means == RESET_CORE_PIN))
+                        expected = SCRATCH_BEFORE;
+                    else if (means == RESET_BRIDGE_CLOCK)
+                        expected = SCRATCH_ZERO;
+                    else
+                        expected = SCRATCH_BEATS;
+                    scratch_check(expected, data, "after the cut");
+                end
+                default: ;
+            endcase
+            expect_register(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            traffic_hold = 1'b0;
+        end
+    endtask
+
+    // A memory read of 256 words or a trace read of 256 records is cut once
+    // the host has taken the given number of words of its group, header
+    // included. A trace read reads a capture of at least 320 records taken
+    // in traffic: the bridge chip then refuses upstream words, and the reset
+    // comes when the rest of the group has stopped in the design, which can
+    // hold all of it. A register write of DOMAIN_RESET is taken only after
+    // the engine has handed on the whole group. Exactly the data words taken
+    // reach the host, whole records for a trace read. After a bridge reset
+    // the trace records after the group are read, and after a core reset the
+    // buffer is empty. The memory read is repeated whole.
+    task automatic group_cut(input integer cut, input integer words, input integer means);
+        reg [31:0] status;
+        reg [31:0] lost;
+        reg [31:0] value;
+        reg [31:0] header;
+        integer    groups;
+        integer    cuts;
+        integer    earlier;
+        integer    reads_before;
+        integer    words_before;
+        integer    record;
+        realtime   started;
+        begin
+            status = 32'd0;
+            if (cut == CUT_TRACE) begin
+                arm_trace;
+                started = $realtime;
+                while (status[12:0] < 13'd320 && $realtime - started < 1000000.0) begin
+                    sleep_us(20);
+                    read_register(TRACE_STATUS, status);
+                end
+            end
+            traffic_hold = 1'b1;
+            #1000;
+            if (cut == CUT_TRACE) begin
+                write_register(TRACE_CONTROL, TRACE_MASK);
+                sleep_us(2);
+                read_register(TRACE_STATUS, status);
+                read_register(TRACE_LOST, lost);
+                if (lost != 0 || status[17])
+                    fail("trace capture lost records or filled");
+                if (status[12:0] <= 13'd256)
+                    fail("capture too short for a readback of 256 records");
+                header = {4'h4, 15'd0, 13'd256};
+            end else
+                header = {4'h3, 12'd0, 16'd256};
+            expect_register(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            $display("%0s of %0d words cut after %0d by the %0s, %0d requests out at %t", command_name(cut),
+                     cut == CUT_TRACE ? 1025 : 257, words, means_name(means), phy.requests_outstanding, $realtime);
+            groups       = trace_groups;
+            cuts         = cut_groups;
+            earlier      = trace_count;
+            reads_before = memory_reads_received;
+            words_before = memory_words_received;
+            bridge.cut_taken  = 0;
+            bridge.cut_words  = words;
+            bridge.cut_header = header;
+            bridge.cut_armed  = 1'b1;
+            if (cut == CUT_TRACE)
+                send({4'h7, 15'd0, 13'd256});
+            else
+                memory_read(PAYLOAD_BASE + 8192, 256);
+            started = $realtime;
+            while (bridge.cut_taken < words && $realtime - started < 200000.0)
+                #100;
+            sleep_us(2);
+            $display("  %0d words of the group taken by the chip", bridge.cut_taken);
+            if (bridge.cut_taken != words)
+                fail("the chip did not take the group up to the cut");
+            cut_reset(means);
+            if (cut_groups != cuts + 1)
+                fail("the group was not cut");
+
+            if (cut == CUT_TRACE) begin
+                $display("  %0d records of the cut group received whole", trace_count - earlier);
+                if (trace_groups != groups + 1 || trace_count - earlier != (words - 1) / 4)
+                    fail("records of the cut group received differ from the words taken");
+                groups  = trace_groups;
+                earlier = trace_count;
+                if (means == RESET_BRIDGE_REGISTER || means == RESET_BRIDGE_CLOCK) begin
+                    trace_read_rest(earlier);
+                    $display("  %0d records read after the reset, %0d left after the cut group", trace_count - earlier,
+                             status[12:0] - 256);
+                    if (trace_count - earlier != status[12:0] - 256)
+                        fail("records read after a cut readback differ from those left");
+                    for (record = earlier; record < trace_count && record < 16384; record = record + 1)
+                        if (trace_records[record][107:103] == 5'd0)
+                            fail("a record of kind 0 read after a cut readback");
+                end else begin
+                    send({4'h7, 15'd0, 13'd256});
+                    read_register(ID, value);
+                    if (trace_groups != groups + 1 || trace_last_group != 0 || trace_count != earlier)
+                        fail("a trace read after the core reset returned records");
+                end
+            end else begin
+                $display("  %0d data words of the cut group received", memory_words_received - words_before);
+                if (memory_reads_received != reads_before + 1 || memory_words_received - words_before != words - 1)
+                    fail("data words of the cut memory read received differ from the words taken");
+                memory_read(PAYLOAD_BASE + 8192, 256);
+                wait_memory_reads;
+            end
+            traffic_hold = 1'b0;
+        end
+    endtask
+
+    // Both PLLs lose lock in the same instant, with their clocks fast, slow
+    // or stopped, and relock in either order 3 us apart. The core, transmit,
+    // bridge and receive domains are reset as in a core PLL loss, and the
+    // SDRAM domain as in a memory PLL loss. With the core first, a memory
+    // read sent while the memory PLL is still unlocked waits for the SDRAM
+    // domain's first cycle. With the memory first, the SDRAM domain leaves
+    // reset while the engine is still in reset, so no access can wait.
+    task automatic pll_losses_together(input real stretch, input core_first);
+`ifndef NETLIST
+        integer    falls;
+        integer    falls_a;
+        integer    falls_b;
+        integer    edges_before;
+        reg [31:0] resets;
+        begin
+            traffic_hold = 1'b1;
+            #1000;
+            expect_register(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            $display("both PLLs lost lock, clocks %0s, %0s relocks first, with %0d requests out at %t",
+                     clock_kind(stretch), core_first ? "core" : "memory", phy.requests_outstanding, $realtime);
+            falls        = usb_reset_falls;
+            falls_a      = cke_falls_a;
+            falls_b      = cke_falls_b;
+            edges_before = unlocked_sdram_edges;
+            usb_reset_allowed      = 1'b1;
+            phy.transmit_resetting = 1'b1;
+            mark_probe(CORE_DOMAIN);
+            mark_probe(BRIDGE_DOMAIN);
+            mark_probe(SDRAM_DOMAIN);
+            @(posedge dut.sdram_clock);
+            #3.3;
+            dut.core_pll.unlock_stretch   = stretch;
+            dut.memory_pll.unlock_stretch = stretch;
+            dut.core_pll.unlock           = 1'b1;
+            dut.memory_pll.unlock         = 1'b1;
+            #200;
+            phy.void_session;
+            sleep_us(3);
+            mdc_cycle = -1;
+            if (core_first) begin
+                dut.core_pll.unlock = 1'b0;
+                wait_chip_reset(falls, 10);
+                usb_reset_allowed      = 1'b0;
+                phy.transmit_resetting = 1'b0;
+                expect_register_later(CREDITS, 32'h0000_0FFF, 32'd2048);
+                expect_register_later(CLOCK_STATUS, 32'h0000_0003, 32'h0000_0001);
+                expect_register_later(RESET_STATUS, 32'h0000_0002, 32'h0000_0002);
+                check_later("with the memory PLL still unlocked");
+                memory_read(PAYLOAD_BASE + 8192, 64);
+                sleep_us(1);
+                dut.memory_pll.unlock = 1'b0;
+                wait_memory_reads;
+                check_probe(CORE_DOMAIN, "core");
+                check_probe(BRIDGE_DOMAIN, "bridge");
+                check_probe(SDRAM_DOMAIN, "SDRAM");
+            end else begin
+                dut.memory_pll.unlock = 1'b0;
+                sleep_us(3);
+                dut.core_pll.unlock = 1'b0;
+                wait_chip_reset(falls, 10);
+                usb_reset_allowed      = 1'b0;
+                phy.transmit_resetting = 1'b0;
+                expect_register_later(CREDITS, 32'h0000_0FFF, 32'd2048);
+                check_later("after both PLLs relocked");
+                check_probe(CORE_DOMAIN, "core");
+                check_probe(BRIDGE_DOMAIN, "bridge");
+                check_probe_idle(SDRAM_DOMAIN, "SDRAM");
+            end
+            $display("  %0d SDRAM cycles on the unlocked clock, CKE fell %0d and %0d times",
+                     unlocked_sdram_edges - edges_before, cke_falls_a - falls_a, cke_falls_b - falls_b);
+            if (unlocked_sdram_edges != edges_before)
+                fail("the SDRAM domain ran on an unlocked clock");
+            if (cke_falls_a != falls_a + 1 || cke_falls_b != falls_b + 1)
+                fail("CKE of an SDRAM did not fall exactly once when both PLLs lost lock");
+            configure(configured_idle, configured_retransmit, configured_retry_limit);
+            wait_ready;
+            // The core reset clears the count and leaves the core side
+            // flushing until the SDRAM ends reopen, so this SDRAM reset
+            // starts no flush of its own and is not counted.
+            read_register(MEMORY_RESETS, resets);
+            $display("  MEMORY_RESETS %0d", resets);
+            if (resets != 32'd0)
+                fail("MEMORY_RESETS counts an SDRAM reset that the core reset met");
+            expect_register(CLOCK_EVENTS, 32'h0000_00F6, 32'd0);
+            expect_register(RESET_STATUS, 32'h0000_00F7, 32'd0);
+            expect_register(CLOCK_STATUS, 32'h0000_00F7, 32'h0000_00F7);
+            read_back_host_memory;
+            traffic_hold = 1'b0;
+        end
+`else
+        fail("PLL losses need the RTL");
+`endif
+    endtask
+
+    // The core PLL loses lock while a 256-word host memory write streams
+    // into the engine, once the given number of its data words has been
+    // taken. The rest of the write is lost with the bridge chip's FIFOs, each
+    // beat of the words taken is written whole or not at all, and the SDRAM
+    // domain keeps running.
+    task automatic core_loss_in_memory_write(input real stretch, input integer data_words);
+`ifndef NETLIST
+        integer falls;
+        integer falls_a;
+        integer falls_b;
+        integer start;
+        integer taken;
+        realtime started;
+        begin
+            traffic_hold = 1'b1;
+            #1000;
+            scratch_ready;
+            expect_register(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            falls   = usb_reset_falls;
+            falls_a = cke_falls_a;
+            falls_b = cke_falls_b;
+            usb_reset_allowed      = 1'b1;
+            phy.transmit_resetting = 1'b1;
+            mark_probe(CORE_DOMAIN);
+            mark_probe(BRIDGE_DOMAIN);
+            start = engine_command_words;
+            scratch_write(SCRATCH_WORDS, 2'd2);
+            started = $realtime;
+            while (engine_command_words - start < 2 + data_words && $realtime - started < 100000.0)
+                @(posedge dut.core_clock);
+            lose_lock(1'b1, stretch);
+            taken = engine_command_words - start - 2;
+            $display("core PLL lock lost, clocks %0s, in a memory write after %0d data words, %0d requests out at %t",
+                     clock_kind(stretch), taken, phy.requests_outstanding, $realtime);
+            if (taken < data_words || taken >= SCRATCH_WORDS)
+                fail("the core PLL loss missed the memory write");
+            #200;
+            phy.void_session;
+            sleep_us(3);
+            mdc_cycle = -1;
+            dut.core_pll.unlock = 1'b0;
+            wait_chip_reset(falls, 10);
+            usb_reset_allowed      = 1'b0;
+            phy.transmit_resetting = 1'b0;
+            expect_register_later(CREDITS, 32'h0000_0FFF, 32'd2048);
+            check_later("after the core PLL loss");
+            check_probe(CORE_DOMAIN, "core");
+            check_probe(BRIDGE_DOMAIN, "bridge");
+            if (cke_falls_a != falls_a || cke_falls_b != falls_b)
+                fail("CKE fell when the core PLL lost lock");
+            configure(configured_idle, configured_retransmit, configured_retry_limit);
+            wait_ready;
+            scratch_check(SCRATCH_BEATS, taken, "cut by the core PLL loss");
+            expect_register(RESET_STATUS, 32'h0000_00F7, 32'd0);
+            expect_register(CLOCK_STATUS, 32'h0000_00F7, 32'h0000_00F7);
+            read_back_host_memory;
+            traffic_hold = 1'b0;
+        end
+`else
+        fail("PLL losses need the RTL");
+`endif
+    endtask
+
+    // Both PLLs lose lock together and relock in each order, and the core
+    // PLL loses lock at the start, middle and end of a host memory write.
+    // Traffic after the losses is captured and replayed.
+    task run_pll_lock_loss_together;
+        integer port;
+        begin
+`ifndef NETLIST
+            bridge.read_stall_percent  = 5;
+            bridge.write_stall_percent = 10;
+            power_up;
+            configure(10, 30, 8);
+            add_targets(56);
+            add_bucket_targets(6, 10'h0F0);
+            load_host_memory(PAYLOAD_BYTES);
+            for (port = 0; port < 4; port = port + 1) begin
+                phy.drop_percent[port] = 2;
+                phy.nak_percent[port]  = 2;
+                phy.fcs_percent[port]  = 2;
+            end
+
+            resets_running = 1'b1;
+            fork
+                batches;
+                begin
+                    sleep_us(40);
+                    pll_losses_together(0.75, 1'b1);
+                    sleep_us(30);
+                    pll_losses_together(0.75, 1'b0);
+                    sleep_us(30);
+                    pll_losses_together(0.0, 1'b1);
+                    sleep_us(30);
+                    pll_losses_together(1.5, 1'b0);
+                    sleep_us(30);
+                    core_loss_in_memory_write(0.75, 4);
+                    sleep_us(30);
+                    core_loss_in_memory_write(0.0, 128);
+                    sleep_us(30);
+                    core_loss_in_memory_write(1.5, 252);
+                    resets_running = 1'b0;
+                end
+            join
+            drain(2000);
+            check_idle(200);
+            arm_trace;
+            sleep_us(20);
+            traffic(60, 0, target_count, 64, 1500, 64);
+            drain(2000);
+            sleep_us(150);
+            read_trace("pll_lock_loss_together.txt", 0);
+            check_idle(0);
+
+            $display("memory crossing ends changed between clock edges %0d times, SDRAM domain ran %0d cycles unlocked",
+                     unclocked_changes, unlocked_sdram_edges);
+            if (unclocked_changes != 0)
+                fail("a memory crossing end closed between its clock edges");
+            if (unlocked_sdram_edges != 0)
+                fail("the SDRAM domain ran on an unlocked clock");
+`else
+            fail("the PLL lock loss scenario needs the RTL");
+`endif
+        end
+    endtask
+
+    // Each command whose words the host sends is cut at its first word, in
+    // its middle and before its last word, by a stopped bridge clock and by
+    // the reset pin. Traffic after the cuts is captured and replayed.
+    task run_domain_resets_cut_commands;
+        integer means;
+        begin
+`ifndef NETLIST
+            bridge.read_stall_percent  = 5;
+            bridge.write_stall_percent = 10;
+            power_up;
+            configure(10, 30, 8);
+            add_targets(56);
+            load_host_memory(PAYLOAD_BYTES);
+
+            resets_running = 1'b1;
+            fork
+                batches;
+                begin
+                    for (means = RESET_BRIDGE_CLOCK; means <= RESET_CORE_PIN; means = means + 2) begin
+                        sleep_us(20);
+                        command_cut(CUT_REQUEST, 1, means);
+                        sleep_us(10);
+                        command_cut(CUT_REQUEST, 3, means);
+                        sleep_us(10);
+                        command_cut(CUT_REQUEST, 4, means);
+                        sleep_us(10);
+                        command_cut(CUT_MEMORY, 1, means);
+                        sleep_us(10);
+                        command_cut(CUT_MEMORY, 2, means);
+                        sleep_us(10);
+                        command_cut(CUT_MEMORY, 130, means);
+                        sleep_us(10);
+                        command_cut(CUT_MEMORY, 257, means);
+                        sleep_us(10);
+                        command_cut(CUT_MEMORY_READ, 1, means);
+                    end
+                    resets_running = 1'b0;
+                end
+            join
+            drain(2000);
+            check_idle(200);
+            arm_trace;
+            sleep_us(20);
+            traffic(40, 0, target_count, 64, 1500, 64);
+            drain(2000);
+            sleep_us(150);
+            read_trace("domain_resets_cut_commands.txt", 0);
+            check_idle(0);
+`else
+            fail("the scenario watches signals inside the design");
+`endif
+        end
+    endtask
+
+    // Each group that the host reads is cut at its first word, in its middle
+    // and before its last word, by each of the four means of a bridge or
+    // core reset. Traffic after the cuts is captured and replayed.
+    task run_domain_resets_cut_reads;
+        integer means;
+        begin
+`ifndef NETLIST
+            bridge.read_stall_percent  = 5;
+            bridge.write_stall_percent = 10;
+            power_up;
+            configure(10, 30, 8);
+            add_targets(56);
+            load_host_memory(PAYLOAD_BYTES);
+
+            resets_running = 1'b1;
+            fork
+                batches;
+                begin
+                    for (means = RESET_BRIDGE_REGISTER; means <= RESET_CORE_PIN; means = means + 1) begin
+                        sleep_us(20);
+                        group_cut(CUT_MEMORY_READ, 1, means);
+                        sleep_us(10);
+                        group_cut(CUT_MEMORY_READ, 129, means);
+                        sleep_us(10);
+                        group_cut(CUT_MEMORY_READ, 256, means);
+                        group_cut(CUT_TRACE, 1, means);
+                        group_cut(CUT_TRACE, 513, means);
+                        group_cut(CUT_TRACE, 1024, means);
+                    end
+                    resets_running = 1'b0;
+                end
+            join
+            drain(2000);
+            check_idle(200);
+            arm_trace;
+            sleep_us(20);
+            traffic(40, 0, target_count, 64, 1500, 64);
+            drain(2000);
+            sleep_us(150);
+            read_trace("domain_resets_cut_reads.txt", 0);
             check_idle(0);
 `else
             fail("the scenario watches signals inside the design");
@@ -4566,6 +5427,9 @@ module tb_dci_top;
             "pll_lock_loss":   run_pll_lock_loss;
             "link_loss_worst": run_link_loss_worst;
             "halt_storm":      run_halt_storm;
+            "pll_lock_loss_together": run_pll_lock_loss_together;
+            "domain_resets_cut_commands": run_domain_resets_cut_commands;
+            "domain_resets_cut_reads": run_domain_resets_cut_reads;
             default:           fail("unknown scenario");
         endcase
         finish;

@@ -43,6 +43,15 @@ module usb_bridge_model #(
     reg        host_paused;
     reg        checks_on;
 
+    // Upstream cut point
+    // Once a word equal to cut_header is taken while cut_armed is set, the
+    // chip takes cut_words words in all, header included, and then holds
+    // TXE# high as a full FIFO would. A chip reset disarms it.
+    reg        cut_armed;
+    reg [31:0] cut_header;
+    integer    cut_words;
+    integer    cut_taken;
+
     integer    words_down;
     integer    words_up;
     integer    errors;
@@ -81,6 +90,10 @@ module usb_bridge_model #(
         write_stall_percent  = 0;
         host_paused          = 1'b0;
         checks_on            = 1'b1;
+        cut_armed            = 1'b0;
+        cut_header           = 32'd0;
+        cut_words            = 0;
+        cut_taken            = 0;
         words_down           = 0;
         words_up             = 0;
         errors               = 0;
@@ -141,6 +154,7 @@ module usb_bridge_model #(
             downstream_head = downstream_tail;
             upstream_tail   = upstream_head;
             session         = session + 1;
+            cut_armed       = 1'b0;
         end
         chip_in_reset = usb_reset_n !== 1'b1;
     end
@@ -175,6 +189,8 @@ module usb_bridge_model #(
             upstream_session[upstream_tail % DEPTH] = session;
             upstream_tail = upstream_tail + 1;
             words_up      = words_up + 1;
+            if (cut_armed && (cut_taken > 0 || usb_data == cut_header))
+                cut_taken = cut_taken + 1;
         end
 
         if (!usb_read_n && !usb_output_enable_n)
@@ -215,7 +231,8 @@ module usb_bridge_model #(
 
         // transmit flag, held high for at least two edges once risen
         roll(write_stall_percent, stall);
-        stall = stall || host_paused || chip_in_reset || upstream_tail - upstream_head >= DEPTH - 16;
+        stall = stall || host_paused || chip_in_reset || upstream_tail - upstream_head >= DEPTH - 16 ||
+                (cut_armed && cut_taken >= cut_words);
         if (txe_high_edges > 0 && txe_high_edges < 2) begin
             txe_high_edges = txe_high_edges + 1;
             usb_txe_n <= #(OUTPUT_VALID) 1'b1;
