@@ -924,6 +924,13 @@ SDRAM cycles on an unlocked clock (3.7)     a memory PLL loss with a fast clock,
 window replay (5.3)                         a window with one context bit of an ENQUEUE
                                             flipped, an empty and a missing list, and two
                                             overlapping windows
+core bit of ``DOMAIN_RESET`` (4.1, 4.3)     the RTL before the bit
+crossings closed ahead of a core reset      a copy with a core lead of 2 cycles in place of 8
+(3.5)
+group cut at its cut point (4.4)            a capture too short for 256 records, so the
+                                            trace group header did not match the cut point
+trace group cut after its header (4.4)      a copy whose upstream framer never discards the
+                                            rest of a cut group
 ==========================================  =====================================================
 
 8 Limits
@@ -944,9 +951,12 @@ The testbench leaves the following out.
   clocks are nominal again from the moment the testbench ends the loss. A
   real PLL can run off frequency for a while before its lock detector falls.
 * Only the memory crossing ends are watched for closes between clock edges.
-* A bridge or core reset is made with no command in flight, so command words
-  lost in the crossing and the zero fill of a cut memory write are not
-  exercised.
+* A write of ``DOMAIN_RESET`` cannot cut the words of a work request or a
+  memory write, so those are cut only by a stopped ``usb_clock`` and the
+  reset pin (4.4). A trace read cut by a bridge reset is checked by counts
+  and not replayed.
+* The core and memory PLLs are lost together only in one time step, and never
+  a few core cycles apart (4.5).
 * Frames lost in the transmit FIFOs by a transmit reset are not counted, only
   shown to be resent.
 * Case C2 of the protocol models (reordered and duplicated frames) is not
@@ -963,5 +973,8 @@ The testbench leaves the following out.
 * Not yet seen to fail on a bad input: the bridge contention probe and the
   byte-enable and unknown-data checks, SDRAM tRP, tRC, tRRD, tRFC, tMRD,
   setup, hold and power-up wait, the frame header, binding and remote-overwrite
-  checks of the targets, a second completion of a tag, and the 2 us and
-  100 us bounds of the link-loss scenarios.
+  checks of the targets, a second completion of a tag, the 2 us and
+  100 us bounds of the link-loss scenarios, the command words counted at the
+  command crossing (4.4), and CKE falling once, the SDRAM release without an
+  access and ``CLOCK_EVENTS`` and ``MEMORY_RESETS`` at 0 after both PLLs
+  are lost (4.5).

@@ -146,3 +146,117 @@ twenty minutes.
   record of the runt frame after power-up.
 * The scenario runs in Verilator only. Icarus and the netlist were not run,
   because the checks watch signals inside the design.
+
+## Cut points and the core bit
+
+Each command kind is now cut at its first word, in its middle and before its
+last word, by the bridge reset and the core reset, each of which can also be
+issued by `DOMAIN_RESET` since the core bit was added (commit 0e246db). Two
+scenarios hold the cuts, `domain_resets_cut_commands` for the commands whose
+words the host sends and `domain_resets_cut_reads` for the groups that the
+host reads, and `domain_resets_mid_command` gains a write of the core bit
+with the same 264 words behind it as the bridge bit case. Traffic runs in
+batches of eight between the cuts, so 43 to 64 requests were out at every
+cut of the two new scenarios. Section 4.4 of the testbench specification
+gives the cases and checks. The runs used Verilator 5.046 through
+`tests/run_tests.py` on the RTL of 0e246db.
+
+A write of `DOMAIN_RESET` is itself a command of the ordered host stream, so
+it cannot meet the words of a work request or memory write. Those are cut
+by a stopped `usb_clock` or by the reset pin once the words before the cut
+have left the command crossing at its core end, which the testbench now
+counts there. The first version waited only until the chip had given up the
+words, plus 2 us, and the bridge cut of the memory write after 257 words
+then wrote 243 words where 255 were expected: 12 data words were still in
+the command crossing, which the bridge reset empties, because with traffic
+running the engine takes the data of a memory write at less than one word a
+cycle. The groups that the host reads are cut by all four means. The bridge
+chip model got a cut point that takes exactly the words before the cut and
+then holds `usb_txe_n` high, and a write of `DOMAIN_RESET` sent behind the
+read is taken once the engine has handed on the whole group. The 1,024
+words left of a trace group cut after its header fit in the engine's
+upstream FIFO and the response crossing (512 words each) with the replay
+window of the bridge.
+
+The outcomes of the commands that the host sends are given below. A beat is
+four words of the 256-word scratch area.
+
+| Command, words sent of the whole | Stopped `usb_clock` | Reset pin |
+|---|---|---|
+| work request, 1, 3 and 4 of 5 | never reaches the target | never reaches the target |
+| memory write, 1 of 258 | scratch unchanged | scratch unchanged |
+| memory write, 2 of 258 | 256 words zero | scratch unchanged |
+| memory write, 130 of 258 | 128 written, 128 zero | 32 beats written, 32 unchanged |
+| memory write, 257 of 258 | 255 written, 1 zero | 63 beats written, 1 unchanged |
+| memory read, 1 of 2 | no memory data | no memory data |
+
+The outcomes of the groups that the host reads were the same for every
+means, bridge bit, stopped clock, core bit and reset pin, apart from what
+follows the cut trace group.
+
+| Group, words taken by the host | Received |
+|---|---|
+| memory read of 257, 1 | 0 data words, then the read repeated whole |
+| memory read of 257, 129 | 128 data words, each correct |
+| memory read of 257, 256 | 255 data words, each correct |
+| trace read of 1,025, 1 | 0 records |
+| trace read of 1,025, 513 | 128 records |
+| trace read of 1,025, 1,024 | 255 records |
+
+After a bridge reset the reads that followed returned exactly the records
+left after the group, 69 to 89 of them, none of kind 0. After a core reset
+`TRACE_STATUS` read 0 and a trace read returned zero records.
+
+The write of the core bit with 264 words behind it left the scratch area
+unchanged, and neither the work request nor the register read took effect:
+
+```
+core reset by DOMAIN_RESET with 264 host words behind it, 0 requests out at           3323302074
+  8 words behind the write read from the chip, 256 lost in the chip
+  core domain: 1 release, 1 with an access waiting in the first cycle, last at           3325081197
+  scratch area behind the core bit write: 256 words as before, 0 as sent, 0 zero, 0 beats wrong
+```
+
+The three scenarios passed, and their captures of traffic after the cuts
+replay. They were run with `tests/run_tests.py` in two jobs, with the build
+already made:
+
+| Scenario | Resets | Simulated | Wall time |
+|---|---|---|---|
+| `domain_resets_cut_commands` | 16 | 3 ms | 61 s |
+| `domain_resets_cut_reads` | 24 | 4 ms | 114 s |
+| `domain_resets_mid_command` | 9 | 4 ms | 114 s |
+
+The machine was shared with other work while these ran, so the wall times
+are longer than on an idle machine. With `pll_lock_loss_together` (76 s)
+the three new manifests add about 4.2 min of simulation to the pool of eight
+that CI runs them in. `make ci` was not run on this branch.
+
+### Checks seen to fail
+
+The new checks were run on the bad inputs below.
+
+| Bad input | Check | Result |
+|---|---|---|
+| first version of the testbench, which cut 2 us after the chip gave up the words | scratch area after the stopped-clock cut of a memory write after 257 words | fail, 243 words written, 4 beats wrong |
+| captures of fewer than 257 records, so the trace group header did not match the cut point | group taken up to the cut, group cut, records received, records left | fail on each of the 12 trace cuts |
+| scratch copy of 0e246db whose upstream framer never discards the rest of a cut group | trace group cut after its header by the bridge bit | fail, 2,404 failure lines from `unknown upstream word 800c0000` on |
+
+In the last run the three memory read cuts by the bridge bit before the trace
+cut passed. A memory data group of 257 words fits in the response crossing,
+so the rest of a cut memory read is always lost with the crossing and never
+needs the discard. Only the trace groups reach it. The counts of the words of
+a cut command at the command crossing, and of the data words of a cut memory
+read, were not run on a bad input.
+
+### Not checked
+
+* A write of `DOMAIN_RESET` never cuts the words of a work request or a
+  memory write, because it cannot lie inside one. Words behind such a write
+  are lost at whatever point the close meets them, and that is checked only
+  with the 264 words of the two register cut cases.
+* A trace read cut by a bridge reset still has a gap, so those captures are
+  checked by counts and not replayed.
+* The cut point of the bridge model matches the group's header word, so it
+  is armed only while no other group that could hold that word is on its way
+  up.

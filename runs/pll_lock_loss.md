@@ -129,3 +129,71 @@ TEST FAILED: memory crossing core end changed 17.451 ns after its clock edge at 
   taken or offered then stays in the crossing and is cleared with it.
 * A core PLL loss while the memory PLL is unlocked, and a loss during a
   host memory write, were not simulated.
+
+## Both PLLs together, and a core PLL loss in a host memory write
+
+The scenario `pll_lock_loss_together` (`tests/top/top_pll_lock_loss_together.f`)
+loses the core and memory PLLs in the same time step, 3.3 ns after an SDRAM
+edge, for 3 us, and relocks them in either order 3 us apart. It then loses
+the core PLL while a 256-word host memory write streams into the engine,
+once 4, 128 and 252 of its data words have been taken. Traffic runs in
+batches of eight throughout, so 55 to 64 requests are out at each loss.
+Testbench specification section 4.5 gives every check. The RTL is that of
+commit 0e246db, and the runs used Verilator 5.046 through
+`tests/run_tests.py`.
+
+The scenario passed in 76 s of wall time for 3 ms of simulation, and its
+capture of 344 records after the losses replays. The figures of each loss
+are given below.
+
+| Loss | Relock | Requests out | Core, bridge, SDRAM releases (with an access waiting) | SDRAM cycles unlocked | CKE falls A, B | `MEMORY_RESETS` |
+|---|---|---|---|---|---|---|
+| both, clocks at 0.75 | core first | 64 | 1 (1), 1 (1), 1 (1) | 0 | 1, 1 | 0 |
+| both, clocks at 0.75 | memory first | 64 | 1 (1), 1 (1), 1 (0) | 0 | 1, 1 | 0 |
+| both, clocks stopped | core first | 64 | 1 (1), 1 (1), 1 (1) | 0 | 1, 1 | 0 |
+| both, clocks at 1.5 | memory first | 62 | 1 (1), 1 (1), 1 (0) | 0 | 1, 1 | 0 |
+
+With the memory PLL relocking first, the SDRAM domain leaves reset while the
+engine is still in reset, so no access can wait at it, and the check asks
+for none. `CLOCK_EVENTS` reads 0 after every case. The core reset clears it,
+and the memory PLL is either still unlocked or already locked when the
+register leaves reset, so it sees no fall. `MEMORY_RESETS` reads 0 for the
+same reason: the core side leaves its reset flushing and stays so until the
+SDRAM ends reopen, so that SDRAM reset starts no flush of its own. A host
+that finds its session restarted therefore cannot tell from the registers
+whether the memory PLL was lost too.
+
+The memory write cases are given below. A beat is four words, and the check
+holds every beat to its old content or to the content sent, with no beat
+written that holds a word the engine had not taken.
+
+| Clocks | Data words taken at the loss | Beats written | Beats as before | Beats wrong |
+|---|---|---|---|---|
+| 0.75 | 5 | 0 | 64 | 0 |
+| stopped | 129 | 23 | 41 | 0 |
+| 1.5 | 253 | 56 | 8 | 0 |
+
+The first run of the scenario wrote the old content of the scratch area just
+before the cut write and did not wait for it. The core PLL loss after 5
+data words then left 16 beats with neither content: beats of the old write
+that were still on their way to an SDRAM when the core reset came. The
+memory specification allows that for any request in flight, so the
+testbench now reads the old content back before each cut. A host that needs
+host memory after a core reset must read it back too, even for writes whose
+later commands were answered.
+
+A change of a memory crossing end between its clock edges was never seen in
+the scenario, and the strict crossing checks passed at every loss.
+
+### Not checked
+
+* The lock still falls in the instant the clocks go wrong. A PLL that runs
+  off frequency before its lock detector falls is not modelled.
+* The two PLLs lose lock in the same time step only. A memory PLL loss a few
+  cycles before or after a core PLL loss, which would meet the reset control
+  block while it starts or ends its reset, was not run.
+* The new checks of this scenario that were not already in `pll_lock_loss`
+  (CKE falling exactly once, the SDRAM release without an access, the two
+  registers at 0, the beats of the memory write) were not run on a bad
+  input. The between-edges and unlocked-cycle checks were shown to fail
+  before the fix of K2, as recorded above.
