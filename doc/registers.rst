@@ -196,12 +196,12 @@ bit. When a fall and a host write of 1 to the same bit meet in one cycle,
 the set wins and the bit stays 1. The core PLL has no event bit, because a
 loss of its lock resets the core domain and the register with it.
 
-The core bit of ``DOMAIN_RESET`` resets the core domain as the reset pin
-does (top-level specification, reset plan). Its pulse runs in the reset
-control block, which the core reset does not reset, and the core reset
-outlasts it, so the bit is never seen set. The core reset clears every other
-pulse, those written together with the core bit included, and resets the
-bridge chip. A register write that sets the core bit or the bridge bit is the
+The core bit of ``DOMAIN_RESET`` resets the core domain as the reset pin does
+(top-level specification, reset plan), and the bridge chip is reset with it.
+Its pulse runs in the reset control block, which the core reset does not
+reset, and the core reset outlasts it, so the bit is never seen set. The core
+reset clears every other pulse, those written together with the core bit
+included. A register write that sets the core bit or the bridge bit is the
 last command taken before the reset, and every host word behind it is lost.
 
 4.7 Register bus timing
