@@ -3,6 +3,7 @@
 # run_ooc_gigabit_mac.sh : out-of-context timing of one gigabit MAC
 # ============================================================================
 # usage: flow/ooc/run_ooc_gigabit_mac.sh ["seeds"]
+# A seed whose place and route runs past OOC_TIMEOUT seconds counts as failed.
 set -eu
 
 seeds=${1:-1}
@@ -25,15 +26,21 @@ yosys -q -l yosys.log \
     -p "read_verilog $(echo $files); synth_ecp5 -top gigabit_mac -nowidelut -json unit.json; tee -o utilization.txt stat"
 
 # ----------------------------------------------------------------------------
-# Place and route
+# Place and route, one nextpnr per seed, side by side
 # ----------------------------------------------------------------------------
-status=0
+pids=""
 for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    rm -f "report_seed$seed.json" "nextpnr_seed$seed.log"
+    timeout "${OOC_TIMEOUT:-1800}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
         --json unit.json --pre-pack "$root/flow/ooc/gigabit_mac_clocks.py" \
         --placer static --threads 1 --seed "$seed" \
         --report "report_seed$seed.json" --log "nextpnr_seed$seed.log" \
-        > /dev/null 2>&1 || status=1
+        > /dev/null 2>&1 &
+    pids="$pids $!"
+done
+status=0
+for pid in $pids; do
+    wait "$pid" || status=1
 done
 
 # ----------------------------------------------------------------------------

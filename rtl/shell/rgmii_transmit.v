@@ -53,33 +53,71 @@ module rgmii_transmit (
     initial frame_sent_toggle = 1'b0;
 
     // ------------------------------------------------------------------------
-    // Input register
+    // Word buffer
     // ------------------------------------------------------------------------
-    // The block RAM output of the FIFO has a long clock-to-output delay, so
-    // every word passes through this register before any logic uses it.
-    reg         word_valid;
-    reg  [31:0] word_data;
-    reg         word_last;
-    reg  [1:0]  word_bytes;
+    // Words go from the FIFO's block RAM output straight into two slots, so
+    // no logic follows its slow clock-to-output. The ready to the FIFO is a
+    // flip-flop, which keeps the sequencer out of the FIFO's fetch and the
+    // block RAM clock enable.
+    reg  [34:0] slot_entry_0;
+    reg  [34:0] slot_entry_1;
+    reg  [1:0]  slot_valid;
+    reg         slot_write;
+    reg         slot_read;
+    reg         slot_room;
     wire        word_ready;
 
-    assign fifo_ready = !word_valid || word_ready;
+    wire        take = fifo_valid && slot_room;
+    reg  [1:0]  slot_valid_next;
+
+    assign fifo_ready = slot_room;
+
+    always @(*) begin
+        slot_valid_next = slot_valid;
+        if (take)
+            slot_valid_next[slot_write] = 1'b1;
+        if (word_ready)
+            slot_valid_next[slot_read] = 1'b0;
+    end
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            word_valid <= 1'b0;
-            word_data  <= 32'd0;
-            word_last  <= 1'b0;
-            word_bytes <= 2'd0;
+            slot_valid <= 2'b00;
+            slot_write <= 1'b0;
+            slot_read  <= 1'b0;
+            slot_room  <= 1'b1;
         end else if (word_resetting) begin
-            word_valid <= 1'b0;
-        end else if (fifo_ready) begin
-            word_valid <= fifo_valid;
-            word_data  <= fifo_data;
-            word_last  <= fifo_last;
-            word_bytes <= fifo_bytes;
+            slot_valid <= 2'b00;
+            slot_write <= 1'b0;
+            slot_read  <= 1'b0;
+            slot_room  <= 1'b1;
+        end else begin
+            slot_valid <= slot_valid_next;
+            slot_room  <= !(&slot_valid_next);
+            if (take)
+                slot_write <= !slot_write;
+            if (word_ready)
+                slot_read <= !slot_read;
         end
     end
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            slot_entry_0 <= 35'd0;
+            slot_entry_1 <= 35'd0;
+        end else if (take) begin
+            if (slot_write)
+                slot_entry_1 <= {fifo_last, fifo_bytes, fifo_data};
+            else
+                slot_entry_0 <= {fifo_last, fifo_bytes, fifo_data};
+        end
+    end
+
+    wire [34:0] word_entry = slot_read ? slot_entry_1 : slot_entry_0;
+    wire        word_valid = slot_valid[slot_read];
+    wire [31:0] word_data  = word_entry[31:0];
+    wire [1:0]  word_bytes = word_entry[33:32];
+    wire        word_last  = word_entry[34];
 
     // ------------------------------------------------------------------------
     // Byte selection
