@@ -54,6 +54,9 @@ done
         grep -E 'TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_RAMW:' "nextpnr_seed$seed.log" | tail -4 || true
         grep -E 'Max frequency for clock' "nextpnr_seed$seed.log" | tail -3 || echo "    no timing result"
         grep -E 'Max delay posedge' "nextpnr_seed$seed.log" | tail -4 || true
+        sed -n '/Routing complete/,$p' "nextpnr_seed$seed.log" |
+            sed -n "/Critical path report for clock 'transmit_clock'/,/ns routing/p" |
+            grep -E 'clk-to-q|setup|ns routing' || echo "    no transmit critical path"
         grep -E 'ERROR' "nextpnr_seed$seed.log" | tail -3 || true
     done
 } | tee summary.txt

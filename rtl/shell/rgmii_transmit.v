@@ -1,6 +1,9 @@
 // ============================================================================
 // rgmii_transmit.v : gigabit transmit framing onto RGMII
 // ============================================================================
+// Kept as its own module through synthesis, so that its logic is mapped
+// against its own depth and not relaxed to the depth of the engine paths.
+(* keep_hierarchy *)
 module rgmii_transmit (
     input  wire        clock,
     input  wire        clock_90,
@@ -41,11 +44,15 @@ module rgmii_transmit (
     reg  [3:0]  count;
     reg  [5:0]  length;
     reg  [31:0] crc;
-    reg  [31:0] fcs;
 
-    // Word on the wire
+    // Count and length decodes, registered
+    reg         gap_done;
+    reg         preamble_end;
+    reg         short;
+
+    // Word on the wire, bytes left as a one-hot count
     reg  [31:0] current;
-    reg  [2:0]  current_lanes;
+    reg  [3:0]  current_lanes;
     reg         current_last;
 
     // The sent toggle keeps its value through a reset, because a reset
@@ -122,12 +129,10 @@ module rgmii_transmit (
     // ------------------------------------------------------------------------
     // Byte selection
     // ------------------------------------------------------------------------
-    wire [2:0]  word_lanes = (word_last && word_bytes != 2'd0) ? {1'b0, word_bytes} : 3'd4;
+    wire [3:0]  word_lanes = (word_last && word_bytes != 2'd0) ? 4'b0001 << (word_bytes - 1'b1) : 4'b1000;
     wire        starving   = !word_valid || word_resetting;
-    wire        word_end   = (current_lanes == 3'd1);
-    wire        need_word  = ((state == PREAMBLE) && (count == 4'd7)) ||
-                             ((state == DATA) && word_end && !current_last);
-    wire        short      = (length < MINIMUM_BYTES - 1);
+    wire        word_end   = current_lanes[0];
+    wire        need_word  = preamble_end || ((state == DATA) && word_end && !current_last);
     wire [7:0]  crc_byte   = (state == PAD) ? 8'h00 : current[31:24];
     wire [31:0] crc_next;
 
@@ -137,7 +142,7 @@ module rgmii_transmit (
         .next (crc_next)
     );
 
-    wire start = (state == IDLE) && (count == 4'd0) && frame_valid && !word_resetting;
+    wire start = gap_done && frame_valid && !word_resetting;
 
     assign frame_ready = start;
     assign word_ready  = (need_word && !starving) || ((state == DROP) && word_valid);
@@ -155,7 +160,7 @@ module rgmii_transmit (
         next_error  = 1'b0;
         case (state)
             PREAMBLE: begin
-                next_byte   = (count == 4'd7) ? SFD_BYTE : PREAMBLE_BYTE;
+                next_byte   = preamble_end ? SFD_BYTE : PREAMBLE_BYTE;
                 next_enable = 1'b1;
             end
             DATA: begin
@@ -166,7 +171,7 @@ module rgmii_transmit (
                 next_enable = 1'b1;
             end
             FCS: begin
-                next_byte   = fcs[7:0];
+                next_byte   = ~crc[7:0];
                 next_enable = 1'b1;
             end
             ABORT: begin
@@ -183,11 +188,16 @@ module rgmii_transmit (
             count         <= GAP_BYTES - 1'b1;
             length        <= 6'd0;
             crc           <= 32'hFFFFFFFF;
-            fcs           <= 32'd0;
+            gap_done      <= 1'b0;
+            preamble_end  <= 1'b0;
+            short         <= 1'b1;
             current       <= 32'd0;
-            current_lanes <= 3'd0;
+            current_lanes <= 4'd0;
             current_last  <= 1'b0;
         end else begin
+            gap_done     <= 1'b0;
+            preamble_end <= 1'b0;
+
             if (need_word && !starving) begin
                 current       <= word_data;
                 current_lanes <= word_lanes;
@@ -196,35 +206,40 @@ module rgmii_transmit (
 
             case (state)
                 IDLE: begin
-                    if (count != 4'd0)
-                        count <= count - 1'b1;
-                    else if (start) begin
+                    if (count != 4'd0) begin
+                        count    <= count - 1'b1;
+                        gap_done <= (count == 4'd1);
+                    end else if (start) begin
                         state <= frame_error ? DROP : PREAMBLE;
                         count <= 4'd0;
-                    end
+                    end else
+                        gap_done <= 1'b1;
                 end
 
                 PREAMBLE: begin
-                    count  <= count + 1'b1;
-                    length <= 6'd0;
-                    crc    <= 32'hFFFFFFFF;
-                    if (count == 4'd7)
+                    count        <= count + 1'b1;
+                    preamble_end <= (count == 4'd6);
+                    length       <= 6'd0;
+                    short        <= 1'b1;
+                    crc          <= 32'hFFFFFFFF;
+                    if (preamble_end)
                         state <= starving ? ABORT : DATA;
                 end
 
                 DATA: begin
                     crc <= crc_next;
-                    if (short)
+                    if (short) begin
                         length <= length + 1'b1;
+                        short  <= (length < MINIMUM_BYTES - 2);
+                    end
                     if (!word_end) begin
                         current       <= {current[23:0], 8'h00};
-                        current_lanes <= current_lanes - 1'b1;
+                        current_lanes <= current_lanes >> 1;
                     end else if (current_last) begin
                         if (short)
                             state <= PAD;
                         else begin
                             state <= FCS;
-                            fcs   <= ~crc_next;
                             count <= 4'd0;
                         end
                     end else if (starving)
@@ -234,15 +249,17 @@ module rgmii_transmit (
                 PAD: begin
                     crc    <= crc_next;
                     length <= length + 1'b1;
+                    short  <= (length < MINIMUM_BYTES - 2);
                     if (!short) begin
                         state <= FCS;
-                        fcs   <= ~crc_next;
                         count <= 4'd0;
                     end
                 end
 
+                // The last CRC is sent from its own register, inverted and
+                // lowest byte first.
                 FCS: begin
-                    fcs   <= {8'h00, fcs[31:8]};
+                    crc   <= {8'hFF, crc[31:8]};
                     count <= count + 1'b1;
                     if (count == 4'd3) begin
                         state             <= IDLE;
