@@ -44,9 +44,9 @@ core (``clock``)       50 MHz     MAC core side, counters, link monitor, MDIO, r
 -------------
 
 Every signal that crosses a domain in these modules is listed below. No other
-path crosses. The routed delay of each crossing path was at most 1.4 ns in the
-out-of-context runs of one MAC, against a smallest destination period of
-8 ns.
+path crosses. The routed delay of each crossing path was at most 2.83 ns in the
+out-of-context runs of one MAC on three seeds, against a smallest destination
+period of 8 ns.
 
 =======================================  ==================  ==================  =====================================
 Crossing                                 From                To                  Synchronizer
@@ -303,6 +303,15 @@ in the transmit domain, so the whole frame is already in the FIFO and the
 transmitter cannot run dry once it has started. A frame with
 ``transmit_error`` is taken from the FIFO and not sent.
 
+The transmitter takes words from the data FIFO into a buffer of two slots.
+Its ready to the FIFO is a flip-flop that is high while a slot is free, so
+the FIFO's fetch and the clock enable of its block RAM depend on no state of
+the sequencer, and the block RAM output feeds only the slot flip-flops. A word
+offered by the FIFO is in a slot at the next edge, and the buffer passes one
+word a cycle, so it delays neither a frame nor the dropping of one. Up to 515
+words can be queued: 512 in the FIFO, one in its output register and two in
+the slots.
+
 A frame is sent as seven bytes of 0x55, the SFD 0xD5, the frame bytes with
 the byte at [31:24] first, zero padding up to 60 bytes, and the FCS. The FCS
 is the CRC-32 of the frame and padding, sent least significant byte first. At
@@ -423,6 +432,32 @@ by the core reset. ``frames_sent`` counts frames whose FCS was sent, through
 a toggle from the transmit domain that keeps its value through a transmit
 reset. The receive counters count last words as they leave the receive FIFO.
 An error word written by the core end for a cut frame is not counted.
+
+5.9 Timing
+----------
+
+The transmit clock must keep 10% over its 125 MHz (137.5 MHz) on every seed
+of the whole design, because the transmit logic of a port is spread over a
+port region that it shares with the engine. ``rgmii_transmit`` is kept as its
+own module through synthesis for this reason. Flattened with the engine, its
+logic was mapped against the depth of the 50 MHz engine paths and reached 7
+to 8 LUT levels. Kept, its deepest cone is 4 levels. The figures of the
+committed RTL are given below.
+
+=================================  =========  =======  ====================  ===========================
+Run                                Clock      Target   Figure                Record
+=================================  =========  =======  ====================  ===========================
+one MAC out of context, 3 seeds    transmit   167 MHz  179.92 to 191.68 MHz  ``runs/ooc_gigabit_mac.md``
+whole design, 4 seeds              transmit   125 MHz  176.90 to 186.12 MHz  ``runs/pnr_run4.md``
+=================================  =========  =======  ====================  ===========================
+
+Out of context, the transmit clock is limited by the block RAM output into
+the slots, whose clock-to-output delay is 4.10 to 4.26 ns, or by the read
+phase of the FIFO into the slot enables. In the whole design it is limited
+by the FIFO's own empty test into the clock enable of its block RAM, or by
+the far-end reset of a transmit crossing. Synthesis merges the transmit-side
+far-end release flip-flops of the four MACs into one, so that reset net runs
+from one side of the die to the other.
 
 6 Link monitor
 ==============

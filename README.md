@@ -84,13 +84,20 @@ the release run, `make full` on a clean checkout of commit c2ed45e
 1.0 (commit 357bac3, 256 contexts) is recorded in `runs/release_1_0.md`.
 The commits after c2ed45e change documents, run records, the order of the
 CI testbenches and the planted-fault runner, which now runs its rows side
-by side; none of them changes the design, its constraints or `make full`.
+by side, and the transmitter of the gigabit MAC. The transmitter takes its
+words through a two-slot buffer with a registered ready and is kept as its
+own module through synthesis (`doc/spec/shell.rst`, section 5.9). Its place
+and route on four seeds, with timing, hold, crossings, I/O budgets and
+bitstreams, is recorded in `runs/pnr_run4.md`; the rest of the release run
+was not repeated with it (known issue 26). No commit after c2ed45e changes
+the constraints or `make full`.
 
 ### 4.1 Met
 
 | Item | Figure | Source |
 |---|---|---|
 | Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 60.01 to 63.62 MHz (target 50), transmit 128.40 to 168.52 (125), SDRAM 108.08 to 116.82 (100), bridge 144.07 to 155.57 (100), receive 154.01 to 208.64 (125) | release run, `flow/check_timing.py` |
+| Transmit clock margin of 10% on every seed | with the transmit word buffer (b415dc8) the transmit clock reaches 176.90 to 186.12 MHz on seeds 1 to 4, at least 41.5% over 125 MHz, and every other clock meets its target; hold, crossings, I/O budgets and bitstreams pass | `runs/pnr_run4.md` |
 | Every seed finishes routing | router1 in 406 to 484 s on each seed | release run, `runs/pnr_run3.md` |
 | Hold | every clock met on all four seeds, least slack 0.317 ns; the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
 | Clock crossings | 798 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, every pair routed below 5.2 ns against 8 or 10 ns | release run, `flow/check_crossings.py`, `runs/crossings.md` |
@@ -133,13 +140,14 @@ each unit. They are neither targets to pad to nor limits to cut to.
 | Pending-request queues | 3,500 / 36 | 1,583 / 28 | `runs/ooc_request_queues.md` |
 | Packet pipelines, four | 14,000 / 16 | 8,744 / 16 | `runs/ooc_packet_pipeline.md` |
 | Payload DMA, four | 4,800 / 16 | 848 / 16 | `runs/ooc_packet_pipeline.md` |
-| MACs, four, with the link monitor | 11,200 / 16 | 5,902 logic cells / 4 | `runs/ooc_gigabit_mac.md` |
+| MACs, four, with the link monitor | 11,200 / 16 | 6,014 logic cells / 4 | `runs/ooc_gigabit_mac.md` |
 | SDRAM controllers and arbiter | 3,600 / 4 | 3,542 / 4 | `runs/ooc_memory.md` |
 | Host bridge, register bus, trace | 4,500 / 30 | 5,310 / 27 | `runs/ooc_host.md`, `runs/ooc_trace_capture.md` |
 | Whole design | 50,100 / 142 | 34,470 LUT4 equivalents / 120 | release run synthesis, 280 contexts |
 
 The unit figures are those of the out-of-context runs at 256 contexts, made
-before later RTL changes, and were not repeated (known issue 24). The device
+before later RTL changes, and were not repeated (known issue 24), except the
+MACs, whose figure is that of b415dc8. The device
 use of each unit inside the whole design, at both counts, is given below
 from `flow/unit_sizes.py`, which synthesizes the design without flattening.
 The first column is the RTL of release 1.0 (commit 66e2341, which only
@@ -207,6 +215,6 @@ listed here with its reason.
 | 21 | Planted fault 10 is still listed as missed in `tests/mutants.tsv`, although `make check-hold` now catches it | rows are never rewritten; `hold_lutram` catches it, and `make mutants` runs missed rows, so CI fails if it survives again (K6, `runs/hold_check.md`) |
 | 22 | A LINK record written for a fall of a port enable bit carries the cause of the port's last link change, and a fall inside a snapshot holds the port down until the snapshot ends, about 19 us | the cause field is taken from the link monitor; the binding core issues the LINK operation only after the snapshot (K8, `runs/port_flap.md`) |
 | 23 | Whether the bridge PLL's output stops or runs free when the bridge chip's CLK stops is not known, and lines 0 to 7 of the primary clock network are all taken | no vendor figure was found, and the bridge is held in reset while the PLL is unlocked either way; the PLL feedback takes the last of the lines that a block RAM clock can use (`doc/spec/top.rst`, section 9.2) |
-| 24 | The out-of-context figures of the units other than the binding core and the request queues are those at 256 contexts, made before later RTL changes | they were not repeated; each unit's device use at both counts is given by `flow/unit_sizes.py` in the release run |
+| 24 | The out-of-context figures of the units other than the binding core, the request queues and the gigabit MAC are those at 256 contexts, made before later RTL changes | they were not repeated; each unit's device use at both counts is given by `flow/unit_sizes.py` in the release run |
 | 25 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
-| 26 | The transmit clock of the committed seed meets 125 MHz with 2.7% to spare (128.40 MHz), and the same kind of path missed on one seed of a closure attempt | the worst path runs inside a MAC from the transmitter through the transmit crossing's fetch logic into the clock enable of its block RAM; it was not restructured (`runs/release_1_1.md`, `runs/pnr_run3.md`) |
+| 26 | The transmitter change after c2ed45e was placed and routed on four seeds and checked for timing, hold, crossings and I/O budgets, but the netlist smoke test, the coverage run, the unit sizes and the full-length runs other than line rate were not repeated with it. The transmit-side far-end release flip-flops of the eight transmit FIFOs are merged into one by synthesis, so that reset net runs across the die and is the worst transmit path on two seeds | the release figures are those of c2ed45e, whose transmit clock met 125 MHz with 2.7% to spare; the merged flip-flops are logically equal and their path met at 180.28 MHz or more (`runs/pnr_run4.md`) |
