@@ -3,6 +3,7 @@
 # run_ooc_gigabit_mac.sh : out-of-context timing of one gigabit MAC
 # ============================================================================
 # usage: flow/ooc/run_ooc_gigabit_mac.sh ["seeds"]
+# A seed whose place and route runs past OOC_TIMEOUT seconds counts as failed.
 set -eu
 
 seeds=${1:-1}
@@ -25,15 +26,21 @@ yosys -q -l yosys.log \
     -p "read_verilog $(echo $files); synth_ecp5 -top gigabit_mac -nowidelut -json unit.json; tee -o utilization.txt stat"
 
 # ----------------------------------------------------------------------------
-# Place and route
+# Place and route, one nextpnr per seed, side by side
 # ----------------------------------------------------------------------------
-status=0
+pids=""
 for seed in $seeds; do
-    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+    rm -f "report_seed$seed.json" "nextpnr_seed$seed.log"
+    timeout "${OOC_TIMEOUT:-1800}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
         --json unit.json --pre-pack "$root/flow/ooc/gigabit_mac_clocks.py" \
         --placer static --threads 1 --seed "$seed" \
         --report "report_seed$seed.json" --log "nextpnr_seed$seed.log" \
-        > /dev/null 2>&1 || status=1
+        > /dev/null 2>&1 &
+    pids="$pids $!"
+done
+status=0
+for pid in $pids; do
+    wait "$pid" || status=1
 done
 
 # ----------------------------------------------------------------------------
@@ -47,6 +54,9 @@ done
         grep -E 'TRELLIS_COMB:|TRELLIS_FF:|DP16KD:|TRELLIS_RAMW:' "nextpnr_seed$seed.log" | tail -4 || true
         grep -E 'Max frequency for clock' "nextpnr_seed$seed.log" | tail -3 || echo "    no timing result"
         grep -E 'Max delay posedge' "nextpnr_seed$seed.log" | tail -4 || true
+        sed -n '/Routing complete/,$p' "nextpnr_seed$seed.log" |
+            sed -n "/Critical path report for clock 'transmit_clock'/,/ns routing/p" |
+            grep -E 'clk-to-q|setup|ns routing' || echo "    no transmit critical path"
         grep -E 'ERROR' "nextpnr_seed$seed.log" | tail -3 || true
     done
 } | tee summary.txt
