@@ -131,7 +131,10 @@ The simulations below were run on b415dc8.
 | `make lint` | passed at 280 and 256 contexts |
 | `make test-shell` | 17 passed, 0 failed; the MAC benches send back to back frames with gaps of exactly 12 bytes |
 | `tests/top/top_smoke.f` | passed, 659 trace records replay |
+| `tests/top/*.f` (`TEST_JOBS=3`) | 15 passed, 0 failed, among them the domain resets, the resets in mid-command and the PLL lock losses |
 | `tests/full/top_line_rate.f` | passed, 115.7, 116.2, 116.7 and 116.2 MB/s of payload on ports 0 to 3 |
+| `make pack`, `make mutants` (`MUTANT_JOBS=3`) | packed with no constraint problem; 10 planted faults run, each caught |
+| `make constraints check-io check-hold test-model` | passed, 150 model tests |
 
 The release run gave 115.7, 116.2, 116.7 and 116.7 MB/s. The test measures
 a 2 ms window, in which one 1,024-byte payload is 0.5 MB/s, so port 3 carried
@@ -143,7 +146,9 @@ one payload fewer in its window.
   release run. Attempts A and B were not checked for hold or I/O.
 - The netlist smoke test, the coverage run, `make model`, the device use of
   each unit and the full-length runs other than `tests/full/top_line_rate.f`
-  were not repeated with this RTL.
+  were not repeated with this RTL. `make test-unit` and `make test-cells`
+  were not run, because no unit or cell manifest lists the MAC, and `make ci`
+  was not run as one command.
 - The core clock's least figure, 58.16 MHz on seed 1 of C, is below the
   release run's 60.01 MHz with no change to the engine; it is placement
   alone and still 16% over 50 MHz.
