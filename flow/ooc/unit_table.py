@@ -131,7 +131,7 @@ def main():
     print("| Unit | LUT4 (CCU2C as two) | FF | EBR | LUT RAM |")
     print("|---|---|---|---|---|")
     print("\n".join(size_rows))
-    print("\n| Unit | Clock | Target | Fmax per seed (MHz) | Least margin |")
+    print("\n| Unit | Clock | Target | Fmax per seed (MHz) | Least margin over the target |")
     print("|---|---|---|---|---|")
     print("\n".join(timing_rows))
     print("\n| Unit | Seed | Clock | Fmax | Worst path | Logic / routing |")
