@@ -77,6 +77,7 @@ Call                                                    Action
 ``wait(tags=None)``                                     waits until the requests of the tags, or all, have an outcome
 ``outcome(tag)``, ``summary()``, ``requests``           outcome of the latest request of a tag, counts, every request
 ``arm_trace(classes, trigger, kind)``                   arms the capture with a class mask and trigger source
+``follow_trace(chunk=256, poll_us=5)``                  reads the armed capture back while design time runs
 ``force_trigger()``                                     sets the force trigger bit
 ``read_trace(path, stop=True)``                         disarms, reads every record back and writes the trace file
 ``run(duration_us)``                                    lets design time run and collects what arrives
@@ -143,23 +144,55 @@ bridge session are sent again, up to four times.
 ``arm_trace`` writes ``TRACE_CONTROL`` with the arm bit clear and then set,
 so every arm starts a new capture. The class mask has bit 0 for the binding
 class up to bit 5 for receive headers, and the trigger is given by number or
-by name (``arm``, ``force``, ``kind`` or ``external``). ``read_trace``
-clears the arm bit, waits 2 us for the records still in the merge buffers,
-reads ``TRACE_STATUS`` and ``TRACE_LOST``, and reads records in groups of
+by name (``arm``, ``force``, ``kind`` or ``external``).
+
+The trace buffer is a ring of 4,096 records, and a record read back frees
+its place, so a capture that is read while it runs can hold any number of
+records. ``follow_trace`` keeps one trace read of ``chunk`` records
+outstanding from then on. Every call that lets design time run sends the
+next read as soon as the data of the one before has arrived, and design time
+then stops at each upstream word so that no read waits behind a step. A read
+that returns fewer records than it asked for has emptied the ring, and the
+next is sent ``poll_us`` later. The records are kept in ``Engine.capture``
+with the count of groups read.
+
+``read_trace`` clears the arm bit, waits 2 us for the records still in the
+merge buffers, takes the followed read that is still out, and stops the
+following. It then reads the registers below and reads records in groups of
 256 until a group returns none.
+
+==================  =======================================================
+Register            Use
+==================  =======================================================
+``TRACE_STATUS``    [12:0] records written and not yet read, [17] full
+``TRACE_LOST``      records not written since the arm
+``TRACE_WRITTEN``   records written since the arm, compared with those read
+``TRACE_PEAK``      most records held unread at once
+==================  =======================================================
+
+The ``TraceResult`` holds every record read since the arm, the gaps, the
+four counts (``status``, ``lost``, ``written``, ``peak``) and ``full``.
+``faults`` lists what keeps the capture from being whole: a gap, the full
+bit, records lost in capture, or a count of records read that differs from
+``TRACE_WRITTEN``. ``whole`` is true when the list is empty. A capture that
+is not followed fills its ring at 4,096 unread records and ends there with
+the full bit set.
 
 The trace file is the model's format. It starts with the line
 ``# configuration 0x`` and the value of ``CONFIGURATION``, and a second
-comment line gives ``TRACE_STATUS`` and ``TRACE_LOST``. Records that could
-not be read back are marked by a gap line at their place in the file, for
-example::
+comment line gives ``TRACE_STATUS``, ``TRACE_LOST``, ``TRACE_WRITTEN`` and
+``TRACE_PEAK``. Records that could not be read back are marked by a gap line
+at their place in the file, for example::
 
     # gap after record 4: 4 records missing, bridge session 3 began during a trace read
 
-A gap is written when a bridge session cuts a trace read, when a core reset
-empties the buffer during the capture, and when fewer records are read back
-than ``TRACE_STATUS`` counted. When exactly one gap is open its size is the
-difference from ``TRACE_STATUS``, otherwise it reads "an unknown number of".
+A gap is written when a bridge session cuts a trace read, followed or not,
+when a core reset empties the buffer during the capture, and when a
+disarmed capture has fewer records read than ``TRACE_WRITTEN`` counts. In
+the last case nothing tells where the records went missing, so the gap is
+placed before record 0 and nothing of the capture replays. When exactly one
+gap is open its size is the difference from ``TRACE_WRITTEN``, otherwise it
+reads "an unknown number of".
 
 3.5 Replay
 ----------
@@ -677,7 +710,9 @@ answers in whole groups, a responder control socket, and a pseudo-terminal
 as the bridge device. They cover holding words while ``usb_reset_n`` is low,
 commands cut by a bridge pulse, completions lost in the bridge and found
 after a full ``CREDITS`` read, stale groups after a session, a trace read
-cut in its second group and replayed up to the gap, credit accounting over
+cut in its second group and replayed up to the gap, a capture followed
+while its records are written into a ring of 16 (whole, and full when not
+followed, and one record left out of the readback), credit accounting over
 60 requests with 16 descriptors, a rejection by tag, core resets by the
 register bit, the pin and an unannounced reset, and both workload forms.
 The stand-ins are not the real harness. The protocol layer is tested by its

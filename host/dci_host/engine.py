@@ -18,6 +18,7 @@ MICROSECOND = PICOSECONDS // 1_000_000
 WRITE_CHUNK_WORDS = 1024
 READ_CHUNK_WORDS  = 256
 TRACE_CHUNK       = 256
+TRACE_POLL_US     = 5
 RETRIES           = 4
 CREDIT_POLL_US    = 20
 
@@ -110,6 +111,13 @@ class Capture:
     core_resets: int
     gaps: list = field(default_factory=list)
     doubt: _Pending = None
+    values: list = field(default_factory=list)
+    following: bool = False
+    chunk: int = TRACE_CHUNK
+    poll_ps: int = 0
+    next_read_ps: int = 0
+    reading: _Pending = None
+    groups: int = 0
 
 
 @dataclass
@@ -120,10 +128,31 @@ class TraceResult:
     status: int
     lost: int
     path: str = None
+    written: int = None
+    peak: int = None
 
     @property
     def complete(self):
         return not self.gaps
+
+    @property
+    def full(self):
+        return bool(self.status >> 17 & 1)
+
+    @property
+    def faults(self):
+        faults = [f"gap after record {gap.after}: {gap.reason}" for gap in self.gaps]
+        if self.full:
+            faults.append(f"the capture filled its ring, TRACE_STATUS 0x{self.status:08x}")
+        if self.lost:
+            faults.append(f"{self.lost} records lost in capture")
+        if self.written is not None and self.written != len(self.values) % (1 << 32):
+            faults.append(f"{len(self.values)} records read, TRACE_WRITTEN {self.written}")
+        return faults
+
+    @property
+    def whole(self):
+        return not self.faults
 
 
 @dataclass
@@ -226,7 +255,7 @@ class Engine:
             words = self.link.read()
             self._handle_events()
             if not words:
-                return
+                break
             try:
                 groups = self.parser.feed(words)
             except proto.ProtocolError as error:
@@ -235,6 +264,16 @@ class Engine:
                 raise EngineError(f"upstream stream: {error}") from None
             for group in groups:
                 self._dispatch(group)
+        self._follow()
+
+    def _run_link(self, duration_ps, until_word=False):
+        # a followed capture wakes the host at each word and at its next poll
+        capture = self.capture
+        if capture is not None and capture.following:
+            until_word = True
+            if capture.reading is None:
+                duration_ps = max(1, min(duration_ps, capture.next_read_ps - self.link.now_ps()))
+        self.link.run(duration_ps, until_word=until_word, until_session=True)
 
     def _deadline(self, timeout_us=None):
         timeout = self.timeout_ps if timeout_us is None else timeout_us * MICROSECOND
@@ -244,7 +283,7 @@ class Engine:
         now = self.link.now_ps()
         if now >= deadline:
             raise EngineTimeout(f"timed out waiting for {what}")
-        self.link.run(min(self.step_ps, deadline - now), until_word=True, until_session=True)
+        self._run_link(min(self.step_ps, deadline - now), until_word=True)
         self._pump()
 
     def _await(self, pending, what, deadline=None):
@@ -261,7 +300,7 @@ class Engine:
         deadline = self.link.now_ps() + int(duration_us * MICROSECOND)
         self._pump()
         while self.link.now_ps() < deadline:
-            self.link.run(min(self.step_ps, deadline - self.link.now_ps()), until_session=True)
+            self._run_link(min(self.step_ps, deadline - self.link.now_ps()))
             self._pump()
 
     # -------------------------------------------------------------------------
@@ -782,6 +821,51 @@ class Engine:
             self.capture = Capture(control, self.link.session, self.core_resets)
         return self.capture.control
 
+    def follow_trace(self, chunk=TRACE_CHUNK, poll_us=TRACE_POLL_US):
+        """Read the armed capture back while design time runs."""
+        self._ensure_open()
+        if self.capture is None:
+            raise EngineError("no trace capture is armed to follow")
+        capture = self.capture
+        capture.following = True
+        capture.chunk = chunk
+        capture.poll_ps = int(poll_us * MICROSECOND)
+        capture.next_read_ps = self.link.now_ps()
+        self._follow()
+
+    def _follow(self):
+        capture = self.capture
+        if capture is None or not capture.following:
+            return
+        reading = capture.reading
+        if reading is not None:
+            if not reading.done:
+                return
+            capture.reading = None
+            self._take_trace_group(capture, reading)
+
+        # a short group means the ring is drained, so the next read waits a poll
+        now = self.link.now_ps()
+        if now >= capture.next_read_ps:
+            capture.reading = self._request(proto.trace_read(capture.chunk), "trace",
+                                            count=capture.chunk)
+
+    def _take_trace_group(self, capture, pending):
+        capture.doubt = None
+        if pending.lost:
+            capture.gaps.append(Gap(len(capture.values), f"bridge session {self.link.session} "
+                                                         "began during a trace read"))
+            return 0
+        records = [value for value in pending.value if value >> 103 != 0]
+        capture.values.extend(records)
+        capture.groups += 1
+        if len(records) != len(pending.value):
+            capture.gaps.append(Gap(len(capture.values), f"{len(pending.value) - len(records)} "
+                                                         "unwritten records read back"))
+        if len(pending.value) < capture.chunk:
+            capture.next_read_ps = self.link.now_ps() + capture.poll_ps
+        return len(pending.value)
+
     def read_trace(self, path=None, stop=True, chunk=TRACE_CHUNK):
         self._ensure_open()
         control = self._trace_control()
@@ -790,39 +874,50 @@ class Engine:
             # records still in the merge buffers are written after the disarm
             self._write_confirmed([("TRACE_CONTROL", control)])
             self.run(2)
+
+        # the followed read still out is taken before the counts are read
+        following, capture.following = capture.following, False
+        if capture.reading is not None:
+            pending, capture.reading = capture.reading, None
+            try:
+                self._await(pending, "a trace read")
+            except LostCommand:
+                pass
+            self._take_trace_group(capture, pending)
+
         status = self.read_register("TRACE_STATUS")
         lost = self.read_register("TRACE_LOST")
+        written = self.read_register("TRACE_WRITTEN")
+        peak = self.read_register("TRACE_PEAK") & 0x1FFF
 
-        values = []
+        capture.chunk = chunk
         while True:
             pending = self._request(proto.trace_read(chunk), "trace", count=chunk)
             try:
                 self._await(pending, "a trace read")
             except LostCommand:
-                capture.gaps.append(Gap(len(values), f"bridge session {self.link.session} began "
-                                                      "during a trace read"))
-                capture.doubt = None
+                pass
+            if pending.lost:
+                self._take_trace_group(capture, pending)
                 continue
-            capture.doubt = None
-            values.extend(pending.value)
-            if not pending.value:
+            if not self._take_trace_group(capture, pending):
                 break
+        capture.following = following and not stop
+        values = capture.values
 
         if self.core_resets != capture.core_resets:
             capture.gaps.append(Gap(len(values), "a core reset emptied the trace buffer"))
         elif stop:
-            missing = (status & 0x1FFF) - len(values)
-            if missing and len(capture.gaps) == 1:
+            missing = (written - len(values)) % (1 << 32)
+            if missing and len(capture.gaps) == 1 and capture.gaps[0].records is None:
                 capture.gaps[0].records = missing
             elif missing and not capture.gaps:
-                capture.gaps.append(Gap(len(values), f"{missing} records of TRACE_STATUS "
-                                                     "were not read back", missing))
-        unwritten = sum(1 for value in values if value >> 103 == 0)
-        if unwritten:
-            values = [value for value in values if value >> 103 != 0]
-            capture.gaps.append(Gap(len(values), f"{unwritten} unwritten records read back"))
+                # the records read do not say where the others went
+                capture.gaps.append(Gap(0, f"{len(values)} records read back of the {written} "
+                                           "of TRACE_WRITTEN"))
 
-        result = TraceResult(values, list(capture.gaps), self.configuration, status, lost, path)
+        result = TraceResult(list(values), list(capture.gaps), self.configuration, status, lost, path,
+                             written, peak)
         if path is not None:
             write_trace_file(path, result)
         return result
@@ -843,7 +938,8 @@ def write_trace_file(path, result):
     gaps = sorted(result.gaps, key=lambda gap: gap.after)
     with open(path, "w", encoding="ascii") as file:
         file.write(f"# configuration 0x{result.configuration:08x}\n")
-        file.write(f"# trace status 0x{result.status:08x}, {result.lost} records lost in capture\n")
+        file.write(f"# trace status 0x{result.status:08x}, {result.lost} records lost in capture, "
+                   f"{result.written} written, at most {result.peak} unread\n")
         index = 0
         for position, value in enumerate(result.values):
             while index < len(gaps) and gaps[index].after == position:

@@ -28,6 +28,8 @@ ADDRESSES = {
     "TRACE_TRIGGER_KIND": 0x0011,
     "TRACE_STATUS":       0x0012,
     "TRACE_LOST":         0x0013,
+    "TRACE_WRITTEN":      0x0014,
+    "TRACE_PEAK":         0x0015,
 }
 
 PORT_COUNTERS = ("FRAMES_SENT", "FRAMES_RECEIVED", "FRAMES_DROPPED", "RETRANSMISSIONS",
@@ -81,9 +83,9 @@ COUNTERS = (["REJECTED", "REJECTS_LOST"]
 
 STATUS_REGISTERS = ("ID", "CONFIGURATION", "CONTROL", "STATUS", "CREDITS", "FREE_CONTEXTS",
                     "WAITING_REQUESTS", "IDLE_TIME", "RETRANSMIT_TIME", "RETRY_LIMIT",
-                    "TRACE_CONTROL", "TRACE_STATUS", "TRACE_LOST", "LINK_STATE",
-                    "CLOCK_STATUS", "RESET_STATUS", "CLOCK_EVENTS", "DOMAIN_RESET",
-                    "MEMORY_STATUS")
+                    "TRACE_CONTROL", "TRACE_STATUS", "TRACE_LOST", "TRACE_WRITTEN",
+                    "TRACE_PEAK", "LINK_STATE", "CLOCK_STATUS", "RESET_STATUS", "CLOCK_EVENTS",
+                    "DOMAIN_RESET", "MEMORY_STATUS")
 
 # -----------------------------------------------------------------------------
 #  Reset values of the registers that a core reset restores
@@ -138,9 +140,11 @@ FIELDS = {
     "RETRANSMIT_TIME": (("us", 15, 0),),
     "RETRY_LIMIT":     (("resends", 7, 0),),
     "TRACE_CONTROL":   (("arm", 0, 0), ("source", 5, 4), ("class_mask", 21, 16)),
-    "TRACE_STATUS":    (("records", 12, 0), ("triggered", 16, 16), ("full", 17, 17),
+    "TRACE_STATUS":    (("unread", 12, 0), ("triggered", 16, 16), ("full", 17, 17),
                         ("snapshot", 18, 18)),
     "TRACE_LOST":      (("records", 31, 0),),
+    "TRACE_WRITTEN":   (("records", 31, 0),),
+    "TRACE_PEAK":      (("unread", 12, 0),),
     "LINK_STATE":      (("port_up", 3, 0), ("clock_good", 7, 4), ("bridge_clock_good", 8, 8),
                         ("inband_up", 15, 12), ("interrupt", 19, 16), ("bmsr_link", 23, 20),
                         ("phy_reset", 27, 24)),

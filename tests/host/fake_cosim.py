@@ -23,6 +23,9 @@ CREDITS       = 0x0004
 FREE_CONTEXTS = 0x000D
 TRACE_CONTROL = 0x0010
 TRACE_STATUS  = 0x0012
+TRACE_LOST    = 0x0013
+TRACE_WRITTEN = 0x0014
+TRACE_PEAK    = 0x0015
 DOMAIN_RESET  = 0x0183
 
 # -----------------------------------------------------------------------------
@@ -37,7 +40,6 @@ class FakeEngine:
         self.descriptors = descriptors
         self.contexts = contexts
         self.memory = {}
-        self.trace_buffer = []
         self.reset()
 
     def reset(self):
@@ -49,8 +51,15 @@ class FakeEngine:
         self.upstream = deque()
         self.group_started = False
         self.command = []
+        self.trace_records = []
+        self.trace_times = []
+        self.trace_capturing = False
+        self.trace_armed_at = 0
+        self.trace_next = 0
+        self.trace_written = 0
         self.trace_read_pointer = 0
-        self.trace_buffer = []
+        self.trace_peak = 0
+        self.trace_full = False
         self.trace_group = False
         self.commands_taken = 0
 
@@ -171,9 +180,14 @@ class FakeEngine:
                 self.push([(0x3 << 28) | field]
                           + [self.memory.get(address + 4 * index, 0) for index in range(field)])
         elif opcode == 0x7:
-            count = min(header & 0x1FFF, len(self.trace_buffer) - self.trace_read_pointer)
-            records = self.trace_buffer[self.trace_read_pointer:self.trace_read_pointer + count]
+            self.capture(now)
+            count = min(header & 0x1FFF, self.trace_written - self.trace_read_pointer)
+            records = self.trace_records[self.trace_read_pointer:self.trace_read_pointer + count]
             self.trace_read_pointer += count
+            if server.trace_skip_after is not None and self.trace_read_pointer > server.trace_skip_after:
+                server.trace_skip_after = None
+                records = records[:-1]
+                count -= 1
             words = [(0x4 << 28) | count]
             for value in records:
                 words += [value >> 96, (value >> 64) & 0xFFFFFFFF, (value >> 32) & 0xFFFFFFFF,
@@ -187,9 +201,32 @@ class FakeEngine:
             return self.descriptors - self.stored + self.server.credit_bias
         if address == FREE_CONTEXTS:
             return self.contexts
+        if address in (TRACE_STATUS, TRACE_LOST, TRACE_WRITTEN, TRACE_PEAK):
+            self.capture(self.server.time)
         if address == TRACE_STATUS:
-            return len(self.trace_buffer)
+            return (self.trace_written - self.trace_read_pointer) | (self.trace_full << 17)
+        if address == TRACE_LOST:
+            return len(self.trace_records) - self.trace_written if self.trace_full else 0
+        if address == TRACE_WRITTEN:
+            return self.trace_written
+        if address == TRACE_PEAK:
+            return self.trace_peak
         return self.registers.get(address, 0)
+
+    # trace ring
+    def capture(self, now):
+        """Writes the records that have fallen due since the arm, and ends
+        the capture when the ring holds trace_ring unread records."""
+        ring = self.server.trace_ring
+        while self.trace_capturing and self.trace_next < len(self.trace_records) \
+                and self.trace_armed_at + self.trace_times[self.trace_next] <= now:
+            if self.trace_written - self.trace_read_pointer >= ring:
+                self.trace_full = True
+                self.trace_capturing = False
+                break
+            self.trace_written += 1
+            self.trace_next += 1
+            self.trace_peak = max(self.trace_peak, self.trace_written - self.trace_read_pointer)
 
     def write_register(self, address, value, now):
         if address == DOMAIN_RESET:
@@ -199,8 +236,15 @@ class FakeEngine:
                 self.server.bridge_pulse()
             return
         if address == TRACE_CONTROL and value & 1 and not self.registers[TRACE_CONTROL] & 1:
-            self.trace_read_pointer = 0
-            self.trace_buffer = list(self.server.trace_records)
+            self.trace_records = list(self.server.trace_records)
+            self.trace_times = list(self.server.trace_times) or [0] * len(self.trace_records)
+            self.trace_capturing = True
+            self.trace_armed_at = now
+            self.trace_next = self.trace_written = self.trace_read_pointer = self.trace_peak = 0
+            self.trace_full = False
+        elif address == TRACE_CONTROL and not value & 1 and self.registers[TRACE_CONTROL] & 1:
+            self.capture(now)
+            self.trace_capturing = False
         self.registers[address] = value & ~0x2 if address == TRACE_CONTROL else value
 
 # -----------------------------------------------------------------------------
@@ -223,6 +267,9 @@ class FakeCosim:
         self.swallow_tags = set()
         self.memory_read_failures = 0
         self.trace_records = []
+        self.trace_times = []
+        self.trace_ring = 4096
+        self.trace_skip_after = None
         self.core_bit = True
         self.credit_bias = 0
         self.pulse_after_trace_words = None

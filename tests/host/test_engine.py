@@ -9,6 +9,7 @@ import pytest
 
 from dci_model.records import pack, read_trace_file
 from dci_host import engine as api
+from dci_host import registers as regs
 from dci_host.engine import Engine, EngineError, EngineTimeout, LostCommand
 from dci_host.link import CosimLink
 from dci_host.responder import ResponderControl, ResponderError
@@ -51,6 +52,17 @@ def trace_values():
                for index in range(5)]
     return values
 
+
+def ring_values(count):
+    return [pack("ENQUEUE", 100 + index, descriptor=index, context=index % 8, count=1)
+            for index in range(count)]
+
+
+def write_over_time(cosim, count, every_ns=200):
+    cosim.trace_records = ring_values(count)
+    cosim.trace_times = [index * every_ns * NANOSECOND for index in range(count)]
+    cosim.trace_ring = 16
+
 # -----------------------------------------------------------------------------
 #  Registers
 # -----------------------------------------------------------------------------
@@ -70,6 +82,17 @@ def test_registers_by_name_and_address(engine, cosim):
     assert status["CONFIGURATION"] == 0x00100008 and status["STATUS"] == 0xFF
     with pytest.raises(ValueError, match="unknown register"):
         engine.read_register("NO_SUCH")
+
+
+def test_trace_counts_by_name(engine, cosim):
+    assert (regs.address_of("TRACE_WRITTEN"), regs.address_of("TRACE_PEAK")) == (0x0014, 0x0015)
+    assert regs.decode("TRACE_STATUS", 0x0002_0123) == {"unread": 0x123, "triggered": 0, "full": 1,
+                                                        "snapshot": 0}
+    cosim.trace_records = trace_values()
+    engine.arm_trace()
+    status = engine.status()
+    assert status["TRACE_WRITTEN"] == 14 and status["TRACE_PEAK"] == 14
+    assert status["TRACE_STATUS"] & 0x1FFF == 14
 
 
 def test_configure_writes_and_confirms(engine, cosim):
@@ -295,6 +318,58 @@ def test_trace_group_kept_whole_across_a_pulse_is_taken(engine, cosim, tmp_path)
     cosim.pulse_before_opcode = 0x7
     result = engine.read_trace(str(tmp_path / "trace.txt"), chunk=4)
     assert result.complete and result.values == trace_values()
+
+
+def test_trace_followed_while_written_never_fills(engine, cosim, tmp_path):
+    write_over_time(cosim, 60)
+    engine.arm_trace()
+    engine.follow_trace(chunk=8, poll_us=1)
+    engine.run(20)
+    assert len(engine.capture.values) > 16
+    result = engine.read_trace(str(tmp_path / "trace.txt"))
+    assert result.values == ring_values(60) and result.whole, result.faults
+    assert (result.written, result.full) == (60, False) and result.peak <= 16
+    assert "60 written, at most" in (tmp_path / "trace.txt").read_text()
+
+
+def test_trace_not_followed_fills_its_ring(engine, cosim, tmp_path):
+    write_over_time(cosim, 60)
+    engine.arm_trace()
+    engine.run(20)
+    result = engine.read_trace(str(tmp_path / "trace.txt"))
+    assert result.values == ring_values(16) and result.full and not result.whole
+    assert (result.written, result.peak) == (16, 16)
+    assert any("filled its ring" in fault for fault in result.faults)
+
+
+def test_followed_read_cut_leaves_a_gap_sized_by_the_write_count(engine, cosim, tmp_path):
+    write_over_time(cosim, 60)
+    engine.arm_trace()
+    engine.follow_trace(chunk=8, poll_us=1)
+    cosim.pulse_after_trace_words = 5
+    engine.run(20)
+    result = engine.read_trace(str(tmp_path / "trace.txt"))
+    (gap,) = result.gaps
+    assert "during a trace read" in gap.reason and gap.records == 60 - len(result.values) > 0
+    assert result.values[:gap.after] == ring_values(gap.after) and not result.whole
+
+
+def test_record_missing_from_the_readback_is_reported(engine, cosim, tmp_path):
+    write_over_time(cosim, 60)
+    cosim.trace_skip_after = 20
+    engine.arm_trace()
+    engine.follow_trace(chunk=8, poll_us=1)
+    engine.run(20)
+    result = engine.read_trace(str(tmp_path / "trace.txt"))
+    assert len(result.values) == 59 and not result.full
+    assert [(gap.after, gap.reason) for gap in result.gaps] == \
+        [(0, "59 records read back of the 60 of TRACE_WRITTEN")]
+    assert "59 records read, TRACE_WRITTEN 60" in result.faults
+
+
+def test_follow_without_a_capture_is_refused(engine):
+    with pytest.raises(EngineError, match="no trace capture"):
+        engine.follow_trace()
 
 
 def test_replay_of_a_bad_trace_fails(tmp_path):
