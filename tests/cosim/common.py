@@ -36,9 +36,9 @@ FIRST_NODE      = 0x0100
 
 # Planted faults: a payload byte flipped before the image compare, a context
 # bit flipped in the first BIND of a trace file before its replay, the fault
-# settings of a scenario left out, and a core reset that the responder is not
-# told of.
-PLANTS = ("image", "replay", "no-faults", "no-forget")
+# settings of a scenario left out, a core reset that the responder is not
+# told of, and a capture left unread until the traffic has drained.
+PLANTS = ("image", "replay", "no-faults", "no-forget", "no-follow")
 
 
 class Scenario:
@@ -178,8 +178,10 @@ class Scenario:
                    f"{self.engine.unexpected[:4]}")
 
     # trace
-    def arm_trace(self):
+    def arm_trace(self, follow=False):
         self.engine.arm_trace(classes=TRACE_CLASSES)
+        if follow and self.arguments.plant != "no-follow":
+            self.engine.follow_trace()
 
     def read_and_replay(self, label, complete=True, expect_gap=False):
         path = os.path.join(self.log, f"{label}.txt")
@@ -187,15 +189,18 @@ class Scenario:
         if self.arguments.plant == "replay":
             plant_context_bit(path)
         replay = replay_trace(path, complete=complete and not expect_gap)
-        self.check(result.lost == 0 and not result.status & (1 << 17),
+        self.check(result.lost == 0 and not result.full,
                    f"{label}: {result.lost} records lost, TRACE_STATUS 0x{result.status:08x}")
         self.check(replay.passed, f"{label}: replay failed: {replay.message}")
         if expect_gap:
             self.check(bool(replay.gaps) and not replay.complete, f"{label}: no gap marked in {path}")
         else:
+            self.check(result.written == len(result.values),
+                       f"{label}: {len(result.values)} records read, TRACE_WRITTEN {result.written}")
             self.check(replay.complete, f"{label}: replay not complete: {replay.message}")
-        print(f"{label}: {len(result.values)} records, {replay.replayed} replayed, "
-              f"{len(replay.gaps)} gaps: {replay.message or 'pass'}", flush=True)
+        print(f"{label}: {len(result.values)} records of {result.written} written, at most "
+              f"{result.peak} unread, {replay.replayed} replayed, {len(replay.gaps)} gaps: "
+              f"{replay.message or 'pass'}", flush=True)
         return result, replay
 
     # end
