@@ -710,11 +710,12 @@ answers in whole groups, a responder control socket, and a pseudo-terminal
 as the bridge device. They cover holding words while ``usb_reset_n`` is low,
 commands cut by a bridge pulse, completions lost in the bridge and found
 after a full ``CREDITS`` read, stale groups after a session, a trace read
-cut in its second group and replayed up to the gap, a capture followed
-while its records are written into a ring of 16 (whole, and full when not
-followed, and one record left out of the readback), credit accounting over
-60 requests with 16 descriptors, a rejection by tag, core resets by the
-register bit, the pin and an unannounced reset, and both workload forms.
+cut in its second group and replayed up to the gap, a capture written into
+a ring of 16 records that stays whole when followed and fills when not, a
+followed read cut by a bridge pulse, a record missing from the readback,
+credit accounting over 60 requests with 16 descriptors, a rejection by tag,
+core resets by the register bit, the pin and an unannounced reset, and both
+workload forms.
 The stand-ins are not the real harness. The protocol layer is tested by its
 own test file. Planted faults in the library and the tests that caught them
 are recorded in ``runs/host_library.md``.

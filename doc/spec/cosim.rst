@@ -165,9 +165,11 @@ Scenario           Checks
 =================  =====================================================================================
 ``harness``        raw socket messages without the library: sessions, a register read, words held in
                    reset, ERROR on a bad value, the end of the connection on a bad code or length
-``bulk``           2,000 requests of 128 bytes and 4 KB over 320 targets in four rounds of 500, one
-                   doorbell a round: status 0 for all, the responder's image of every request, and
-                   each round's capture replayed in the model
+``bulk``           2,000 requests of 128 bytes and 4 KB over 320 targets and one doorbell for all,
+                   with one capture armed before the first post and read back while they run:
+                   status 0 for all, the responder's image of every request, records read equal
+                   to ``TRACE_WRITTEN``, the ring never full, one COMPLETE of status 0 per tag in
+                   the capture, and the whole capture replayed
 ``link_loss``      600 requests, port 1 taken down by link mode 4 and brought back: status 0 for all,
                    the keys of port 1 on a newer binding on another port while it is down, no frame
                    on port 1 meanwhile, ``LINK_LOSSES``, the image and the replay
@@ -187,20 +189,29 @@ Scenario           Checks
                    full ``CREDITS`` and no byte of the first program at the responder
 =================  =====================================================================================
 
-A trace buffer holds 4,096 records and a request writes three (lookup,
-enqueue and completion), so each scenario captures rounds of at most 600
-requests and disarms after the traffic has drained and every context has
-returned to the pool. Each capture is replayed with the check that the
-traffic drained.
+The trace buffer is a ring of 4,096 records that readback frees, and a
+request writes about three (lookup, enqueue and completion). ``bulk``
+follows its capture with ``Engine.follow_trace``, so its records are read
+while they are written and the run may write more than the ring holds. The
+other scenarios read their captures only after the traffic, so they capture
+rounds of at most 600 requests. Every scenario disarms after the traffic has
+drained and every context has returned to the pool. Each capture is
+replayed with the model's check that every lookup in it reached its queue,
+and a capture without a gap must have as many records read as
+``TRACE_WRITTEN`` counts. The replay alone does not show that a capture is
+whole, because a capture that ended with its ring full can still pass it.
 
 ``--plant`` gives each scenario a fault that one of its checks must report:
 ``image`` flips one byte of the expected payload, ``replay`` flips a context
 bit of the first BIND in the trace file, ``no-faults`` leaves out the link
-loss, the answer faults or the bridge resets, and ``no-forget`` resets the
-core without telling the responder. ``--reset-by-pin`` makes
+loss, the answer faults or the bridge resets, ``no-forget`` resets the core
+without telling the responder, and ``no-follow`` leaves the capture of
+``bulk`` unread until the traffic has drained. ``--reset-by-pin`` makes
 the two core reset scenarios use the reset pin in place of the core bit.
-``make cosim-full`` runs ``bulk``, ``link_loss`` and ``answers`` with four
-times as many rounds, the link loss moving over every port. The scenarios
+``make cosim-full`` runs ``bulk`` with four batches of 2,000 requests in
+one followed capture, each batch posted while the one before runs and rung
+by its own doorbell, and ``link_loss`` and ``answers`` with four times as
+many rounds, the link loss moving over every port. The scenarios
 with a known issue are listed in the runner with their reason.
 
 9 Limits

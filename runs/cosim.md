@@ -76,6 +76,8 @@ wall time when it ends. The figures below are those of the runs above.
 | `bulk` full length, side by side | `-Os` | 26.44 ms | 62.8 |
 | `core_reset`, last run, side by side | `-O2` | 2.73 ms | 83.9 |
 | `bulk`, last run, side by side | `-O2` | 7.06 ms | 77.4 |
+| `bulk`, one doorbell, followed capture, side by side | `-O2` | 5.01 ms | 76.2 |
+| `bulk` full length, one followed capture, side by side | `-O2` | 15.45 ms | 75.9 |
 
 `-O2` runs the model 27% faster than `-Os` on the same scenario under the
 same load, and the build uses it since commit 8d14ec4. Start-up, which
@@ -88,7 +90,7 @@ Each scenario ran from power-up. The test-cosim figures are the following.
 
 | Scenario | Requests | Outcomes | Captures replayed | Other figures |
 |---|---|---|---|---|
-| `bulk` | 2,000 over 320 targets, 290 of 4 KB | 2,000 delivered | 4 of 4, 2,265 to 2,276 records each | 1,031 to 1,289 us from first post to last completion per round; 1,406,720 bytes in the image; no frame resent |
+| `bulk` | 2,000 over 320 targets, 323 of 4 KB, one doorbell | 2,000 delivered | 1 of 1, 6,937 records read while the requests ran | 4,248.6 us from the doorbell to the last completion; `TRACE_PEAK` 3,065; 1,537,664 bytes in the image; no frame resent (commit 7261c01, see below) |
 | `link_loss` | 600, half of 4 KB | 600 delivered | 1, 2,791 records | port 1 lost 200 us after the doorbell by link mode 4; 70 keys on port 1, all 70 on a newer binding on another port while it was down; `LINK_LOSSES` 0, 1, 0, 0; 1 frame ended with TX_ER at the loss; 1 duplicate at the responder, 0 stale |
 | `bridge_reset` | 300 + 300 | 600 delivered, none lost | load round 1,603 records, complete; readback round 256 records before the gap, 1,091 after | load cut: 8 commands cut, 5,639 downstream words emptied, load repeated and read back equal; readback cut: 194 words of the group dropped, 828 upstream words emptied |
 | `answers` | 400, a quarter of 4 KB | 400 delivered | 1, 1,963 records | `RETRANSMISSIONS` 16, 25, 25, 19 against 7, 24, 10, 12 frames dropped by the responder; 1,347 answers delayed, 31 NAK |
@@ -108,7 +110,7 @@ The full-length runs gave the following.
 
 | Scenario | Requests | Outcomes | Captures replayed | Other figures |
 |---|---|---|---|---|
-| `bulk`, 16 rounds | 8,000, 1,164 of 4 KB | 8,000 delivered | 16 of 16 | 5,642,752 bytes in the image |
+| `bulk`, 4 batches of 2,000, one doorbell each | 8,000, 1,211 of 4 KB | 8,000 delivered | 1 of 1, 27,608 records read while the requests ran | `TRACE_PEAK` 3,122; 5,829,248 bytes in the image (commit 7261c01) |
 | `link_loss`, ports 1, 2, 3, 0 in turn | 2,400 | 2,400 delivered | 4 of 4 | keys seen moved while down 70 of 70, 71 of 75, 83 of 93, 72 of 85; `LINK_LOSSES` 1, 1, 1, 1 |
 | `answers`, 4 rounds | 1,600 | 1,600 delivered | 4 of 4 | `RETRANSMISSIONS` 78, 131, 106, 100 against 36, 105, 50, 60 dropped |
 
@@ -130,12 +132,108 @@ Each check was run once on a bad input.
 | cuts, sessions, gap | `bridge_reset --plant no-faults` | 4 checks failed |
 | stale after a core reset | `core_reset --reset-by-pin --plant no-forget` | `1296 frames dropped as stale after the reset`, 188 requests failed with status 2 |
 | harness's bad-frame count | a frame ended with TX_ER at a link loss, first counted as bad | `bad frames from the FPGA`; the harness now counts such frames as aborted |
+| ring never full, one COMPLETE per tag | `bulk --plant no-follow`, the capture read only after the drain | `bulk: 0 records lost, TRACE_STATUS 0x00031000` and `capture: 1845 of 2000 tags without exactly one COMPLETE of status 0` |
 
 The answer check first used a retransmit time of 30 us, at which the same
 traffic without faults resent 32 to 55 frames a port, so the check could not
 tell faults from backlog. The scenario now runs at 100 us, where the run
 without faults resends none, and requires on every port at least as many
 resent frames as the responder dropped there.
+
+## One doorbell and a followed capture in `bulk`
+
+`bulk` used to post four rounds of 500 requests, each with its own doorbell
+and capture, because the trace buffer stopped at 4,096 records. The ring of
+commit 3f252e9 frees each record as it is read, so the scenario now posts
+2,000 requests over 320 targets, rings one doorbell and reads one capture
+back while the requests run. The capture is armed before the first post.
+`Engine.follow_trace` keeps one trace read of 256 records outstanding,
+sends the next as soon as a group has arrived, and waits 5 us after a group
+that came back short. `read_trace` then disarms the capture and reads the
+rest. The scenario requires the records read to equal `TRACE_WRITTEN`, the
+full bit to stay clear, one COMPLETE record of status 0 in the capture for
+every tag, and the whole capture to replay. Every other scenario's capture
+is now also checked against `TRACE_WRITTEN`.
+
+`make test-host test-cosim PYTHON=build/venv/bin/python` at commit 7261c01,
+with the harness already built and the machine at a load average of 5 to
+11, gave the following.
+
+```
+306 passed in 3.29s
+PASS   harness (2 s)
+PASS   bulk (96 s)
+PASS   link_loss (60 s)
+PASS   core_reset (33 s)
+PASS   bridge_reset (51 s)
+PASS   answers (32 s)
+PASS   two_hosts (40 s)
+7 passed, 0 failed
+real	2m9.656s
+```
+
+```
+bulk: 6937 records of 6937 written, at most 3065 unread, 6937 replayed, 0 gaps: pass
+doorbells at us: [531.0]
+us from the first doorbell to the last completion: 4248.6
+trace groups read: 669
+tags completed in the capture: 2000
+bulk: 14 checks passed, 0 failed
+```
+
+The table below compares the last run of the four rounds with this run.
+
+| Figure | Four rounds (last run above) | One doorbell (7261c01) |
+|---|---|---|
+| requests, targets | 2,000 over 320 | 2,000 over 320 |
+| 4 KB requests | 290 | 323 |
+| doorbells, captures | 4, 4 | 1, 1 |
+| records captured | 2,265 to 2,276 a capture | 6,937 |
+| records read against `TRACE_WRITTEN` | not read | 6,937 of 6,937 |
+| most records unread (`TRACE_PEAK`) | not read | 3,065 of 4,096 |
+| tags with one COMPLETE of status 0 in the capture | not counted | 2,000 of 2,000 |
+| replay | 4 captures pass | 6,937 records pass |
+| traffic | 1,031 to 1,289 us a round | 4,248.6 us from the doorbell to the last completion |
+| design time, wall time | 7.06 ms, 105 s | 5.01 ms, 96 s |
+
+The peak falls in the burst that the doorbell releases. Counted from the
+cycles of the trace file, the first 80 us after the first lookup wrote
+3,815 records, about 48 a microsecond, while the readback carries at most
+12.5. The ring therefore held 3,065 records at most, 1,031 short of
+filling. A second run of the same scenario, beside two other simulations,
+gave the same figures line for line in 117 s.
+
+`make cosim-full PYTHON=build/venv/bin/python` at commit 7261c01 posted four
+batches of 2,000 into one followed capture. Each batch was posted while the
+one before ran, so its posts waited for credits, and its doorbells were rung
+at 531.0, 4,600.3, 8,042.0 and 11,545.4 us.
+
+```
+PASS   bulk (255 s)
+PASS   link_loss (228 s)
+PASS   answers (103 s)
+3 passed, 0 failed
+real	4m15.256s
+bulk: 27608 records of 27608 written, at most 3122 unread, 27608 replayed, 0 gaps: pass
+tags completed in the capture: 8000
+```
+
+With `--plant no-follow` the same scenario leaves the capture unread until
+the traffic has drained. The ring then filled at 4,096 records, of which
+only 155 tags had their COMPLETE, and the full-bit and completion checks
+failed (table of checks above). The 4,096 records still replayed with the
+drain check passed, because that check only asks that every lookup in the
+trace was followed by its ENQUEUE or MOVE. The full bit, `TRACE_WRITTEN`
+and the count of COMPLETE records are therefore what shows that a capture
+is whole.
+
+The host library's new checks were seen to fail on the stand-in of
+`tests/host`. With `follow_trace` made to send no read, three tests failed
+(`test_trace_followed_while_written_never_fills`,
+`test_followed_read_cut_leaves_a_gap_sized_by_the_write_count` and
+`test_record_missing_from_the_readback_is_reported`), and with the
+comparison against `TRACE_WRITTEN` removed,
+`test_record_missing_from_the_readback_is_reported` failed.
 
 ## Top-level tests after the model changes
 
@@ -158,6 +256,15 @@ and all 15 passed, among them `top_smoke.f` (65.6 s) and `top_link_loss.f`
 (150 passed) passed on the same commit.
 
 ## Not run or not met
+
+* `bulk` captures the binding, queue, rejection and link classes. A
+  followed capture with the transmit and receive headers, which write
+  several records a frame, was not run, and its peak is not known.
+* One doorbell releases at most the 2,048 descriptors of the build. The
+  largest doorbell run here released 2,000, so the peak of a full
+  descriptor store was not measured.
+* `follow_trace` was run only on the co-simulation and the stand-ins of
+  `tests/host`, never through the bridge device link.
 
 * `core_reset` and `two_hosts` failed on the RTL of release 1.1, whose
   `DOMAIN_RESET` has no core bit, and pass with it merged.
