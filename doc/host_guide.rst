@@ -348,7 +348,9 @@ Field             Default   Meaning
 Tags run from 0 and wrap at 65,536. A rated workload rings the doorbell after
 every request, and one without a rate after every 16. The runner waits for
 the earlier request of a tag before it posts the tag again, and reports the
-outcomes, the design time taken and the rate reached. With ``--check`` it
+outcomes, the design time taken and the rate reached. Without
+``--timeout-us`` the last wait of a workload, which covers its whole
+backlog, is given 1 ms plus the payload at 100 MB/s. With ``--check`` it
 reads the responder's image of up to 64 delivered requests and compares it
 with the host buffer.
 

@@ -212,7 +212,12 @@ def run_workload(engine, workload, timeout_us=None):
             unrung = 0
     if unrung:
         engine.doorbell()
-    engine.wait(timeout_us=timeout_us)
+
+    # The last wait covers the whole backlog, so without a time-out of its
+    # own it is given 1 ms plus the payload at 100 MB/s, a quarter of the
+    # line rate of four ports.
+    backlog_us = 1000 + sum(item["length"] for item in workload.requests) / 100
+    engine.wait(timeout_us=timeout_us if timeout_us is not None else backlog_us)
     end = engine.link.now_ps()
 
     summary = {}

@@ -29,28 +29,32 @@ The design is described in the following documents under `doc/`.
 
 ## 2 Building and testing
 
+### 2.1 Test command
+
 The test command is:
 
     make ci
 
 It checks the pin plan against the LPF, lints all RTL with Verilator at the
 image's 280 contexts and at the legal build of 256, recomputes the I/O timing
-budgets and runs the budget check on three broken budgets, runs the Python
-model's tests, the host library's tests, the shell checks, the unit testbenches (the binding core's
+budgets and runs the budget check on three broken budgets, and builds the
+target responder and runs its smoke check and its tests. Three groups then
+run side by side. The first runs the Python model's tests, the host
+library's tests, the shell checks, the unit testbenches (the binding core's
 collision, migration and smoke tests at both counts), the top-level
-testbench and the cell model testbenches, synthesizes the whole design with
-Yosys and packs it with nextpnr-ecp5, runs the hold check on its four small
-test designs, builds the target responder and runs its smoke check and its
-tests, and runs the live and missed planted faults of `tests/mutants.tsv`,
-each of which must be caught. After the testbenches it builds the
-co-simulation harness and runs the co-simulation scenarios (`make
-test-cosim`, about 3.5 minutes). The simulations and the synthesis run side
-by side. `.ci/run` installs what it needs and calls it.
+testbench and the cell model testbenches. The second builds the
+co-simulation harness and runs the host-driven co-simulation scenarios
+(`make test-cosim`). The third synthesizes the whole design with Yosys,
+packs it with nextpnr-ecp5, runs the hold check on its four small test
+designs, and runs the live and missed planted faults of `tests/mutants.tsv`,
+each of which must be caught. `.ci/run` installs what it needs and calls it.
 
 The context count is set once, by the `CONTEXTS` parameter of
 `rtl/top/dci_top.v`. The test runner passes it to every unit testbench, the
 top-level testbench reads it from the `CONFIGURATION` register, and every
 trace file carries it for the model.
+
+### 2.2 Full-size runs
 
 Outside CI, `make model` runs the three Murphi models (Debian package
 rumur), and `make full` runs the full-size flow from a clean checkout:
@@ -62,17 +66,38 @@ test, the line coverage and the device use of each unit at both context
 counts. It ends by writing the tables of the release record from the
 reports (`flow/release_tables.py`). `make netlist-smoke`, `make coverage` and
 `make unit-sizes` run those steps alone. A release run takes about 45
-minutes on 15 cores. `make cosim-full` runs the full-length co-simulation
-scenarios, which take about 9 minutes side by side.
+minutes on 15 cores. `make ooc-units` places and routes every unit alone at
+a third above its clocks, and `make cosim-full` runs the full-length
+co-simulation scenarios (about 9 minutes).
 
-`make responder` builds the target responder `build/responder/dci_responder`
-with gcc. `make responder-rate` measures its frame core in memory, and
+### 2.3 Host software
+
+The host library `dci_host` and its `dci-host` tool install from the
+checkout with `pip install .` (Python 3.11, standard library only). `make
+responder` builds the target responder `build/responder/dci_responder` and
+`make cosim` the co-simulation harness `build/cosim/dci_cosim`, a Verilator
+build of `dci_top` with the SDRAM models and the PHY half of the PHY target
+model. To drive the co-simulated prototype from the tool, start the
+responder, then the harness, then send commands:
+
+    build/responder/dci_responder --cosim /tmp/front.sock --control /tmp/control.sock &
+    build/cosim/dci_cosim --socket /tmp/dci.sock --responder /tmp/front.sock &
+    dci-host --cosim /tmp/dci.sock --responder /tmp/control.sock reset
+    dci-host --cosim /tmp/dci.sock status
+    dci-host --cosim /tmp/dci.sock --responder /tmp/control.sock run --check tests/cases/workload_mixed.json
+
+The Host Software Guide (`doc/host_guide.rst`) gives the API, the tool's
+commands, the workload file format, the link sessions and what the library
+does on a reset, and the responder's rules, settings and front ends.
+`make responder-rate` measures the responder's frame core in memory, and
 `make responder-veth`, which needs root, measures its raw socket front end
 on veth pairs in a network namespace of its own (`runs/responder_rates.md`).
 
+### 2.4 Tools
+
 The tools are those of the machine image: Yosys 0.69 with synth_ecp5,
-nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3.11
-with pytest.
+nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, gcc 12 and
+Python 3.11 with pytest.
 
 ## 3 Layout
 

@@ -282,3 +282,20 @@ and all 15 passed, among them `top_smoke.f` (65.6 s) and `top_link_loss.f`
   run one at a time as listed above, apart from synthesis, packing, the hold
   and I/O checks and the planted faults, whose inputs this work does not
   change except for the merged core bit.
+
+## The tool against the co-simulation
+
+The commands of README section 2.3 were run on the tree of the commit that adds this section, with
+the host library installed by `pip install .` into a new virtual environment
+and the example workload `tests/cases/workload_mixed.json` (200 requests over
+64 targets, a quarter of them 4 KB). The first run of the workload stopped
+with `timed out waiting for 21 completions`, because its last wait had the
+engine API's default of 500 us of design time for a backlog of about 1 ms.
+The runner now gives that wait 1 ms plus the payload at 100 MB/s, and the
+run passed:
+
+```
+core reset: 280 contexts free, 2048 credits
+200 requests: 200 delivered; 985.0 us, 203,044 requests a second
+payload: 64 requests compared, 0 differ
+```
