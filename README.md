@@ -242,13 +242,13 @@ listed here with its reason.
 
 | # | Issue | Reason or cause |
 |---|---|---|
-| 1 | A loss of core PLL lock is simulated only with the lock falling in the instant the clocks go wrong (0.75 or 1.5 of their period, or stopped), never together with a memory PLL loss and never during a host memory write | the PLL models drop the lock at once (`tests/top/top_pll_lock_loss.f`, review finding K2, `runs/pll_lock_loss.md`) |
+| 1 | A loss of PLL lock is simulated only with the lock falling in the instant the clocks go wrong (0.75 or 1.5 of their period, or stopped), and the two PLLs are lost together only in one time step. A memory PLL loss during a core PLL loss leaves no trace in `CLOCK_EVENTS` or `MEMORY_RESETS`, and host memory writes still in flight at a core reset can be dropped after later commands were answered, so a host must load its buffers again after a core reset | the PLL models drop the lock at once; the core reset clears the event registers (`tests/top/top_pll_lock_loss.f`, `top_pll_lock_loss_together.f`, K2, `runs/pll_lock_loss.md`) |
 | 2 | A loss of memory PLL lock reaches the close and guard flip-flops of the reset control block through a reset synchronizer whose output falls at once, so they load it without a second stage | the core ends must close at the first core edge after the loss, before a completion written on the unlocked clock can be fetched; the SDRAM logic and pins are reset at once and run no cycle on the unlocked clock (K2) |
 | 3 | The bridge margins rest on an assumed fast-corner factor of 0.70 on every FPGA delay and on 0.2 ns each for PLL phase error and clock-network skew; the two setups leave 0.27 and 0.24 ns | the Trellis database has a slow-corner model only, and no ECP5 PLL phase-error or PLL clock-to-output figure was found; the former dependence on the tap delay is gone (K5, `runs/io_timing.md`) |
 | 4 | 29 of the 95 figures of the I/O budgets are assumed, among them the FPGA pin-to-pin figures, the board, the PLL and the fast-corner factor. The bridge chip's 245 FIFO table was not read in the original, and the SDRAM figures come from a 128 Mbit x32 part | no board or part numbers are fixed, and the reachable copies of the bridge chip's data sheet show only its first pages; its four figures are those that public designs for the chip quote alike (`doc/spec/io_timing.rst`, section 9) |
 | 5 | Hold is computed by the project's own walk of nextpnr's SDF, with zero delay on the primary clock network, at the least delays of speed grade 8, and not on paths from or to pins. The walk takes a clock path shared by launch and capture at both ends of its delay range, which costs 0.463 ns on a pin clock | nextpnr 0.11's own hold analysis missed a real violation and reported a false one on small test designs; the Trellis database has no clock network delay and no faster corner; the shared-path pessimism was not measured on the whole design (`runs/hold_check.md`) |
 | 6 | The crossing check bounds the pointer bits of a crossing only by the worst routed delay of its clock pair, and checks no recovery or removal time on a reset release, the bridge reset at the bridge I/O cells included | nextpnr reports one cross-domain delay per clock pair, which is set by the reset paths; the check also does not look for glitches of a reset LUT with several inputs, accepts an inverter ahead of a synchronizer, and matches a FIFO's RAM to its pointer synchronizers by name (`runs/crossings.md`, `runs/bridge_pin_reset.md`) |
-| 7 | Resets in mid-command are tested at one cut point per command. A bridge reset by `DOMAIN_RESET` cannot cut a command, so cuts inside a command use a stopped bridge clock, and core resets use the reset pin. A trace readback cut by a bridge reset loses the rest of its group, so that capture is checked by counts and not replayed | the host stream is ordered, and the read pointer has passed the group when it is cut (K3, `runs/domain_resets_mid_command.md`) |
+| 7 | A write of `DOMAIN_RESET` is itself a command, so cuts inside a work request or a memory write use a stopped bridge clock or the reset pin, and `DOMAIN_RESET` cuts only the groups that the host reads. A trace readback cut by a bridge reset loses the rest of its group, so that capture is checked by counts and not replayed. The command framer's stop behind a write of the core bit was not seen to matter: the test with 264 words behind the write passes without it, and only a second `DOMAIN_RESET` write behind the first could show it, which is not tested | the host stream is ordered, and the read pointer has passed the group when it is cut (K3, `runs/domain_resets_mid_command.md`, `runs/core_reset_bit.md`) |
 | 8 | The burst of the request-rate scenario is captured with the binding class only and is not replayed | its capture is used for the lookup rate only; the same 16 keys of bucket 0x2AA are captured whole and replayed in the bucket-burst scenario (`runs/trace_bursts.md`) |
 | 9 | Two HALT_ACKs are never accepted in the same cycle | the binding core takes one event a cycle, so review case R7 is covered only with the events presented together |
 | 10 | In-band link status is read only between frames | RGMII carries status in the interframe gap; the 2 us bound assumes the PHY ends a frame when it loses link |
@@ -262,14 +262,17 @@ listed here with its reason.
 | 18 | The IDDRX1F, ODDRX1F, EHXPLLL and TRELLIS_IO models are tested against the behaviour that the project's specifications state, not against Lattice's text. The PLL lock time, its output during reset, the timing of a reset of the DDR cells, whether that reset acts asynchronously, and an output pad with an enable are not checked | the searched stores held no page of the High-Speed I/O Interface technical note on the DDR primitives and no page of the sysCLOCK PLL/DLL Design and Usage Guide (K6, `runs/netlist_coverage.md`, `runs/powerup_frame.md`) |
 | 19 | The four-state run does not cover the bidirectional pins, internal state or the first 2 us after reset, and runs no domain reset | the check watches the control outputs from 2 us after the reset pin rises (`runs/netlist_coverage.md`) |
 | 20 | Lines of host command errors, host MDIO access, trace capture edge cases, DATA retry limits, a HALT of an unbound context, the memory status register reads, the cut-frame mark of the RGMII receiver and MDIO polling paths of the link monitor are not covered by the top-level testbench | no top-level scenario reaches them, though unit tests reach some (the unbound HALT in `tests/unit/transport_halt.f`); the line coverage is 97.3% (`runs/release_1_1.md`) |
-| 21 | Planted fault 10 is still listed as missed in `tests/mutants.tsv`, although `make check-hold` now catches it | rows are never rewritten; `hold_lutram` catches it, and `make mutants` runs missed rows, so CI fails if it survives again (K6, `runs/hold_check.md`) |
-| 22 | A LINK record written for a fall of a port enable bit carries the cause of the port's last link change, and a fall inside a snapshot holds the port down until the snapshot ends, about 19 us | the cause field is taken from the link monitor; the binding core issues the LINK operation only after the snapshot (K8, `runs/port_flap.md`) |
-| 23 | Whether the bridge PLL's output stops or runs free when the bridge chip's CLK stops is not known, and lines 0 to 7 of the primary clock network are all taken | no vendor figure was found, and the bridge is held in reset while the PLL is unlocked either way; the PLL feedback takes the last of the lines that a block RAM clock can use (`doc/spec/top.rst`, section 9.2) |
-| 24 | The out-of-context figures of the units other than the binding core, the request queues and the gigabit MAC are those at 256 contexts, made before later RTL changes | they were not repeated; each unit's device use at both counts is given by `flow/unit_sizes.py` in the release run |
-| 25 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
-| 27 | The responder's raw socket front end handles at best 0.19 to 0.20 M frames a second of the request mix per port on veth in the closed loop, and 0.42 M on one port offered faster, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (221,663 frames a second against 114,300) | on veth the sending thread runs the peer's receive path, so each answer costs about 2.7 us of the port thread's CPU after the receive ring, the fanout over four threads and the generator's rings, and the shared machine leaves too little CPU; AF_XDP was not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
-| 28 | The raw socket front end was never run on a physical NIC, and tagged frames were not tried | no NIC is cabled to a board here; it was run on veth pairs only |
-| 29 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Host Software Guide, section 8.1.3) |
-| 30 | The host library's `DeviceLink` has never driven a board; `CosimLink` runs against the Verilator co-simulation in `tests/cosim` | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
-| 31 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
-| 32 | In the co-simulation no frame of an older binding reaches the responder, and a bridge reset from the host falls only between commands | the PHY model carries no frame while its port is down and never reorders frames, and the harness never stops `usb_clock` (`doc/spec/cosim.rst`, section 9) |
+| 21 | A LINK record written for a fall of a port enable bit carries the cause of the port's last link change, and a fall inside a snapshot holds the port down until the snapshot ends, about 19 us | the cause field is taken from the link monitor; the binding core issues the LINK operation only after the snapshot (K8, `runs/port_flap.md`) |
+| 22 | Whether the bridge PLL's output stops or runs free when the bridge chip's CLK stops is not known, and lines 0 to 7 of the primary clock network are all taken | no vendor figure was found, and the bridge is held in reset while the PLL is unlocked either way; the PLL feedback takes the last of the lines that a block RAM clock can use (`doc/spec/top.rst`, section 9.2) |
+| 23 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
+| 24 | The responder's raw socket front end handles at best 0.19 to 0.20 M frames a second of the request mix per port on veth in the closed loop, and 0.42 M on one port offered faster, against 1.0 M, so `make responder-veth` fails; 4 KB writes meet their figure (221,663 frames a second against 114,300) | on veth the sending thread runs the peer's receive path, so each answer costs about 2.7 us of the port thread's CPU after the receive ring, the fanout over four threads and the generator's rings, and the shared machine leaves too little CPU; AF_XDP was not tried; the core alone runs the mix at 1.74 to 1.80 M frames a second per port thread (`runs/responder_rates.md`) |
+| 25 | The raw socket front end was never run on a physical NIC, and tagged frames were not tried | no NIC is cabled to a board here; it was run on veth pairs only |
+| 26 | A frame that the responder takes without answer because its binding is closed or was never opened is counted only by its type | the counter set of the host software specification has no name for it (Host Software Guide, section 8.1.3) |
+| 27 | The host library's `DeviceLink` has never driven a board; `CosimLink` runs against the Verilator co-simulation in `tests/cosim` | no board or bridge chip driver is attached to these machines; a bridge reset that a driver does not report as an error or end of file is not seen by `DeviceLink` (`doc/host_guide.rst`, section 7) |
+| 28 | A core reset that the host library did not request is found only when a setting written by `configure` differs from its reset value; otherwise the requests it cut end as lost rather than void | no register tells a core reset from a bridge reset (`doc/host_guide.rst`, section 4.3) |
+| 29 | In the co-simulation no frame of an older binding reaches the responder, and a bridge reset from the host falls only between commands, so the library's path for a tag lost in a bridge reset ran only against the stand-in harness of `tests/host` | the PHY model carries no frame while its port is down and never reorders frames, and the harness never stops `usb_clock` (`doc/spec/cosim.rst`, section 9) |
+| 30 | The trace ring is read back at 12.5 records a microsecond. The doorbell of 2,000 requests in the co-simulation wrote about 48 records a microsecond for 80 us and filled the ring to 3,065 of 4,096, and the bucket bursts to 2,649; a heavier command load or a stalling host would fill it, which sets the full bit | readback shares the host interface with the command stream, whose framer takes about 12 cycles a work request (`runs/trace_bursts.md`, `runs/cosim.md`) |
+| 31 | The model's replay accepts a capture that a full ring cut short, because it asks only that each lookup reached its queue | the host library and the scenarios judge a capture whole by `TRACE_WRITTEN`, the full bit and one COMPLETE per tag (`doc/spec/cosim.rst`, section 8) |
+| 32 | Synthesis merges the transmit-side release flip-flops of the eight transmit FIFOs into one, whose reset net crosses the die, and the crossing check counts it as one synchronizer. Flattened logic on the fast clocks is mapped against the depth of the 50 MHz engine | it was so at release 1.1 as well; the transmitter is kept as a module of its own so that it is mapped against its own depth (`runs/pnr_run4.md`, `flow/logic_depth.py`) |
+| 33 | The timeout of a top-level manifest covers its Verilator build, which took long enough on a loaded machine to kill two builds during development, and the memory-write cut of `core_cut` does not wait for the old scratch content to reach the SDRAM before the cut | the test runner times the compile and the run together; the race was found by reasoning and was not seen to fail (`runs/core_reset_bit.md`) |
+| 34 | The command-line tool cannot follow a trace capture while a workload runs, and each invocation opens its own connection, so tags and credits do not carry over between invocations | a capture is followed by the engine API (`Engine.follow_trace`) inside one program (`doc/host_guide.rst`, section 5) |
