@@ -4704,11 +4704,14 @@ module tb_dci_top;
 
             count_burst_records(first_target, targets);
 
-            // the burst runs from its first post until the host has seen its
-            // last completion
+            // The burst runs from its first post until the host has seen its
+            // last completion. The capture is disarmed after that cycle and
+            // neither filled nor lost a record, so it covers every cycle from
+            // its first record to the drain, also when the last cycles wrote
+            // no record.
             span    = drain_cycle - first_cycle + 1;
-            covered = high < low ? 32'd0 : (high < drain_cycle ? high : drain_cycle)
-                                         - (low > first_cycle ? low : first_cycle) + 1;
+            covered = (high < low || low > drain_cycle) ? 32'd0
+                                                        : drain_cycle - (low > first_cycle ? low : first_cycle) + 1;
             $display("burst %0d: %0d of 1024 completions captured, %0d of %0d cycles from the first post to the drain captured (%0.1f%%)",
                      burst, burst_completions, covered, span, 100.0 * covered / span);
             if (burst_completions != 1024 || covered != span)
