@@ -47,8 +47,15 @@ def utilization(folder):
     path = os.path.join(folder, "utilization.txt")
     if not os.path.exists(path):
         fail("%s is missing" % path)
+    # A unit with kept modules lists each module and then the totals of the
+    # whole hierarchy, which are the ones taken.
+    lines = open(path).read().split("\n")
+    for index, line in enumerate(lines):
+        if line.startswith("=== design hierarchy ==="):
+            lines = lines[index:]
+            break
     cells = {}
-    for line in open(path):
+    for line in lines:
         match = re.match(r"^ +(\d+) +(LUT4|CCU2C|TRELLIS_FF|DP16KD|PDPW16KD|TRELLIS_DPR16X4)$", line)
         if match:
             cells[match.group(2)] = cells.get(match.group(2), 0) + int(match.group(1))

@@ -118,122 +118,113 @@ Python 3.11 with pytest.
 
 ## 4 Status
 
-This is release 1.1, whose image holds 280 contexts. Its figures come from
-the release run, `make full` on a clean checkout of commit c2ed45e
-(`runs/release_1_1.md`), unless another run is named beside them. Release
-1.0 (commit 357bac3, 256 contexts) is recorded in `runs/release_1_0.md`.
-The commits after c2ed45e change documents, run records, the order of the
-CI testbenches and the planted-fault runner, which now runs its rows side
-by side, and add a full-length link-loss manifest to `make full`. One of
-them changes the design: the trace capture unit serves the binding core
-and the queues ahead of every LOST record (`runs/link_loss_worst_context.md`),
-and no place and route of the whole design was run after it.
-The trace ring and its faster readback (`runs/trace_bursts.md`) then change
-the trace capture and the host interface.
-The transmitter of the gigabit MAC then takes its words through a two-slot
-buffer with a registered ready and is kept as its own module through
-synthesis (`runs/pnr_run4.md`).
+This is release 1.2. Its image holds 280 contexts and the core bit of
+`DOMAIN_RESET`, and the release adds the host library, the target responder
+and the co-simulation harness. The image's figures come from the release
+run, `make full` on a clean checkout of commit eac2289 (`runs/release_1_2.md`),
+unless another run is named beside them. A first release run, on d848c71,
+failed one check of the bucket-burst scenario, whose count of captured
+cycles ended at the last record instead of the drain; the testbench was
+corrected and the whole run repeated. Releases 1.1 (commit c2ed45e) and 1.0
+(commit 357bac3) are recorded in `runs/release_1_1.md` and
+`runs/release_1_0.md`. The commits after eac2289 change the host software,
+documents and run records, and none of them changes a file that `make full`
+reads for the image (`rtl`, `constraints`, `flow`, `tests/top`,
+`tests/full`, `tests/sim_models`).
 
 ### 4.1 Met
 
+The requirements and the review findings are met as listed below.
+
 | Item | Figure | Source |
 |---|---|---|
-| Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 60.01 to 63.62 MHz (target 50), transmit 128.40 to 168.52 (125), SDRAM 108.08 to 116.82 (100), bridge 144.07 to 155.57 (100), receive 154.01 to 208.64 (125) | release run, `flow/check_timing.py` |
-| Transmit clock margin of 10% on every seed | with the transmit word buffer (b415dc8) the transmit clock reaches 176.90 to 186.12 MHz on seeds 1 to 4, at least 41.5% over 125 MHz, and every other clock meets its target; hold, crossings, I/O budgets and bitstreams pass | `runs/pnr_run4.md` |
-| Every seed finishes routing | router1 in 406 to 484 s on each seed | release run, `runs/pnr_run3.md` |
-| Hold | every clock met on all four seeds, least slack 0.317 ns; the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
-| Clock crossings | 798 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, every pair routed below 5.2 ns against 8 or 10 ns | release run, `flow/check_crossings.py`, `runs/crossings.md` |
-| I/O budgets | 20 margins, none negative, with seed 1's routed I/O figures: bridge input setup 0.267 ns, output setup 0.236 ns, output hold 0.509 ns (no delay taps), SDRAM read window 0.225 and 0.375 ns, RGMII receive 0.480 ns, RGMII transmit 0.466 ns, MDC period 39.978 ns; 66 of 95 figures from data sheets, the design, the tools or the routed netlist | release run, `flow/check_io_timing.py`, `doc/spec/io_timing.rst`, `runs/io_timing.md` |
+| Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 59.11 to 60.99 MHz (target 50), transmit 169.92 to 185.56 (125), SDRAM 108.45 to 123.62 (100), bridge 146.46 to 154.18 (100), receive 158.98 to 198.57 (125) | release run, `flow/check_timing.py` |
+| Transmit clock margin of 10% on every seed | at least 35.9% over 125 MHz on every seed (169.92 MHz on seed 3), with the transmitter's two-slot word buffer and registered decodes; 2.7% at release 1.1 | release run, `runs/pnr_run4.md` |
+| Every seed finishes routing | router1 in 409 to 563 s on each seed | release run |
+| Hold | every clock met on all four seeds, least slack 0.263 ns; the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
+| Clock crossings | 798 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, each held to its planned sources (the core bit's request included), every pair routed below 5.3 ns against 8 or 10 ns | release run, `flow/check_crossings.py`, `runs/crossings.md`, `runs/core_reset_bit.md` |
+| I/O budgets | 20 margins, none negative, with seed 1's routed I/O figures: bridge input setup 0.267 ns, output setup 0.236 ns, output hold 0.509 ns, SDRAM read window 0.225 and 0.375 ns, RGMII receive 0.480 ns, RGMII transmit 0.466 ns; 66 of 95 figures from data sheets, the design, the tools or the routed netlist | release run, `flow/check_io_timing.py`, `doc/spec/io_timing.rst`, `runs/io_timing.md` |
 | Bitstream | ecppack writes the bitstream of all four seeds | release run |
-| Device use | 34,470 LUT4 equivalents, 22,229 flip-flops, 120 EBR, 224 I/O, 3 PLLs, 12 primary lines | release run |
+| Device use | 34,762 LUT4 equivalents, 22,435 flip-flops, 120 EBR, 224 I/O, 3 PLLs, 12 primary lines | release run |
 | Pins | 224 pins, each with its site and I/O standard, no 2.5 V and 3.3 V bank shared | `constraints/pin_plan.py --check` |
 | One context count | 280 in the image and 256 as a legal build, from one parameter; CI lints both and runs the binding core's collision, migration and smoke tests at both; the model takes the count from each trace | review findings M1 to M4, `runs/context_count.md` |
-| Out of context at 280 | binding core 77.41 to 82.11 MHz, request queues 79.11 to 83.68 MHz, against 67 MHz | `runs/ooc_280.md` |
-| Each domain reset alone | all eight domains reset alone in mid-traffic, each with an access in its first cycle after the reset, and the captured traces replay | `tests/top/top_domain_resets.f`, `runs/domain_resets.md` |
-| Resets in mid-command | bridge and core resets cut a work request, a memory write and a trace readback, and a transmit reset meets queued frames, each checked against exact counts; the traces replay | `tests/top/top_domain_resets_mid_command.f`, review finding K3 |
-| PLL lock loss | each PLL lost three times in mid-traffic (clocks at 0.75 and 1.5 of their period, and stopped) and relocked: no crossing end closes between clock edges, no SDRAM cycle runs unlocked, both traces replay | `tests/top/top_pll_lock_loss.f`, K2, `runs/pll_lock_loss.md` |
+| Every unit out of context at 280 | each unit meets a third above its clocks on three seeds: binding core 77.48 to 79.30 MHz, request queues 79.11 to 83.68, packet pipeline 75.12 to 77.45, trace capture 71.39 to 74.84, host interface 87.38 to 90.11 (67 MHz), MAC transmit 179.92 to 191.68 (167 MHz), memory subsystem SDRAM clock 145.69 to 150.24 (133 MHz), with the worst path of each | `make ooc-units`, `runs/ooc_units_1_2.md` |
+| Each domain reset alone | all eight domains and the core bit reset alone in mid-traffic, each with an access in its first cycle after the reset, and the captured traces replay | `tests/top/top_domain_resets.f`, `runs/domain_resets.md`, `runs/core_reset_bit.md` |
+| Core reset from the host | bit 3 of `DOMAIN_RESET` runs the reset pin's sequence: every crossing closed, the core reset eight cycles later for 66 cycles, the bridge chip reset; the test fails on the RTL without the bit | review finding H4, `tests/top/top_domain_resets.f`, `runs/core_reset_bit.md` |
+| Resets in mid-command | work requests, memory writes, memory reads and trace readbacks cut at their first, a middle and their last word by the bridge and the core resets, 40 cuts, each against exact counts; a transmit reset meets queued frames | `tests/top/top_domain_resets_cut_commands.f`, `top_domain_resets_cut_reads.f`, `top_domain_resets_mid_command.f`, K3, `runs/domain_resets_mid_command.md` |
+| PLL lock loss | each PLL lost three times in mid-traffic and relocked; both PLLs lost together and relocked in either order; the core PLL lost three times inside a host memory write; no crossing end closes between clock edges, no SDRAM cycle runs unlocked, the traces replay | `tests/top/top_pll_lock_loss.f`, `top_pll_lock_loss_together.f`, K2, `runs/pll_lock_loss.md` |
 | No crossing accepts in reset | the unit and top-level checks are strict for every reset and fail on the crossing FIFOs of 4ab754d and c5c5220 | `runs/domain_resets.md` |
-| HALT with a full event queue | no command at the head of a port's FIFO waits on room that only the hash pipeline can free; the directed case that stopped the engine completes 1,614 of 1,614 requests | `tests/unit/halt_event_room.f`, `model/port_flow.m`, K1 |
-| Short port falls | every fall of a live port, by link or enable bit, is recorded as a loss and migrated: 60 of 60 in the unit scenario, every request completed | `tests/unit/port_flap.f`, `tests/top/top_port_flap.f`, K8 |
-| Pins at power-up and in reset | no TX_CTL activity before a port's first frame; bridge strobes inactive and data pads released from time zero and in every bridge reset; the bridge data pad enable has no clock enable | `runs/powerup_frame.md`, `runs/bridge_pin_reset.md`, K9, K10 |
+| HALT with a full event queue | the directed case that stopped the engine completes 1,614 of 1,614 requests | `tests/unit/halt_event_room.f`, `model/port_flow.m`, K1 |
+| Short port falls | every fall of a live port, by link or enable bit, is recorded as a loss and migrated | `tests/unit/port_flap.f`, `tests/top/top_port_flap.f`, K8 |
+| Pins at power-up and in reset | no TX_CTL activity before a port's first frame; bridge strobes inactive and data pads released from time zero and in every bridge reset | `runs/powerup_frame.md`, `runs/bridge_pin_reset.md`, K9, K10 |
 | Line rate, 4 KB writes | 115.7 to 116.7 MB/s of payload on each of four ports | release run |
-| SDRAM efficiency | 96.4% of busy cycles carry data at line rate (462.2 MB/s against 500 MB/s); 95.6% and 573.5 MB/s in saturation, against 560 MB/s at 70% | release run |
+| SDRAM efficiency | 96.1% and 96.2% of busy cycles carry data at line rate (461.4 MB/s against 500 MB/s); 95.9% to 96.1% and 573.6 MB/s in saturation, against 560 MB/s at 70% | release run |
 | Request rate | 0.999 M completions a second of 128-byte requests over 4,096 targets | release run |
-| Bursts at one bucket | four bursts of 1,024 looked up at 49.4, 49.3, 49.4 and 23.4 M a second over 1.000 M requests a second of background, each against 10 M; the 4-target burst hits on every lookup and is held to the queue unit's enqueue rate; each burst is captured whole in one capture, 100% of its cycles from the first post to the drain, and replays | release run, K4, K7, `runs/trace_bursts.md` |
-| Link loss | with 2,048 descriptors in use and all 280 contexts bound, each of four kinds: last move at most 13.20 us after the loss; two ports in turn 20.78 us; during a snapshot 27.00 us; all four lost, 48.18 us after one returns; twenty losses at most 11.16 us; every binding on the lost port (review finding M5) 52.90 us, 2,048 of 2,048 requests moved; bound 100 us, every move accounted for in the trace and replayed | release run |
-| Worst migration | one context on the lost port holding all 2,048 requests and the other 279 none: last MOVE presented 68.58 us after the loss against the serial budget of 87.7 us, 2,048 of 2,048 moved, the trace replayed; every context holding 7 or 8 requests, 53.06 us at presentation (52.90 us at the stamp) | `tests/full/top_link_loss_worst_context.f`, `runs/link_loss_worst_context.md` |
-| Migration records never lost | LINK, MIGRATE, MOVE and every other record of the binding core and the queues are served ahead of LOST, host and port records, so none can be lost while a capture runs; the 33 captures of the link-loss manifests lost 0 records in every group; a capture made to lose MOVE records fails | `doc/spec/trace_capture.rst` section 4.5, `runs/link_loss_worst_context.md` |
+| Bursts at one bucket | four bursts of 1,024 looked up at 49.4, 49.4, 49.4 and 23.4 M a second over 1.000 M requests a second of background, each against 10 M; each burst captured whole in one capture read back while it runs, 100% of its cycles from the first post to the drain, at most 2,649 of 4,096 records held, and replayed | release run, K4, K7, `runs/trace_bursts.md` |
+| Link loss | with 2,048 descriptors in use and all 280 contexts bound, each of four kinds: last move at most 13.34 us after the loss; two ports in turn 20.92 us; during a snapshot 27.12 us; all four lost, 48.22 us after one returns; twenty losses at most 11.12 us; every binding on the lost port 53.06 us; bound 100 us, every move accounted for in the trace and replayed | release run |
+| Worst migration | one context on the lost port holding all 2,048 requests and the other 279 none: last MOVE presented 68.58 us after the loss against the serial budget of 87.7 us, 2,048 of 2,048 moved, the trace replayed | release run, `tests/full/top_link_loss_worst_context.f`, `runs/link_loss_worst_context.md` |
+| Migration records never lost | LINK, MIGRATE, MOVE and every other record of the binding core and the queues are served ahead of LOST, host and port records; the 33 captures of the link-loss manifests lost 0 records in every group; a capture made to lose MOVE records fails | release run, `doc/spec/trace_capture.rst` section 4.5, `runs/link_loss_worst_context.md` |
 | Idle-halt storm | 280 contexts bound go idle together: 280 HALT frames, 280 RELEASE and 280 FREE records, the pool refills, the trace replays | release run |
 | Protocol models | transport 2,592,742 states, hash pipeline 1,521,524 states, port flow 73,470 states, all pass | `make model`, `doc/spec/models.rst`, `runs/halt_event_room.md` |
 | Python model | 150 pytest tests, each rule with a stream that must fail | `make test-model` |
 | Four-state run | no unknown control output after reset in the Icarus run | release run |
-| Netlist smoke test | the smoke scenario passes on the synthesized netlist through the pins only, and its 656 trace records replay in the model at 280 contexts; the DDR, PLL and I/O pad models that it rests on pass their own tests | release run, `runs/netlist_coverage.md` |
-| Line coverage | 97.3% of the lines of `rtl/` (3,968 of 4,079) by 11 top-level Verilator scenarios, against 90%, per-file table in the record | release run |
-| Planted faults | 14 rows: 10 caught, among them hold, I/O budget, LPF and crossing faults and row 10, which is still listed as missed (known issue 21), 3 shown equivalent, and row 4, whose line is gone | `tests/mutants.tsv`, `make mutants` |
-| Responder core rate | 860,702 DATA frames a second of 4 KB writes on one thread, against 114,300; the request mix at 2.21 M frames a second on one thread and 1.74 to 1.80 M on each of three port threads, against 1.0 M, in and out | `make responder-rate`, `runs/responder_rates.md` |
-| Continuous integration | `.ci/run` passes on a clean checkout with an empty HOME: lint at both counts, 150 model tests, 17 shell checks, 51 unit, cell and top-level testbenches, synthesis, packing, the hold and I/O checks and 10 planted faults | clean checkout of 6a5dcd1 in 13 min 9 s; later commits change documents only |
+| Netlist smoke test | the smoke scenario passes on the synthesized netlist through the pins only, and its 665 trace records replay in the model at 280 contexts | release run, `runs/netlist_coverage.md` |
+| Line coverage | 97.3% of the lines of `rtl/` (4,032 of 4,143) by 14 top-level Verilator scenarios, against 90%, per-file table in the record | release run |
+| Host library | protocol, link and engine layers, the `dci-host` tool and workload files; 306 tests, among them 256 of the protocol layer written from the specification apart from the code, with malformed input that must fail | `make test-host`, `runs/host_library.md`, `runs/host_tests.md` |
+| Target responder | the transport rules with serial-number binding comparison and forget-all, drop, delay and NAK by rate and rule, the co-simulation and raw socket front ends; 59 tests written from the specification apart from the code | `make test-responder`, review finding H1, `runs/host_tests.md` |
+| Responder rates | the frame core runs 860,702 DATA frames a second of 4 KB writes on one thread against 114,300, and the request mix at 1.74 to 1.80 M frames a second on each of three port threads against 1.0 M; on a veth pair 4 KB writes reach 221,663 frames a second | `make responder-rate`, `make responder-veth`, H5, `runs/responder_rates.md` |
+| Co-simulation | the real `dci_top` driven by the host library through the bridge pins and answered by the responder, six scenarios in CI: 2,000 requests over 320 targets with one doorbell and one capture followed to the end and replayed; a link loss; a core reset by the new bit with the same keys bound again; bridge resets cutting a load and a trace readback; dropped and delayed answers with the retransmit counters moved; two programs in turn | `make test-cosim`, H2, H3, H4, H6, `runs/cosim.md` |
+| Planted faults | 24 rows: 20 caught, among them hold, I/O budget, LPF, crossing, host library, protocol layer, responder core and core bit faults; rows 10 and 24 were missed at their first run (row 10 before the LUT RAM hold design, row 24 before the core bit's test) and are caught now, and both run in CI like live rows; 3 shown equivalent, and row 4, whose line is gone | `tests/mutants.tsv`, `make mutants`, `runs/hold_check.md`, `runs/planted_faults_1_2.md` |
+| Continuous integration | `.ci/run` passes on a clean checkout with an empty HOME | CI_FIGURE |
 
 ### 4.2 Sizes against the estimates
 
-The customer's estimates are listed beside the out-of-context figures of
-each unit. They are neither targets to pad to nor limits to cut to.
+The customer's estimates are listed beside the figures of the units run out
+of context at 280 contexts on the release 1.2 RTL (`runs/ooc_units_1_2.md`).
+They are neither targets to pad to nor limits to cut to. Each figure is
+LUT4 with a CCU2C counted as two, and EBR.
 
-| Unit | Estimate LUT / EBR | Figure LUT4 / EBR | Source |
+| Unit | Estimate LUT / EBR | Figure LUT4 / EBR | Unit run |
 |---|---|---|---|
-| Hash table pipeline | 4,500 / 16 | 4,534 logic cells / 21 | `runs/ooc_binding_core.md` |
-| Context pool and scheduler | 4,000 / 8 | 1,519 logic cells / 7 | `runs/ooc_binding_core.md` |
-| Pending-request queues | 3,500 / 36 | 1,583 / 28 | `runs/ooc_request_queues.md` |
-| Packet pipelines, four | 14,000 / 16 | 8,744 / 16 | `runs/ooc_packet_pipeline.md` |
-| Payload DMA, four | 4,800 / 16 | 848 / 16 | `runs/ooc_packet_pipeline.md` |
-| MACs, four, with the link monitor | 11,200 / 16 | 6,014 logic cells / 4 | `runs/ooc_gigabit_mac.md` |
-| SDRAM controllers and arbiter | 3,600 / 4 | 3,542 / 4 | `runs/ooc_memory.md` |
-| Host bridge, register bus, trace | 4,500 / 30 | 5,310 / 27 | `runs/ooc_host.md`, `runs/ooc_trace_capture.md` |
-| Whole design | 50,100 / 142 | 34,470 LUT4 equivalents / 120 | release run synthesis, 280 contexts |
+| Hash table pipeline and context pool | 8,500 / 24 | 6,593 / 28 | binding core |
+| Pending-request queues | 3,500 / 36 | 1,553 / 28 | request queues |
+| Packet pipelines, four | 14,000 / 16 | 11,192 / 16 | four packet pipelines less their payload DMA |
+| Payload DMA, four | 4,800 / 16 | 1,500 / 16 | payload DMA, four times |
+| MACs, four | 11,200 / 16 | 3,472 / 4 | gigabit MAC, four times; the link monitor is not in a unit run |
+| SDRAM controllers and arbiter | 3,600 / 4 | 2,696 / 4 | memory subsystem, with its crossings |
+| Host bridge, register bus, trace | 4,500 / 30 | 4,914 / 27 | host bridge, host interface and trace capture |
+| Whole design | 50,100 / 142 | 34,762 LUT4 equivalents / 120 | release run synthesis |
 
-The unit figures are those of the out-of-context runs at 256 contexts, made
-before later RTL changes, and were not repeated (known issue 24), except the
-MACs, whose figure is that of b415dc8. The device
-use of each unit inside the whole design, at both counts, is given below
-from `flow/unit_sizes.py`, which synthesizes the design without flattening.
-The first column is the RTL of release 1.0 (commit 66e2341, which only
-passes the count down from the top level), the other two the release run.
-Each cell gives LUT4 (a CCU2C counted as two), flip-flops, EBR and LUT RAM
-cells. A design kept whole gives 1,100 to 1,300 more LUT4 than the flattened
-synthesis, because no logic is merged across units.
+A unit synthesized alone keeps logic that the whole design shares or
+removes, so the units do not add up to the whole design. The device use of
+each unit inside the whole design, at both counts, is given below from
+`flow/unit_sizes.py`, which synthesizes the design without flattening. Each
+cell gives LUT4 (a CCU2C counted as two), flip-flops, EBR and LUT RAM cells.
+The first column is release 1.1, the other two the release 1.2 run.
 
-| Unit | Release 1.0 RTL, 256 | Release 1.1, 256 | Release 1.1, 280 |
+| Unit | Release 1.1, 280 | Release 1.2, 256 | Release 1.2, 280 |
 |---|---|---|---|
 | hash pipeline | 4581 / 2409 / 21 / 22 | 4581 / 2409 / 21 / 22 | 4581 / 2409 / 21 / 22 |
-| context pool | 1415 / 486 / 7 / 0 | 1435 / 493 / 7 / 0 | 1491 / 497 / 7 / 0 |
-| binding snapshot | 516 / 244 / 0 / 0 | 516 / 244 / 0 / 0 | 517 / 244 / 0 / 0 |
-| binding core | 6621 / 3139 / 28 / 22 | 6641 / 3146 / 28 / 22 | 6698 / 3150 / 28 / 22 |
-| request queues | 1645 / 1068 / 28 / 0 | 1645 / 1068 / 28 / 0 | 1678 / 1116 / 28 / 0 |
-| packet pipelines, four | 12630 / 7816 / 32 / 384 | 12684 / 7912 / 32 / 384 | 13057 / 7936 / 32 / 416 |
-| host interface | 2264 / 2039 / 1 / 36 | 2256 / 2039 / 1 / 36 | 2257 / 2039 / 1 / 36 |
-| trace capture | 1955 / 1198 / 24 / 81 | 1955 / 1198 / 24 / 81 | 1955 / 1198 / 24 / 81 |
+| context pool | 1491 / 497 / 7 / 0 | 1435 / 493 / 7 / 0 | 1491 / 497 / 7 / 0 |
+| binding snapshot | 517 / 244 / 0 / 0 | 516 / 244 / 0 / 0 | 517 / 244 / 0 / 0 |
+| binding core | 6698 / 3150 / 28 / 22 | 6641 / 3146 / 28 / 22 | 6698 / 3150 / 28 / 22 |
+| request queues | 1678 / 1116 / 28 / 0 | 1645 / 1068 / 28 / 0 | 1678 / 1116 / 28 / 0 |
+| packet pipelines, four | 13057 / 7936 / 32 / 416 | 12684 / 7912 / 32 / 384 | 13050 / 7936 / 32 / 416 |
+| host interface | 2257 / 2039 / 1 / 36 | 2290 / 2148 / 1 / 36 | 2296 / 2148 / 1 / 36 |
+| trace capture | 1955 / 1198 / 24 / 81 | 2041 / 1243 / 24 / 81 | 2041 / 1243 / 24 / 81 |
 | memory port | 656 / 320 / 0 / 0 | 656 / 320 / 0 / 0 | 656 / 320 / 0 / 0 |
-| engine | 25843 / 15637 / 113 / 523 | 25905 / 15740 / 113 / 523 | 26369 / 15816 / 113 / 555 |
-| host bridge | 506 / 394 / 2 / 29 | 576 / 465 / 2 / 38 | 576 / 465 / 2 / 38 |
-| memory subsystem | 2786 / 2651 / 4 / 152 | 2779 / 2658 / 4 / 152 | 2779 / 2658 / 4 / 152 |
-| MACs, four | 3760 / 2980 / 4 / 44 | 3756 / 2980 / 4 / 44 | 3756 / 2980 / 4 / 44 |
+| engine | 26369 / 15816 / 113 / 555 | 26025 / 15894 / 113 / 523 | 26487 / 15970 / 113 / 555 |
+| host bridge | 576 / 465 / 2 / 38 | 579 / 465 / 2 / 38 | 579 / 465 / 2 / 38 |
+| memory subsystem | 2779 / 2658 / 4 / 152 | 2779 / 2658 / 4 / 152 | 2779 / 2658 / 4 / 152 |
+| MACs, four | 3756 / 2980 / 4 / 44 | 3832 / 3024 / 4 / 44 | 3832 / 3024 / 4 / 44 |
 | link monitor | 1873 / 853 / 0 / 0 | 1873 / 853 / 0 / 0 | 1873 / 853 / 0 / 0 |
-| whole design | 35019 / 22658 / 123 / 748 | 35149 / 22843 / 123 / 757 | 35613 / 22919 / 123 / 789 |
+| whole design | 35613 / 22919 / 123 / 789 | 35366 / 23049 / 123 / 757 | 35828 / 23125 / 123 / 789 |
 
-The 24 more contexts cost 464 LUT4, 76 flip-flops and 32 LUT RAM cells. Most
-of it is in the packet pipelines (373 LUT4), whose scheduler scans 18 groups
-of 16 contexts in place of 16, with a one-hot group select, and whose flag
-SRAM of 18 words takes a second LUT RAM per bit group. The context pool's
-context-wide multiplexers and the queues' 24 more status bits take the rest.
-No block RAM is added, because the pool, the free FIFO and the queue table
-already fit 512 entries. The fixes between the releases add 130 LUT4 at 256
-contexts: the bridge pin resets and the data copy of the bridge (70), the
-transport's event-room rule and the one-hot scan select (54) and the port-fall rule of the context pool
-(20), against small savings elsewhere.
-
-After the release, the trace ring and the readback at one word a cycle add
-79 LUT4 and 45 flip-flops to the trace capture and 39 LUT4 and 109
-flip-flops to the host interface at 280 contexts, and no block RAM
-(`runs/trace_bursts.md`).
+From release 1.1 to 1.2 at 280 contexts the trace ring and its readback at
+one word a cycle add 86 LUT4 to the trace capture and 39 LUT4 and 109
+flip-flops to the host interface, the transmitter's word buffer and
+registered decodes add 76 LUT4 and 44 flip-flops to the four MACs, and the
+core bit adds 3 LUT4 to the host bridge. No block RAM is added.
 
 ## 5 Known issues
 
@@ -256,7 +247,7 @@ listed here with its reason.
 | 12 | A migration holds the queue unit for up to 2,050 cycles while it walks the moved list, 41.0 us of the 68.58 us of the worst migration run | each moved request writes its MOVE record (`runs/link_loss_worst_context.md`) |
 | 13 | The external trace trigger never fires | the board has no trigger pin, so `trigger_in` is tied low |
 | 14 | The Python model checks the 100 us migration bound at the stamps of the MOVE records, which precede their presentation by up to 2,049 cycles in a walk of 2,048 requests, and the cross-check of the presentation cycle reads inside the engine | every MOVE record of a walk carries the stamp of its MOVE command; the top-level testbench takes each MOVE at its stamp plus 2 + k and checks it against a probe of the queue trace port, which is left out under `NETLIST` (`doc/spec/testbench.rst`, section 3.6) |
-| 15 | The hash pipeline uses 21 EBR against 16 estimated, and the host and trace group more LUT4 than the 4,500 estimated | the wait store and the waiting-bucket FIFO were not in the estimate, and the trace unit writes two records a cycle (section 4.2) |
+| 15 | The hash pipeline and context pool use 28 EBR against 24 estimated (the hash pipeline 21 against 16), and the host bridge, host interface and trace capture 4,914 LUT4 against 4,500 | the wait store and the waiting-bucket FIFO were not in the estimate, and the trace unit writes two records a cycle (section 4.2) |
 | 16 | The hash pipeline model takes up to 191 s of its 300 s limit (134 s in the last run, `runs/halt_event_room.md`) and leaves out trace records, the snapshot, more than one bucket and REWIND | a larger size runs past five minutes (`doc/spec/models.rst`) |
 | 17 | The netlist smoke test runs the smoke scenario only, in two states and without timing, and under NETLIST the testbench leaves out its bus contention probe, the crossing checks at the FIFO ports, the engine cycle count check, the memory PLL lock loss, and the checks of the transmit and bridge pins before the first frame and through a bridge reset | the netlist is simulated in Verilator for speed, and those checks reach inside the design (`runs/netlist_coverage.md`) |
 | 18 | The IDDRX1F, ODDRX1F, EHXPLLL and TRELLIS_IO models are tested against the behaviour that the project's specifications state, not against Lattice's text. The PLL lock time, its output during reset, the timing of a reset of the DDR cells, whether that reset acts asynchronously, and an output pad with an enable are not checked | the searched stores held no page of the High-Speed I/O Interface technical note on the DDR primitives and no page of the sysCLOCK PLL/DLL Design and Usage Guide (K6, `runs/netlist_coverage.md`, `runs/powerup_frame.md`) |

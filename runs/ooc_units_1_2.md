@@ -40,9 +40,9 @@ Every unit meets its target on every seed. The tables below were written by
 | host interface | 2355 | 2148 | 1 | 36 |
 | trace capture | 2017 | 1243 | 24 | 81 |
 | host bridge | 542 | 461 | 2 | 38 |
-| gigabit MAC | 1736 | 1564 | 2 | 22 |
+| gigabit MAC | 868 | 782 | 1 | 11 |
 | SDRAM controller | 681 | 815 | 0 | 33 |
-| memory subsystem | 4711 | 4477 | 8 | 271 |
+| memory subsystem | 2696 | 2646 | 4 | 152 |
 
 | Unit | Clock | Target | Fmax per seed (MHz) | Least margin over the target |
 |---|---|---|---|---|
@@ -97,7 +97,6 @@ Every unit meets its target on every seed. The tables below were written by
 | memory subsystem | 1 | sdram_clock | 149.52 MHz | `controller_a.return_queue.read_pointer.Q` to `b_read_last.CE` | 1.66 / 5.03 ns |
 | memory subsystem | 2 | sdram_clock | 150.24 MHz | `write_crossing.read_handshake.phase.Q` to `controller_b.choose_next_pre.DI` | 1.66 / 5.00 ns |
 | memory subsystem | 3 | sdram_clock | 145.69 MHz | `controller_a.return_queue.read_pointer.Q` to `read_order.read_pointer.CE` | 1.66 / 5.21 ns |
-
 The worst path of each unit is the following.
 
 | Unit | Worst path |
@@ -120,6 +119,13 @@ nextpnr reports one critical path per clock, so the figures say nothing of
 the other paths of a unit beyond their being at least as fast.
 
 ## Checks seen to fail
+
+The first table of this record summed every module section of a unit's
+utilization, so the MAC and the memory subsystem, which keep a module of
+their own, were counted about twice (1,736 and 4,711 LUT4). The script now
+takes the totals of the design hierarchy when a unit has one, and the table
+above is written by it.
+
 
 `flow/ooc/unit_table.py --seeds "1 2 3 4"` stops with
 `report_seed4.json is missing`, and with the payload DMA's seed 2 report
