@@ -723,3 +723,80 @@ findings are listed below.
      - co-simulation scenario ``answers``: every port's retransmissions at
        least the frames the responder dropped, every request delivered
        (``runs/cosim.md``)
+
+1.8 Open items after release 1.1
+--------------------------------
+
+The items that release 1.1 left open were worked through again with runs
+and RTL changes. The faults shown on the way are listed below with the runs
+that close the items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - One context on the lost port holding all 2,048 requests was never
+       run. Its MOVE records all carry the stamp of their MOVE command, so a
+       walk of 2,048 requests looked like 27.60 us by stamps while the last
+       record was presented 41 us later.
+     - medium
+     - The testbench takes each MOVE at its presentation cycle, cross-checked
+       against a probe of the queue trace port. The run gives 68.58 us
+       against the serial budget of 87.7 us, so the RTL is unchanged.
+     - ``tests/full/top_link_loss_worst_context.f``,
+       ``runs/link_loss_worst_context.md``, release run
+   * - P2
+     - A due LOST record took a merge slot ahead of the queue records, so
+       after port records had been lost, and with the binding core writing
+       every cycle during a MOVE walk, the queue FIFO of the trace unit
+       overflowed: the unit smoke test lost 52 of 601 queue records.
+     - high
+     - The binding core and the queues are served ahead of every LOST, host
+       and port record. Every link-loss run reports its losses by group and
+       fails on a lost migration record.
+     - ``tests/unit/trace_capture_smoke.f``, every ``tests/full/top_link_loss*.f``,
+       ``runs/link_loss_worst_context.md``
+   * - P3
+     - The transmit clock met 125 MHz with 2.7% to spare on a path from the
+       transmitter through the transmit FIFO's fetch into its block RAM
+       clock enable, and the same path missed on one seed of a closure
+       attempt.
+     - medium
+     - A two-slot word buffer with a registered ready, registered decodes,
+       the FCS sent from the CRC register and the transmitter kept as its
+       own module through synthesis.
+     - ``runs/pnr_run4.md``, release run (169.92 MHz or more on every seed)
+   * - P4
+     - Each bucket burst was captured in windows with 6% to 17% of its
+       cycles unreplayed, because the buffer had to be stopped before it
+       filled and readback took five cycles a record.
+     - medium
+     - The trace buffer is a ring freed by readback, and readback runs at a
+       word a cycle, so each burst is captured whole in one capture.
+     - ``tests/full/top_bucket_bursts.f``, ``runs/trace_bursts.md``,
+       release run
+   * - P5
+     - The first release 1.2 run failed the bucket-burst check because the
+       captured span ended at the burst's last record, three cycles before
+       the host saw the last completion, although the capture was armed
+       through that cycle and lost nothing.
+     - low
+     - The span runs to the drain when the capture was armed through it
+       and neither filled nor lost a record.
+     - ``runs/release_1_2.md``
+   * - P6
+     - A memory PLL loss during a core PLL loss leaves no trace in
+       ``CLOCK_EVENTS`` or ``MEMORY_RESETS``, and a host memory write still
+       in flight at a core reset can be dropped after later commands were
+       answered.
+     - low
+     - None in the RTL, because the core reset clears the event registers.
+       The host must load its buffers again after a core reset, and both
+       are listed as known issues.
+     - ``tests/top/top_pll_lock_loss_together.f``, ``runs/pll_lock_loss.md``
