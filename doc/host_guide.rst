@@ -258,6 +258,11 @@ void, and the trace capture ends. The call then reads ``FREE_CONTEXTS`` and
 not within the time-out. When a ``ResponderControl`` is attached it sends
 ``forget``, because the engine's binding numbers restart from zero.
 
+Host memory is not reset, but a memory write still in flight when the core
+reset falls can be dropped, even after later commands were answered. A
+program therefore loads its buffers again after a core reset, or reads them
+back, before it posts requests that use them.
+
 A core reset that the library did not request is found only when a setting
 written by ``configure`` differs from its reset value. After each new
 session the library reads one such register, and when it shows its reset
