@@ -9,7 +9,7 @@ repository root, with these header lines:
 
     // simulator: iverilog | verilator
     // top: MODULE
-    // timeout: SECONDS
+    // timeout: SECONDS                (of the run; a build has COMPILE_TIMEOUT, 3600 s)
     // arguments: PLUSARGS            (optional)
     // known-issue: REASON            (optional, the test is a listed miss)
     // define: NAME[=VALUE] ...       (optional)
@@ -44,6 +44,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "tests")
 TOP_RTL = os.path.join(ROOT, "rtl", "top", "dci_top.v")
 COMPILE_LOCKS = {}
+
+# A build shared by many manifests is timed apart from their runs, so that a
+# loaded machine does not kill it and make every later manifest build again.
+COMPILE_TIMEOUT = int(os.environ.get("COMPILE_TIMEOUT", "3600"))
 
 
 def image_contexts():
@@ -134,7 +138,7 @@ def run_test(manifest):
                       ["-D" + item for item in defines] + ["-I" + folder for folder in includes] + sources
         if not os.path.exists(binary):
             os.makedirs(compiled, exist_ok=True)
-            code, output, _ = run(command, log, timeout, out)
+            code, output, _ = run(command, log, COMPILE_TIMEOUT, out)
             if code != 0:
                 shutil.rmtree(compiled, ignore_errors=True)
                 return False, "compile failed", log
