@@ -127,10 +127,9 @@ failed one check of the bucket-burst scenario, whose count of captured
 cycles ended at the last record instead of the drain; the testbench was
 corrected and the whole run repeated. Releases 1.1 (commit c2ed45e) and 1.0
 (commit 357bac3) are recorded in `runs/release_1_1.md` and
-`runs/release_1_0.md`. The commits after eac2289 change the host software,
-documents and run records, and none of them changes a file that `make full`
-reads for the image (`rtl`, `constraints`, `flow`, `tests/top`,
-`tests/full`, `tests/sim_models`).
+`runs/release_1_0.md`. The commits after eac2289 change documents, run records,
+the out-of-context table script and the test runner's build time-out. None
+of them changes the design, its constraints or its flow.
 
 ### 4.1 Met
 
@@ -140,7 +139,7 @@ The requirements and the review findings are met as listed below.
 |---|---|---|
 | Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 59.11 to 60.99 MHz (target 50), transmit 169.92 to 185.56 (125), SDRAM 108.45 to 123.62 (100), bridge 146.46 to 154.18 (100), receive 158.98 to 198.57 (125) | release run, `flow/check_timing.py` |
 | Transmit clock margin of 10% on every seed | at least 35.9% over 125 MHz on every seed (169.92 MHz on seed 3), with the transmitter's two-slot word buffer and registered decodes; 2.7% at release 1.1 | release run, `runs/pnr_run4.md` |
-| Every seed finishes routing | router1 in 409 to 563 s on each seed | release run |
+| Every seed finishes routing | router1 in 444 to 631 s on each seed, beside a CI run | release run |
 | Hold | every clock met on all four seeds, least slack 0.263 ns; the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
 | Clock crossings | 798 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, each held to its planned sources (the core bit's request included), every pair routed below 5.3 ns against 8 or 10 ns | release run, `flow/check_crossings.py`, `runs/crossings.md`, `runs/core_reset_bit.md` |
 | I/O budgets | 20 margins, none negative, with seed 1's routed I/O figures: bridge input setup 0.267 ns, output setup 0.236 ns, output hold 0.509 ns, SDRAM read window 0.225 and 0.375 ns, RGMII receive 0.480 ns, RGMII transmit 0.466 ns; 66 of 95 figures from data sheets, the design, the tools or the routed netlist | release run, `flow/check_io_timing.py`, `doc/spec/io_timing.rst`, `runs/io_timing.md` |
