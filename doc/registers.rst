@@ -27,6 +27,7 @@ RW      read and write
 RC      read only, a write of any value clears the register to zero
 P       write only, a 1 in the bit gives a one-cycle pulse, the bit reads as 0
 W1C     a bit set by hardware stays set until the host writes 1 to it
+W1S     a write of 1 to a bit starts the action of that bit, a write of 0 has no effect
 ======  ========================================================================
 
 4.2 Engine control and configuration
