@@ -49,6 +49,14 @@ COMPILE_LOCKS = {}
 # loaded machine does not kill it and make every later manifest build again.
 COMPILE_TIMEOUT = int(os.environ.get("COMPILE_TIMEOUT", "3600"))
 
+# Verilator cannot split a process with delays, so each initial process of a
+# testbench becomes one C++ function, and those of the top-level testbench fill
+# files of several megabytes. Those files are built without optimization:
+# at -Os one of them took 10 min alone, at -O0 45 s, and the smoke and
+# domain reset scenarios ran as fast. The design's own files stay at -Os.
+UNOPTIMIZED_BYTES = 2000000
+BUILD_JOBS = 4
+
 
 def image_contexts():
     text = open(TOP_RTL).read()
@@ -103,6 +111,24 @@ def run(command, log, timeout, cwd):
     return code, output, time.time() - started
 
 
+def verilator_make(obj, top):
+    """Write the build makefile of a verilated model and return its command."""
+    prefix = "V" + top
+    large = sorted(name for name in os.listdir(obj)
+                   if name.startswith(prefix + "___") and name.endswith(".cpp")
+                   and "__Slow" not in name
+                   and os.path.getsize(os.path.join(obj, name)) > UNOPTIMIZED_BYTES)
+    lines = ["# written by tests/run_tests.py: large files built without optimization",
+             "include %s.mk" % prefix]
+    for name in large:
+        target = name[:-len(".cpp")] + ".o"
+        lines.append("%s: private OPT_FAST = -O0" % target)
+        lines.append("%s: private VK_PCH_I_FAST = $(CFG_CXXFLAGS_PCH_I) $(VM_PREFIX)__pch.h" % target)
+    with open(os.path.join(obj, "build.mk"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return ["make", "-C", obj, "-f", "build.mk", "-j", str(BUILD_JOBS), "simulation"]
+
+
 def run_test(manifest):
     name = os.path.splitext(os.path.basename(manifest))[0]
     out = os.path.join(BUILD, name)
@@ -131,14 +157,20 @@ def run_test(manifest):
                       ["-D" + item for item in defines] + ["-I" + folder for folder in includes] + sources
         else:
             binary = os.path.join(compiled, "obj", "simulation")
-            command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint",
+            command = ["verilator", "--cc", "--exe", "--main", "--timing", "-j", str(BUILD_JOBS),
+                       "-Wno-fatal", "-Wno-lint",
                        "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
                        "--top-module", header["top"], "-Mdir", os.path.join(compiled, "obj"),
                        "-o", "simulation"] + \
                       ["-D" + item for item in defines] + ["-I" + folder for folder in includes] + sources
         if not os.path.exists(binary):
             os.makedirs(compiled, exist_ok=True)
+            started = time.time()
             code, output, _ = run(command, log, COMPILE_TIMEOUT, out)
+            if code == 0 and header["simulator"] == "verilator":
+                make = verilator_make(os.path.join(compiled, "obj"), header["top"])
+                left = max(1, int(COMPILE_TIMEOUT - (time.time() - started)))
+                code, output, _ = run(make, log, left, out)
             if code != 0:
                 shutil.rmtree(compiled, ignore_errors=True)
                 return False, "compile failed", log

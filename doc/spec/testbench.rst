@@ -778,8 +778,13 @@ pipeline, and drains in about half the time of a 16-key burst.
 ------------
 
 Each manifest is run by ``python3 tests/run_tests.py FILE``, which compiles
-the sources with Verilator (``--binary --timing``) or Icarus and runs the
-checks of the manifest. ``make test-top`` runs every manifest of
+the sources with Verilator (``--main --exe --timing``, then its makefile)
+or Icarus and runs the checks of the manifest. Verilator cannot split a
+process with delays, so each initial process of the testbench becomes one
+C++ function; a generated file above 2 MB holds such processes and is built
+at ``-O0``, the rest at ``-Os``. The top-level build took 10.5 min alone
+with every file at ``-Os`` and 3.8 min so, with the smoke and domain reset
+scenarios running as fast. ``make test-top`` runs every manifest of
 ``tests/top`` and ``make full`` those of ``tests/full``. A scenario can also
 be run from a build of the smoke manifest with another ``+scenario``. The
 model self-tests take ``+bad`` (bridge and PHY) or ``+bad=N`` (SDRAM, N from

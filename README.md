@@ -264,5 +264,5 @@ listed here with its reason.
 | 30 | The trace ring is read back at 12.5 records a microsecond. The doorbell of 2,000 requests in the co-simulation wrote about 48 records a microsecond for 80 us and filled the ring to 3,065 of 4,096, and the bucket bursts to 2,649; a heavier command load or a stalling host would fill it, which sets the full bit | readback shares the host interface with the command stream, whose framer takes about 12 cycles a work request (`runs/trace_bursts.md`, `runs/cosim.md`) |
 | 31 | The model's replay accepts a capture that a full ring cut short, because it asks only that each lookup reached its queue | the host library and the scenarios judge a capture whole by `TRACE_WRITTEN`, the full bit and one COMPLETE per tag (`doc/spec/cosim.rst`, section 8) |
 | 32 | Synthesis merges the transmit-side release flip-flops of the eight transmit FIFOs into one, whose reset net crosses the die, and the crossing check counts it as one synchronizer. Flattened logic on the fast clocks is mapped against the depth of the 50 MHz engine | it was so at release 1.1 as well; the transmitter is kept as a module of its own so that it is mapped against its own depth (`runs/pnr_run4.md`, `flow/logic_depth.py`) |
-| 33 | The timeout of a top-level manifest covers its Verilator build, which took long enough on a loaded machine to kill two builds during development, and the memory-write cut of `core_cut` does not wait for the old scratch content to reach the SDRAM before the cut | the test runner times the compile and the run together; the race was found by reasoning and was not seen to fail (`runs/core_reset_bit.md`) |
+| 33 | The memory-write cut of `core_cut` does not wait for the old scratch content to reach the SDRAM before the cut. A testbench build has one limit of 3,600 s (`COMPILE_TIMEOUT`), which a build on a machine loaded past that would still exceed | the race was found by reasoning and was not seen to fail (`runs/core_reset_bit.md`); the build limit was split from the run's timeout after a loaded machine killed two top-level builds during development (`tests/run_tests.py`) |
 | 34 | The command-line tool cannot follow a trace capture while a workload runs, and each invocation opens its own connection, so tags and credits do not carry over between invocations | a capture is followed by the engine API (`Engine.follow_trace`) inside one program (`doc/host_guide.rst`, section 5) |
