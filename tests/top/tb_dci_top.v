@@ -5689,6 +5689,83 @@ module tb_dci_top;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // scenario bridge_read_stall
+    // ------------------------------------------------------------------------
+    task run_bridge_read_stall;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario port_round_robin
+    // ------------------------------------------------------------------------
+    task run_port_round_robin;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario held_port_snapshot
+    // ------------------------------------------------------------------------
+    task run_held_port_snapshot;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario held_port_migration
+    // ------------------------------------------------------------------------
+    task run_held_port_migration;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario idle_time_start
+    // ------------------------------------------------------------------------
+    task run_idle_time_start;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario port_enable_flush
+    // ------------------------------------------------------------------------
+    task run_port_enable_flush;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario core_reset_counters
+    // ------------------------------------------------------------------------
+    task run_core_reset_counters;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario core_reset_mdc
+    // ------------------------------------------------------------------------
+    task run_core_reset_mdc;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario rearm_snapshot
+    // ------------------------------------------------------------------------
+    task run_rearm_snapshot;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario rearm_trace_read
+    // ------------------------------------------------------------------------
+    task run_rearm_trace_read;
+        fail("scenario not written");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // scenario sdram_reset_pins
+    // ------------------------------------------------------------------------
+    task run_sdram_reset_pins;
+        fail("scenario not written");
+    endtask
+
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "smoke";
@@ -5721,6 +5798,17 @@ module tb_dci_top;
             "pll_lock_loss_together": run_pll_lock_loss_together;
             "domain_resets_cut_commands": run_domain_resets_cut_commands;
             "domain_resets_cut_reads": run_domain_resets_cut_reads;
+            "bridge_read_stall": run_bridge_read_stall;
+            "port_round_robin": run_port_round_robin;
+            "held_port_snapshot": run_held_port_snapshot;
+            "held_port_migration": run_held_port_migration;
+            "idle_time_start": run_idle_time_start;
+            "port_enable_flush": run_port_enable_flush;
+            "core_reset_counters": run_core_reset_counters;
+            "core_reset_mdc": run_core_reset_mdc;
+            "rearm_snapshot": run_rearm_snapshot;
+            "rearm_trace_read": run_rearm_trace_read;
+            "sdram_reset_pins": run_sdram_reset_pins;
             default:           fail("unknown scenario");
         endcase
         finish;
