@@ -449,6 +449,10 @@ module host_bridge #(
     wire        write_work = window_pending || response_valid;
     wire        present = (state == S_WRITE) && window_pending && !txe_n && !word_refused;
 
+    // A read burst also ends while the skid has no room and upstream words
+    // wait, because those words may be what drains the command path.
+    wire        read_end = !read_work || (write_work && (burst_count >= BURST - 1 || !skid_room));
+
     always @(*) begin
         case (state)
             S_WRITE, S_WRITE_DRAIN: drive_next = bridge_reset_n && bridge_live;
@@ -506,7 +510,7 @@ module host_bridge #(
                 S_READ: begin
                     if (word_captured)
                         burst_count <= burst_count + 1'b1;
-                    if (!read_work || (write_work && burst_count >= BURST - 1)) begin
+                    if (read_end) begin
                         prefer_write <= 1'b1;
                         state        <= S_READ_END;
                     end
@@ -542,10 +546,9 @@ module host_bridge #(
     // strobes and data
     assign output_enable_n_next = !bridge_reset_n || !bridge_live ||
                                   !(state == S_READ_START || state == S_READ) ||
-                                  (state == S_READ && (!read_work || (write_work && burst_count >= BURST - 1)));
+                                  (state == S_READ && read_end);
     assign read_n_next          = !bridge_reset_n || !bridge_live ||
-                                  !(state == S_READ && skid_room && read_work &&
-                                    !(write_work && burst_count >= BURST - 1));
+                                  !(state == S_READ && skid_room && !read_end);
     assign write_n_next         = !bridge_reset_n || !bridge_live || !present;
 
     // The data registers load in every cycle, from a fabric copy that holds
