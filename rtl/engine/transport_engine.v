@@ -460,7 +460,9 @@ module transport_engine #(
                     scan_evaluated <= scan_next;
                     scan_select    <= scan_select_next;
                 end
-                if (scan_valid && !group_hit && scan_evaluated == start_group)
+                // The start point is kept while data candidates are masked,
+                // or the lowest busy context of the group wins every pick.
+                if (scan_valid && !group_hit && scan_evaluated == start_group && data_open)
                     start_active <= 1'b0;
             end
         end
