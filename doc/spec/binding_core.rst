@@ -152,7 +152,7 @@ returned FIFO         pool    280 x 17        returned contexts and their genera
 context table (two)   pool    2 x 280 x 55    state, generation, port, bucket, way, epoch,    4
                                               key bits [31:10]
 activity table        pool    280 x 20        microsecond of the last commit showing work     1
-seen table            pool    280 x 20        microsecond the scan last found work queued     1
+seen table            pool    280 x 20        microsecond the queue last emptied              1
 ====================  ======  ==============  ==============================================  ====
 
 The key bits [9:0] follow from bits [31:10] and the bucket, so the wait store
@@ -272,9 +272,10 @@ The scan reads one context per cycle from the walker copy of the context
 table, the activity table and the seen table, so it visits every context once
 in N cycles (280, or 5.6 us) while the walker port is free. A HIT, BIND, MIGRATE, CONNECTED
 or ABORT with reason 0 or 1 writes the present microsecond into the activity
-table. The scan writes it into the seen table when it finds the queue of an
-ACTIVE context not empty. Each table has one writer, so neither waits. The
-scan judges a context one cycle after reading it. A context that is ACTIVE,
+table. The queue unit signals the retire that empties a queue, and the
+present microsecond is written into the seen table of that context. Each
+table has one writer, so neither waits. The scan judges a context one cycle
+after reading it, and reads it again if its queue emptied in that cycle. A context that is ACTIVE,
 not marked, with an empty queue and at least ``idle_time`` microseconds
 since both times is sent as RELEASE with its context, generation, port,
 bucket, way, loss epoch and key, and the decision is repeated at commit. A
@@ -282,10 +283,10 @@ context that is FAILED, not marked and with an empty queue is sent as RELEASE
 on every visit, without regard to the times, so a failed binding whose first
 release aborted is released again within one round of the scan. A
 context is therefore released between ``idle_time`` and ``idle_time`` plus
-about 6 us after its queue empties. The seen table is filled once after
-reset, in the first N cycles. Times are 20 bits wide, so a seen time left
-from a binding more than about one second old can wrap and delay a release
-by up to ``idle_time``.
+about 6 us after its queue empties, plus the time the walker port is held
+by a walk or a snapshot. The seen table is filled once after reset, in the
+first N cycles. Times are 20 bits wide, so an activity time more than about
+one second old can wrap and delay a release by up to ``idle_time``.
 
 7.2 Migration walk
 ------------------

@@ -22,6 +22,8 @@ module binding_core #(
     output wire [CONTEXT_BITS-1:0] queue_command_context,
     output wire [CONTEXT_BITS-1:0] queue_command_old_context,
     input  wire [CONTEXTS-1:0]     context_nonempty,
+    input  wire                    queue_emptied,
+    input  wire [CONTEXT_BITS-1:0] queue_emptied_context,
 
     // packet pipelines
     output wire [3:0]              port_command_valid,
@@ -238,6 +240,8 @@ module binding_core #(
         .idle_time                (idle_time),
         .tick                     (tick),
         .context_nonempty         (context_nonempty),
+        .queue_emptied            (queue_emptied),
+        .queue_emptied_context    (queue_emptied_context),
         .context_event_valid      (context_event_valid),
         .context_event_ready      (context_event_ready),
         .context_event_kind       (context_event_kind),

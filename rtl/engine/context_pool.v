@@ -17,6 +17,8 @@ module context_pool #(
     input  wire [15:0]               idle_time,
     input  wire                      tick,
     input  wire [CONTEXTS-1:0]       context_nonempty,
+    input  wire                      queue_emptied,
+    input  wire [CONTEXT_BITS-1:0]   queue_emptied_context,
 
     // events from the packet pipelines
     input  wire [3:0]                context_event_valid,
@@ -324,14 +326,12 @@ module context_pool #(
     wire [54:0]             walker_word_raw;
     wire [TIME_BITS-1:0]    activity_raw;
     wire [TIME_BITS-1:0]    seen_raw;
-    reg                     scan_seen_write;
     reg                     clearing;
     reg  [CONTEXT_BITS-1:0] clear_address;
     reg                     judge_valid;
     reg                     judge_retry;
     reg  [CONTEXT_BITS-1:0] judge_context;
     reg  [54:0]             judge_word;
-    reg                     judge_busy;
     reg                     judge_candidate;
     reg                     judge_failed;
     reg  [TIME_BITS-1:0]    judge_activity_age;
@@ -368,8 +368,8 @@ module context_pool #(
     );
 
     // Microsecond of the last commit that showed work on the context, and of
-    // the last scan that found its queue not empty. Each table has one
-    // writer, so neither ever waits for the other.
+    // the retire that emptied its queue. Each table has one writer, so
+    // neither ever waits for the other.
     cell_sram_tp #(
         .WIDTH         (TIME_BITS),
         .DEPTH         (CONTEXTS),
@@ -390,8 +390,8 @@ module context_pool #(
         .ADDRESS_WIDTH (FIFO_BITS)
     ) seen_table (
         .clock         (clock),
-        .write_enable  (clearing || scan_seen_write),
-        .write_address (clearing ? clear_address[FIFO_BITS-1:0] : judge_context[FIFO_BITS-1:0]),
+        .write_enable  (clearing || queue_emptied),
+        .write_address (clearing ? clear_address[FIFO_BITS-1:0] : queue_emptied_context[FIFO_BITS-1:0]),
         .write_data    (now),
         .read_enable   (1'b1),
         .read_address  (walker_address[FIFO_BITS-1:0]),
@@ -476,7 +476,7 @@ module context_pool #(
 
     wire write_collision = (context_write && context_write_address == walker_address)
                         || (activity_write && activity_write_address == walker_address)
-                        || (scan_seen_write && judge_context == walker_address);
+                        || (queue_emptied && queue_emptied_context == walker_address);
 
     // migration walk evaluation
     wire walk_evaluate = walk_owned && walker_usable;
@@ -495,25 +495,22 @@ module context_pool #(
                                       && judge_seen_age >= idle_limit) || judge_failed;
     wire                 scan_stall   = judge_valid && (judge_retry || (scan_expired && release_request));
 
-    always @(*) scan_seen_write = judge_valid && !judge_retry && judge_busy;
-
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             judge_valid        <= 1'b0;
             judge_retry        <= 1'b0;
             judge_context      <= {CONTEXT_BITS{1'b0}};
             judge_word         <= 55'd0;
-            judge_busy         <= 1'b0;
             judge_candidate    <= 1'b0;
             judge_failed       <= 1'b0;
             judge_activity_age <= {TIME_BITS{1'b0}};
             judge_seen_age     <= {TIME_BITS{1'b0}};
         end else begin
             judge_valid        <= scan_owned && !scan_stall;
-            judge_retry        <= !walker_usable;
+            // the stamp of a queue emptied now lands one cycle after this read
+            judge_retry        <= !walker_usable || (queue_emptied && queue_emptied_context == walker_address_last);
             judge_context      <= walker_address_last;
             judge_word         <= walker_word;
-            judge_busy         <= scan_active && walker_nonempty;
             judge_candidate    <= scan_active && !walker_nonempty && !walker_marked;
             judge_failed       <= ever_bound && walker_state == STATE_FAILED && !walker_nonempty
                                && !walker_marked;

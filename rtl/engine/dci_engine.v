@@ -119,6 +119,8 @@ module dci_engine #(
     wire [CONTEXT_BITS-1:0] queue_command_context;
     wire [CONTEXT_BITS-1:0] queue_command_old_context;
     wire [CONTEXTS-1:0]     context_nonempty;
+    wire                    queue_emptied;
+    wire [CONTEXT_BITS-1:0] queue_emptied_context;
     wire [CONTEXTS-1:0]     context_unsent;
 
     // port commands and events
@@ -357,6 +359,8 @@ module dci_engine #(
         .queue_command_context        (queue_command_context),
         .queue_command_old_context    (queue_command_old_context),
         .context_nonempty             (context_nonempty),
+        .queue_emptied                (queue_emptied),
+        .queue_emptied_context        (queue_emptied_context),
         .context_unsent               (context_unsent),
         .port_request_valid           (port_request_valid),
         .port_request_ready           (port_request_ready),
@@ -412,6 +416,8 @@ module dci_engine #(
         .queue_command_context     (queue_command_context),
         .queue_command_old_context (queue_command_old_context),
         .context_nonempty          (context_nonempty),
+        .queue_emptied             (queue_emptied),
+        .queue_emptied_context     (queue_emptied_context),
         .port_command_valid        (port_command_valid),
         .port_command_ready        (port_command_ready),
         .port_command_kind         (port_command_kind),

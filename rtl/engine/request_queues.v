@@ -36,6 +36,8 @@ module request_queues #(
 
     output reg  [CONTEXTS-1:0]       context_nonempty,
     output reg  [CONTEXTS-1:0]       context_unsent,
+    output reg                       queue_emptied,
+    output reg  [CONTEXT_BITS-1:0]   queue_emptied_context,
 
     input  wire [3:0]                port_request_valid,
     output wire [3:0]                port_request_ready,
@@ -661,6 +663,17 @@ module request_queues #(
         end else if (move_accept && move_distinct) begin
             status_enable  = 1'b1;
             status_context = move_old;
+        end
+    end
+
+    // retire of the last request, in step with the status bit
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            queue_emptied         <= 1'b0;
+            queue_emptied_context <= {CONTEXT_BITS{1'b0}};
+        end else begin
+            queue_emptied         <= modify_active && is_retire && queue_single;
+            queue_emptied_context <= target_context;
         end
     end
 

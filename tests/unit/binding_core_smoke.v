@@ -60,6 +60,8 @@ module binding_core_smoke;
     wire [8:0]   queue_command_context;
     wire [8:0]   queue_command_old_context;
     reg  [CONTEXTS-1:0] context_nonempty = {CONTEXTS{1'b0}};
+    reg          queue_emptied = 1'b0;
+    reg  [8:0]   queue_emptied_context = 9'd0;
     wire [3:0]   port_command_valid;
     reg  [3:0]   port_command_ready = 4'hF;
     wire [1:0]   port_command_kind;
@@ -105,6 +107,8 @@ module binding_core_smoke;
         .queue_command_context     (queue_command_context),
         .queue_command_old_context (queue_command_old_context),
         .context_nonempty          (context_nonempty),
+        .queue_emptied             (queue_emptied),
+        .queue_emptied_context     (queue_emptied_context),
         .port_command_valid        (port_command_valid),
         .port_command_ready        (port_command_ready),
         .port_command_kind         (port_command_kind),
@@ -489,7 +493,8 @@ module binding_core_smoke;
     // Retire one request per cycle from a connected context. A failed
     // context completes every request it holds with status 2.
     reg [8:0] retire_scan = 9'd0;
-    always @(posedge clock)
+    always @(posedge clock) begin
+        queue_emptied <= 1'b0;
         if (reset_n && !queue_hold_request) begin
             retire_choice = -1;
             for (retire_step = 0; retire_step < 8; retire_step = retire_step + 1) begin
@@ -518,6 +523,8 @@ module binding_core_smoke;
                 queue_head[retire_context]  = queue_next[retire_descriptor];
                 queue_count[retire_context] = queue_count[retire_context] - 1;
                 context_nonempty[retire_context] <= queue_count[retire_context] != 0;
+                queue_emptied                    <= queue_count[retire_context] == 0;
+                queue_emptied_context            <= retire_context[8:0];
                 retire_due[retire_context]  = cycle + 6;
                 completed = completed + 1;
                 free_ring[ring_write % DESCRIPTORS] = retire_descriptor;
@@ -527,7 +534,7 @@ module binding_core_smoke;
                                            queue_count[retire_context][11:0], 19'd0});
             end
         end
-
+    end
 
     // hold and queue snapshot
     always @(posedge clock) begin

@@ -124,6 +124,8 @@ module binding_tb;
     wire [8:0]    queue_command_context;
     wire [8:0]    queue_command_old_context;
     wire [CONTEXTS-1:0] context_nonempty;
+    wire                queue_emptied;
+    wire [8:0]          queue_emptied_context;
     wire [CONTEXTS-1:0] context_unsent;
     wire          queue_hold_request;
     wire          queue_hold_acknowledge;
@@ -193,6 +195,8 @@ module binding_tb;
         .queue_command_context        (queue_command_context),
         .queue_command_old_context    (queue_command_old_context),
         .context_nonempty             (context_nonempty),
+        .queue_emptied                (queue_emptied),
+        .queue_emptied_context        (queue_emptied_context),
         .context_unsent               (context_unsent),
         .port_request_valid           (port_request_valid),
         .port_request_ready           (port_request_ready),
@@ -238,6 +242,8 @@ module binding_tb;
         .queue_command_context     (queue_command_context),
         .queue_command_old_context (queue_command_old_context),
         .context_nonempty          (context_nonempty),
+        .queue_emptied             (queue_emptied),
+        .queue_emptied_context     (queue_emptied_context),
         .port_command_valid        (port_command_valid),
         .port_command_ready        (port_command_ready),
         .port_command_kind         (port_command_kind),
