@@ -41,6 +41,7 @@ Port                            Width   Dir  Function
 ``receive_last/bytes/error``    4/8/4   in   last word, valid bytes, bad FCS or cut frame
 ``port_up``                     4       in   link monitor state, synchronized
 ``port_cause``                  12      in   3 bits per port, LINK cause of the last change
+``port_live``                   4       out  port up, enabled and no loss pending, flushes its MAC while low
 ``shell_register_*``            \-      out  register bus to shell registers, see 2.4
 ``trigger_in``                  1       in   external trace trigger, synchronized
 ==============================  ======  ===  =========================================================

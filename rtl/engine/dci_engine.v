@@ -50,6 +50,7 @@ module dci_engine #(
     input  wire [3:0]   receive_error,
     input  wire [3:0]   port_up,
     input  wire [11:0]  port_cause,
+    output wire [3:0]   port_live,
 
     // shell registers
     output wire         shell_register_write,
@@ -86,7 +87,6 @@ module dci_engine #(
     // configuration
     wire         engine_enable;
     wire [3:0]   port_enable;
-    wire [3:0]   port_live;
     wire [15:0]  idle_time;
     wire [15:0]  retransmit_time;
     wire [7:0]   retry_limit;

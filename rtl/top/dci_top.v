@@ -387,6 +387,7 @@ module dci_top #(
     wire [7:0]   receive_bytes;
     wire [3:0]   receive_error;
     wire [3:0]   port_up;
+    wire [3:0]   port_live;
     wire [11:0]  port_cause;
     wire         shell_register_write;
     wire         shell_register_read;
@@ -435,6 +436,7 @@ module dci_top #(
         .receive_error             (receive_error),
         .port_up                   (port_up),
         .port_cause                (port_cause),
+        .port_live                 (port_live),
         .shell_register_write      (shell_register_write),
         .shell_register_read       (shell_register_read),
         .shell_register_address    (shell_register_address),
@@ -526,7 +528,7 @@ module dci_top #(
                 .transmit_last         (transmit_last[port]),
                 .transmit_bytes        (transmit_bytes[2*port+1:2*port]),
                 .transmit_error        (transmit_error[port]),
-                .transmit_flush        (!port_up[port]),
+                .transmit_flush        (!port_live[port]),
                 .transmit_close        (transmit_close[port]),
                 .receive_close         (receive_close[port]),
                 .receive_valid         (receive_valid[port]),
