@@ -312,6 +312,7 @@ module gigabit_mac #(
     // ------------------------------------------------------------------------
     wire [0:0] sent_sync;
     reg        sent_last;
+    reg        sent_primed;
 
     bit_synchronizer #(.WIDTH(1)) sent_toggle_sync (
         .clock    (clock),
@@ -324,13 +325,17 @@ module gigabit_mac #(
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             sent_last       <= 1'b0;
+            sent_primed     <= 1'b0;
             frames_sent     <= 32'd0;
             frames_received <= 32'd0;
             fcs_errors      <= 32'd0;
             overflow_drops  <= 32'd0;
         end else begin
-            sent_last <= sent_sync[0];
-            if (sent_sync[0] != sent_last)
+            // The toggle keeps its value through a core reset, so the first
+            // cycle after one only takes it.
+            sent_last   <= sent_sync[0];
+            sent_primed <= 1'b1;
+            if (sent_primed && sent_sync[0] != sent_last)
                 frames_sent <= frames_sent + 1'b1;
             if (delivered_end && !delivered_entry[35])
                 frames_received <= frames_received + 1'b1;
