@@ -28,22 +28,21 @@ module mdio_master #(
     // MDC runs all the time. Output bits change with its falling edge and
     // input bits are taken at its rising edge, 440 ns after the PHY launched
     // them against a 300 ns worst case.
+    // MDC and its phase take no reset and run through a core reset, because
+    // a clear would cut a high phase below its 160 ns least.
     reg [4:0] phase;
+    initial phase      = 5'd0;
+    initial mdio_clock = 1'b0;
 
     wire falling = (phase == HALF_PERIOD * 2 - 1);
     wire rising  = (phase == HALF_PERIOD - 1);
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            phase      <= 5'd0;
+    always @(posedge clock) begin
+        phase <= falling ? 5'd0 : phase + 1'b1;
+        if (falling)
             mdio_clock <= 1'b0;
-        end else begin
-            phase <= falling ? 5'd0 : phase + 1'b1;
-            if (falling)
-                mdio_clock <= 1'b0;
-            else if (rising)
-                mdio_clock <= 1'b1;
-        end
+        else if (rising)
+            mdio_clock <= 1'b1;
     end
 
     // ------------------------------------------------------------------------
