@@ -377,6 +377,9 @@ SNAP_END         then ``snapshot_done`` is pulsed and both holds are released
 
 The snapshot takes about 2N cycles (560 at 280) plus one per free context and
 two per waiting bucket. No binding record is written between SNAP_BEGIN and SNAP_END.
+A ``snapshot_request`` that arrives before SNAP_BEGIN is written is served by
+the snapshot under way. One that arrives later is held, and a new snapshot
+starts two cycles after SNAP_END.
 
 10 Size and timing
 ==================

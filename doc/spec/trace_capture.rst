@@ -86,8 +86,12 @@ The records presented in the trigger cycle are kept, including the one that
 fired a kind trigger. The first record in the buffer is TRIGGER, stamped with
 the trigger cycle and carrying the trigger source in [1:0].
 ``snapshot_request`` is a one-cycle pulse in the cycle after the trigger, and
-``capture_triggered`` is high from that cycle. ``capture_snapshot`` is high
-from that cycle until the binding core presents SNAP_END.
+``capture_triggered`` is high from that cycle. The capture's own snapshot
+begins with the first SNAP_BEGIN presented two or more cycles after the
+trigger. Snapshot records presented before it belong to a snapshot that was
+under way at the trigger and are not kept. ``capture_snapshot`` is high from
+the cycle after the trigger until the binding core presents the SNAP_END of
+the capture's own snapshot.
 
 3.2 End of a capture
 --------------------

@@ -80,6 +80,7 @@ module binding_snapshot #(
     reg  [2:0]              slot;
     reg  [69:0]             slots;
     reg                     queue_started;
+    reg                     request_pending;
 
     wire issuing   = (phase == PHASE_FREE || phase == PHASE_GENERATION || phase == PHASE_ENTRY
                       || phase == PHASE_WAIT) && index < total;
@@ -203,6 +204,7 @@ module binding_snapshot #(
             slot                 <= 3'd0;
             slots                <= 70'd0;
             queue_started        <= 1'b0;
+            request_pending      <= 1'b0;
             hold                 <= 1'b0;
             queue_hold_request   <= 1'b0;
             queue_snapshot_start <= 1'b0;
@@ -234,11 +236,17 @@ module binding_snapshot #(
                 end
             end
 
+            // A request after SNAP_BEGIN was written waits for the next
+            // snapshot. One before it is served by the snapshot under way.
+            if (snapshot_request && phase > PHASE_BEGIN)
+                request_pending <= 1'b1;
+
             case (phase)
                 PHASE_IDLE:
-                    if (snapshot_request) begin
-                        hold  <= 1'b1;
-                        phase <= PHASE_DRAIN;
+                    if (snapshot_request || request_pending) begin
+                        hold            <= 1'b1;
+                        request_pending <= 1'b0;
+                        phase           <= PHASE_DRAIN;
                     end
                 PHASE_DRAIN:
                     if (drained) begin

@@ -58,7 +58,9 @@ module trace_capture (
     localparam [1:0] TRIGGER_KIND     = 2'd2;
     localparam [1:0] TRIGGER_EXTERNAL = 2'd3;
 
-    localparam [4:0] KIND_SNAP_END = 5'h16;
+    localparam [4:0] KIND_SNAP_BEGIN = 5'h10;
+    localparam [4:0] KIND_SNAP_QUEUE = 5'h14;
+    localparam [4:0] KIND_SNAP_END   = 5'h16;
     localparam [4:0] KIND_LOST     = 5'h1E;
     localparam [4:0] KIND_TRIGGER  = 5'h1F;
 
@@ -132,6 +134,19 @@ module trace_capture (
 
     wire snapshot_end = binding_trace_valid && binding_trace_record[107:103] == KIND_SNAP_END;
 
+    // A capture keeps no record of a snapshot that was under way at its
+    // trigger. Its own snapshot begins with the first SNAP_BEGIN presented
+    // after the snapshot unit has seen the request, two cycles after the
+    // trigger.
+    reg  snapshot_requested;
+    reg  snapshot_own;
+    wire [4:0] binding_kind    = binding_trace_record[107:103];
+    wire       own_begin       = binding_trace_valid && binding_kind == KIND_SNAP_BEGIN && snapshot_requested;
+    wire       stale_window    = trigger_fire || (capture_snapshot && !snapshot_own);
+    wire       stale_binding   = stale_window && binding_kind >= KIND_SNAP_BEGIN && binding_kind <= KIND_SNAP_END
+                              && !own_begin;
+    wire       stale_queue     = stale_window && queue_trace_record[107:103] == KIND_SNAP_QUEUE && !own_begin;
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             state              <= STATE_IDLE;
@@ -140,6 +155,8 @@ module trace_capture (
             capture_triggered  <= 1'b0;
             capture_snapshot   <= 1'b0;
             snapshot_request   <= 1'b0;
+            snapshot_requested <= 1'b0;
+            snapshot_own       <= 1'b0;
             read_start         <= 1'b0;
             read_request_count <= 13'd0;
         end else begin
@@ -177,8 +194,18 @@ module trace_capture (
 
             if (trigger_fire)
                 capture_snapshot <= 1'b1;
-            else if (start || snapshot_end)
+            else if (start || (snapshot_end && snapshot_own))
                 capture_snapshot <= 1'b0;
+
+            if (trigger_fire || start) begin
+                snapshot_requested <= 1'b0;
+                snapshot_own       <= 1'b0;
+            end else begin
+                if (snapshot_request)
+                    snapshot_requested <= 1'b1;
+                if (own_begin && accepting)
+                    snapshot_own <= 1'b1;
+            end
         end
     end
 
@@ -200,7 +227,8 @@ module trace_capture (
     // ------------------------------------------------------------------------
     // Source FIFOs and holding registers
     // ------------------------------------------------------------------------
-    wire [SOURCES-1:0] push = accepting ? source_kept : {SOURCES{1'b0}};
+    wire [SOURCES-1:0] push = accepting ? source_kept & ~{{(SOURCES-2){1'b0}}, stale_queue, stale_binding}
+                                        : {SOURCES{1'b0}};
 
     wire                   binding_full, binding_empty, binding_valid;
     wire                   queue_full, queue_empty, queue_valid;

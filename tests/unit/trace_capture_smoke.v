@@ -94,6 +94,11 @@ module trace_capture_smoke;
     reg [107:0] accepted [0:SOURCES*LIMIT-1];
     integer     accepted_count [0:SOURCES-1];
     integer     snapshot_end_at;
+    integer     snapshot_begin_at;
+    reg [31:0]  trigger_seen_cycle;
+    reg         own_snapshot;
+    reg         take;
+    reg [4:0]   presented_kind;
     integer     paced;
     integer     since_last [0:SOURCES-1];
     integer     source, position, pick;
@@ -137,25 +142,49 @@ module trace_capture_smoke;
 
     always @(posedge clock) if (reset_n) begin
 
+        // Snapshot records between the trigger and the capture's own
+        // SNAP_BEGIN, two or more cycles after the trigger, are not kept.
+        if (dut.trigger_fire) begin
+            trigger_seen_cycle = cycle;
+            own_snapshot       = 1'b0;
+        end
+
         // records presented in this cycle that the unit takes
-        for (source = 0; source < SOURCES; source = source + 1)
-            if (source_valid[source] && dut.accepting
-                && kept(source_record[source*108+103 +: 5], capture_class_mask)) begin
+        for (source = 0; source < SOURCES; source = source + 1) begin
+            presented_kind = source_record[source*108+103 +: 5];
+            take = source_valid[source] && dut.accepting && kept(presented_kind, capture_class_mask);
+            if (take && !own_snapshot && ((source == 0 && presented_kind >= 5'h10 && presented_kind <= 5'h16)
+                                          || (source == 1 && presented_kind == 5'h14))) begin
+                if (source == 0 && presented_kind == 5'h10 && cycle - trigger_seen_cycle >= 32'd2)
+                    own_snapshot = 1'b1;
+                else
+                    take = 1'b0;
+            end
+            if (take) begin
                 if (accepted_count[source] < LIMIT)
                     accepted[source*LIMIT + accepted_count[source]] = source_record[source*108 +: 108];
                 accepted_count[source] = accepted_count[source] + 1;
             end
+        end
 
-        // binding core answers a snapshot request with SNAP_END later
-        if (snapshot_request)
-            snapshot_end_at = 40 + ($random(seed) & 31);
-        else if (snapshot_end_at > 0)
-            snapshot_end_at = snapshot_end_at - 1;
+        // binding core answers a snapshot request with SNAP_BEGIN and SNAP_END later
+        if (snapshot_request) begin
+            snapshot_begin_at = 3;
+            snapshot_end_at   = 40 + ($random(seed) & 31);
+        end else begin
+            if (snapshot_begin_at > 0)
+                snapshot_begin_at = snapshot_begin_at - 1;
+            if (snapshot_end_at > 0)
+                snapshot_end_at = snapshot_end_at - 1;
+        end
 
         for (source = 0; source < SOURCES; source = source + 1) begin
             pick = $random(seed) & 255;
             if (source == 0 && snapshot_end_at == 1) begin
                 kind = 5'h16;
+                pick = 0;
+            end else if (source == 0 && snapshot_begin_at == 1) begin
+                kind = 5'h10;
                 pick = 0;
             end else begin
                 kind = source_kind(source, $random(seed) & 15);
@@ -430,6 +459,9 @@ module trace_capture_smoke;
         snapshot_requests = 0;
         snapshot_previous = 0;
         snapshot_end_at = 0;
+        snapshot_begin_at = 0;
+        trigger_seen_cycle = 32'd0;
+        own_snapshot = 1'b1;
         paced = 1;
         for (index = 0; index < SOURCES; index = index + 1) begin
             sequence_number[index] = 0;
