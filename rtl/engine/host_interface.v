@@ -199,6 +199,7 @@ module host_interface #(
     reg  [3:0]   reject_count;
 
     reg  [3:0]   port_up_last;
+    reg  [1:0]   trace_settle;
 
     // ========================================================================
     // Command word checks
@@ -591,9 +592,17 @@ module host_interface #(
             capture_trigger_source <= 2'd0;
             capture_trigger_kind   <= 5'h0C;
             port_up_last           <= 4'h0;
+            trace_settle           <= 2'd0;
         end else begin
             capture_force <= 1'b0;
             port_up_last  <= port_up;
+
+            // A trace read sizes its group from trace_unread, which follows
+            // a write of TRACE_CONTROL three cycles later.
+            if (local_write && local_address == 8'h10)
+                trace_settle <= 2'd3;
+            else if (trace_settle != 2'd0)
+                trace_settle <= trace_settle - 2'd1;
 
             if (local_write) begin
                 case (local_address)
@@ -884,7 +893,7 @@ module host_interface #(
                         state <= S_HEADER;
                 end
 
-                S_TRACE_HEADER: if (response_free) begin
+                S_TRACE_HEADER: if (response_free && trace_settle == 2'd0) begin
                     response_valid     <= 1'b1;
                     response_data      <= {UP_TRACE, 15'd0, records_granted};
                     response_last      <= records_granted == 13'd0;
