@@ -67,7 +67,7 @@ bridge      600    1         1          CLKOS   6    7       0       ``bridge_cl
 One VCO period is 90 degrees of ``tx90_clock``, so its CPHASE is one more
 than that of CLKOP. For ``sdram_out_clock`` one VCO period is 60 degrees and
 one fine step is 7.5 degrees. The phase P in degrees is the parameter
-``SDRAM_OUT_PHASE`` of ``dci_top`` (default 180), chosen by the SDRAM timing
+``SDRAM_OUT_PHASE`` of ``dci_top`` (default 270), chosen by the SDRAM timing
 budget of the memory specification. CPHASE is 2 + floor(P / 60) and FPHASE is
 floor((P mod 60) x 8 / 60), so P is rounded down to a multiple of 7.5
 degrees.
