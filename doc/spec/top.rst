@@ -450,8 +450,9 @@ strobes and ``usb_output_enable_n`` are high and the data and byte enable
 pins are at high impedance. The data output and input registers in the same
 I/O cells are cleared with them, because a cell has one set/reset line. The
 reset follows the core PLL lock through asynchronous stages only, so it holds
-from configuration until the first bridge pulse ends, and the pins never
-depend on the configuration state of their registers.
+from configuration until the bridge clock is first good (2.2), and the pins
+never depend on the configuration state of their registers. Unlike a return
+after a loss (3.2), this first good starts no bridge pulse.
 
 A word moves at a rising edge at which the chip sees its strobe low and its
 flag low: ``usb_read_n`` with ``usb_rxf_n`` and ``usb_output_enable_n`` for a
