@@ -163,9 +163,8 @@ with no credit taken for the FPGA's turn-on time. Both events are launched
 by the same register clock, so only its jitter enters. The FPGA releases the
 bus two edges before ``usb_output_enable_n`` falls, which leaves more than a
 period before the chip can drive. The replay window of the bridge also relies
-on ``usb_txe_n`` staying high for at least two edges once it rises
-(assumed), because a word presented blind behind a refused word must be
-refused as well.
+on the assumption of the bus protocol that ``usb_txe_n`` stays high for at
+least two edges once it rises (top-level specification, section 5.1).
 
 The chip's input hold of 4.8 ns (T4) is the largest figure of the budget.
 Constraint files for the same chip enter it as a minimum output delay of

@@ -466,7 +466,10 @@ captured at that same edge:
   its edge and at least one byte enable was set.
 * An upstream word is accepted when ``usb_write_n`` and ``usb_txe_n`` were
   both low at its edge. A word presented while ``usb_txe_n`` was high is
-  presented again, and so is every later word, in order.
+  presented again, and so is every later word, in order. This holds only if
+  ``usb_txe_n`` stays high for at least two edges once it rises, because the
+  word presented at the next edge is decided before the refusal is seen and
+  must be refused too. The bridge chip is assumed to behave so.
 
 The bus is shared by direction in bursts of at most 64 words, and the two
 directions take turns while both have work. The bus turns around as follows:
