@@ -471,8 +471,14 @@ captured at that same edge:
   word presented at the next edge is decided before the refusal is seen and
   must be refused too. The bridge chip is assumed to behave so.
 
-The bus is shared by direction in bursts of at most 64 words, and the two
-directions take turns while both have work. The bus turns around as follows:
+The bus is shared by direction in bursts, and the two directions take turns
+while both have work. While the other direction has work, a burst ends at
+once when its own words cannot move, that is a read burst when the skid
+buffer holds more than 4 words (5.2) and a write burst when ``usb_txe_n`` is
+high. It ends in any case after 64 words, or 65 for a read burst, whose last
+two host words are already under their strobes when the 63rd is counted.
+While the other direction has no work, a burst runs on without limit. The bus
+turns around as follows:
 
 ==============================  ============================================================
 Step                            Edges
