@@ -418,7 +418,9 @@ IDDRX1F     the pad sampled at rising edge k and at the falling edge after it
 
 Between frames (RX_DV and RX_ER low) the PHY sends its status on RXD: bit 0
 link, bits [2:1] speed (10 for 1000 Mb/s) and bit 3 full duplex. A status
-value is taken once the same nibble has been seen four times in a row.
+value is taken on the fifth status byte in a row with the same nibble,
+because a value held for fewer bytes would not always pass the two equal
+samples of the core synchronizer (2.2).
 ``inband_link_up`` is high for link up at 1000 Mb/s full duplex and is low
 while the receive domain is in reset. A status change reaches
 ``inband_link_up`` about 160 ns after the PHY shows it, and a PHY that loses

@@ -59,8 +59,8 @@ module rgmii_receive (
     // ------------------------------------------------------------------------
     // In-band status
     // ------------------------------------------------------------------------
-    // Status is taken from the interframe only once the same nibble has been
-    // seen four times in a row.
+    // Status is taken from the interframe on the fifth byte in a row with the
+    // same nibble, because a shorter value could miss two equal core samples.
     reg [3:0] status_candidate;
     reg [1:0] status_repeat;
 
