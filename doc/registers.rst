@@ -265,6 +265,6 @@ while the descriptor store is full.
 Upstream groups produced by commands (register data, memory data, trace data
 and errors) leave in command order. Completions, whether from the queues or
 from rejections, are placed between these groups and never inside one, and
-their order relative to command responses is free. A memory read is issued
-to host memory only when the upstream path has room for all of its data, so
-the memory data of one group is never interrupted.
+their order relative to command responses is free. A memory read holds
+every command behind it until its last data word has entered the upstream
+path, and its group is never split by completions.
