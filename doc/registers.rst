@@ -60,9 +60,11 @@ follows the context count parameter. The image holds 280 contexts, and the
 legal 256-context build reads 0x08000100. Testbenches take the count from
 this register, and ``FREE_CONTEXTS`` reads the same value after reset.
 
-A new idle time, retransmit time or retry limit applies to the next timer
-started or the next resend counted after the write. A new MAC address
-applies to the next frame started.
+A new idle time applies at once to every bound context, idle or not,
+because the idle scan compares each context with the register at every visit
+(specification, section 4.6). A new retransmit time applies to the next
+timer started, and a new retry limit to the next resend counted, after the
+write. A new MAC address applies to the next frame started.
 
 4.3 Engine status
 -----------------
