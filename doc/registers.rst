@@ -200,8 +200,8 @@ two-flop synchronizer, so they lag their source by up to three core cycles.
 =======  =====================  ====  ===========================================================================
 Address  Name                   Type  Fields
 =======  =====================  ====  ===========================================================================
-0x0180   ``CLOCK_STATUS``       RO    [0] core PLL locked, [1] memory PLL locked, [2] bridge clock good,
-                                      [7:4] receive clock good and its domain released, per port
+0x0180   ``CLOCK_STATUS``       RO    [0] core PLL locked, [1] memory PLL locked, [2] bridge clock passed by
+                                      its watchdog, [7:4] receive clock good and its domain released, per port
 0x0181   ``RESET_STATUS``       RO    [0] transmit domain in reset, [1] SDRAM domain in reset,
                                       [2] bridge crossings closed, [7:4] receive domain held in reset, per port
 0x0182   ``CLOCK_EVENTS``       W1C   [1] memory PLL lost lock, [2] bridge clock went bad,
@@ -215,6 +215,13 @@ A ``CLOCK_EVENTS`` bit is set on the fall of the matching ``CLOCK_STATUS``
 bit. When a fall and a host write of 1 to the same bit meet in one cycle,
 the set wins and the bit stays 1. The core PLL has no event bit, because a
 loss of its lock resets the core domain and the register with it.
+
+Bit 2 of ``CLOCK_STATUS`` is the verdict of the bridge clock watchdog alone,
+as are bit 2 of ``CLOCK_EVENTS`` and ``BRIDGE_WATCHDOG_TRIPS``. The reset
+plan also needs the bridge PLL locked for a good bridge clock (top-level
+specification, section 2.2), so a loss of bridge PLL lock whose output runs
+on resets the bridge but shows in none of them, only in bit 2 of
+``RESET_STATUS`` while the reset lasts.
 
 The core bit of ``DOMAIN_RESET`` resets the core domain as the reset pin does
 (top-level specification, reset plan), and the bridge chip is reset with it.
