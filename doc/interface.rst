@@ -85,8 +85,9 @@ Pin                  Width  Dir
 -----------------------
 
 The host writes a stream of 32-bit words through the bridge. Every command
-starts with a header word whose bits [31:28] hold the opcode. The commands are
-listed below.
+starts with a header word whose bits [31:28] hold the opcode. Header bits
+that no field of the command uses are ignored. The commands are listed
+below.
 
 ======  ===============  ======================================  =====================================
 Opcode  Command          Header fields                           Following words
