@@ -107,6 +107,9 @@ host byte address of its payload (a multiple of 16), the payload length in
 bytes (1 to 4,096, in bits [12:0]) and the remote address at which the target
 stores it. A memory write or read address is a host byte address and a
 multiple of 16. Host memory is 128 MB, so address bits [31:27] must be zero.
+The payload of a work request must lie within host memory. Its end is not
+checked, and a payload that runs past the end of host memory wraps to
+address 0.
 An unknown opcode or a bad field returns an error word and the rest of the
 command, as far as its header defines it, is discarded.
 
