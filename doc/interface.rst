@@ -199,7 +199,9 @@ Type    Name          Meaning
 ======  ============  ===========================================================
 0x01    CONNECT       opens the binding, sequence is the first data sequence (0)
 0x02    DATA          one fragment of a request, at most 1,024 payload bytes
-0x03    HALT          closes the binding, sequence is the next unsent sequence
+0x03    HALT          closes the binding, sequence is the top sequence: one above
+                      the highest sequence given to a frame of the binding, sent
+                      or not
 0x81    CONNECT_ACK   target accepted CONNECT
 0x82    ACK           every data frame with a lower sequence has been received
 0x83    NAK           sequence is the next frame the target expects

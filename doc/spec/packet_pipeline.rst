@@ -205,8 +205,8 @@ generation      8      generation of the binding
 binding         32     engine-wide binding number
 ==============  =====  ============================================================================
 
-The top sequence (one above the highest frame sent) is the base plus the
-frame counts of all requests in flight. The next sequence to send is the
+The top sequence (one above the highest sequence given to a frame, sent or
+not) is the base plus the frame counts of all requests in flight. The next sequence to send is the
 base plus the frame counts of the requests in flight that are not waiting to
 be sent again. A CONNECT or HALT is due while the state is CONNECTING or
 HALTING and the timer is stopped. At most four requests of one context are
