@@ -269,14 +269,14 @@ bytes 1,024 k onward of the payload at remote address plus 1,024 k, and its
 slot is released after the last frame. The fields written are given below
 for each frame type.
 
-============  ========  ================  =========  ====  ===============  ==============
-Type          Flags     Sequence          Tag        Key   Fragment length  Request length
-============  ========  ================  =========  ====  ===============  ==============
-CONNECT       resent    0                 0          yes   0                0
-DATA          all       base of request   request    yes   0 to 1,024       L
-              three     plus k
-HALT          resent    top sequence      0          yes   0                0
-============  ========  ================  =========  ====  ===============  ==============
+============  ========  ================  =========  ====  ===============  ==============  ================
+Type          Flags     Sequence          Tag        Key   Fragment length  Request length  Remote address
+============  ========  ================  =========  ====  ===============  ==============  ================
+CONNECT       resent    0                 0          yes   0                0               0
+DATA          all       base of request   request    yes   0 to 1,024       L               request's plus
+              three     plus k                                                              1,024 k
+HALT          resent    top sequence      0          yes   0                0               0
+============  ========  ================  =========  ====  ===============  ==============  ================
 
 Every frame carries the context, generation and binding number of the
 binding. The first and last fragment flags mark fragments 0 and F-1 of a
