@@ -82,12 +82,13 @@ Source  The trigger fires in an armed cycle in which
 3       ``trigger_in`` is high, or ``capture_force`` is high
 ======  =======================================================================
 
-The records presented in the trigger cycle are kept, including the one that
-fired a kind trigger. The first record in the buffer is TRIGGER, stamped with
-the trigger cycle and carrying the trigger source in [1:0].
-``snapshot_request`` is a one-cycle pulse in the cycle after the trigger, and
-``capture_triggered`` is high from that cycle. ``capture_snapshot`` is high
-from that cycle until the binding core presents SNAP_END.
+The records presented in the trigger cycle are kept if their class is
+enabled (3.3), the one that fired a kind trigger included. The first record
+in the buffer is TRIGGER, stamped with the trigger cycle and carrying the
+trigger source in [1:0]. ``snapshot_request`` is a one-cycle pulse in the
+cycle after the trigger, and ``capture_triggered`` is high from that cycle.
+``capture_snapshot`` is high from that cycle until the binding core presents
+SNAP_END.
 
 3.2 End of a capture
 --------------------
