@@ -90,6 +90,15 @@ cycle after the trigger, and ``capture_triggered`` is high from that cycle.
 ``capture_snapshot`` is high from that cycle until the binding core presents
 SNAP_END.
 
+A record is kept or not by the cycle in which its source presents it, but it
+carries the cycle in which its event took effect. Every record is presented
+at most two cycles after its stamp, except MOVE. The MOVE records of one walk
+all carry the cycle of the MOVE, and the last of a queue of 2,048 requests is
+presented 2,049 cycles after it (request queue specification, section 5). A
+kept record can therefore be stamped up to 2,049 cycles (41 us) before the
+trigger cycle. Its effect is already in the snapshot, and a replay, which
+orders the records by their stamps, takes it as part of the snapshot.
+
 3.2 End of a capture
 --------------------
 
