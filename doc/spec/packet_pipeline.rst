@@ -365,11 +365,57 @@ The engine keeps a 16-bit microsecond time, advanced by ``tick``. A timer
 is started by writing the deadline as the time plus ``retransmit_time``, and
 it has expired once the time minus the deadline, taken as a signed 16-bit
 number, is zero or positive, so the retransmit time must be below 32,768 us.
-The sweep reads the word of the next context in every cycle in which the
-engine has nothing else to do, and an expired timer becomes an operation on
-its context. A full sweep takes N idle cycles, one per context (280 cycles or
-5.6 us in the image), so a timeout acts between 0 and 1 us plus one sweep
-after its deadline, and later while the event queue is full.
+A timer started just before a tick expires up to 1 us short of the
+retransmit time. The sweep reads the word of the next context in every cycle
+in which the engine has nothing else to do, and an expired timer becomes an
+operation on its context. A full sweep takes N idle cycles, one per context
+(280 cycles or 5.6 us in the image), so on an engine with nothing else to do
+a timeout acts between 0 and 1 us plus one sweep after its deadline.
+
+Under load the sweep gets only the cycles that frames, commands and picks
+leave over, and an expired timer that it finds while the event queue is full
+waits for a later sweep. The event queue empties only as the binding core
+takes events, which it does not do during a capture snapshot. No bound is
+therefore given for the delay of a timeout under load.
+
+The timer of a CONNECT or HALT starts when its job is placed, and that of a
+data request when its job is placed with the timer stopped (5.5). The timer
+thus also runs while the frame waits in the job queue and for its DMA slot.
+A retransmit time that does not cover this wait, the wire and the answer
+sends a frame that is only late a second time, and after the retry limit its
+requests fail although no frame was lost. The longest wait is that of a
+CONNECT or HALT placed behind two 4 KB data jobs whose payloads are not yet
+fetched and one more CONNECT or HALT, while every port fetches. The two
+payloads are fetched one after the other (5.2), each at a quarter of the
+560 MB/s that host memory carries at 70% efficiency (memory specification,
+section 5), or at a fifth while a host memory command runs. The table below
+gives the times from the placement of the job.
+
+==================================  =========================================  ==========  ===============
+Event                               Derivation                                 Four ports  With a host
+                                                                                           memory command
+==================================  =========================================  ==========  ===============
+first payload fetched               4,096 B at 140 or 112 MB/s                 29.3 us     36.6 us
+its first frame in the MAC FIFO     plus 268 words x 20 ns                     34.6 us     41.9 us
+first data job sent                 plus 4 x 8.75 us                           69.6 us     76.9 us
+second job's first frame ready      two payloads fetched, plus 268 words x     63.9 us     78.5 us
+                                    20 ns
+second data job sent                the later of the two rows above, plus      104.6 us    113.5 us
+                                    4 x 8.75 us
+control frames sent                 plus 2 x 84 B at 125 MB/s, the CONNECT or  106.0 us    114.8 us
+                                    HALT ahead and the frame itself
+answer received                     plus 84 B at 125 MB/s                      106.6 us    115.5 us
+latency allowance                   plus 1.0 us for memory latency, receive    107.6 us    116.5 us
+                                    path and engine
+early expiry                        plus 1.0 us, a timer started just before   108.6 us    117.5 us
+                                    a tick
+==================================  =========================================  ==========  ===============
+
+A data request waits less, because at most one data job is ahead of it and
+every acknowledgement of its frames restarts its timer. The least retransmit
+time is therefore 109 us, or 118 us while host memory commands run, plus the
+time that the target takes to answer a frame. An answer that waits for room
+in the event queue (5.5) is not covered.
 
 5.9 Link loss
 -------------
