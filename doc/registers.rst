@@ -66,6 +66,12 @@ because the idle scan compares each context with the register at every visit
 timer started, and a new retry limit to the next resend counted, after the
 write. A new MAC address applies to the next frame started.
 
+``RETRANSMIT_TIME`` must be at least 109 us, or 118 us while host memory
+commands run, plus the time that the target takes to answer a frame (packet
+pipeline specification, section 5.8). A shorter time can send a frame that
+is only late a second time and fail its requests at the retry limit although
+no frame was lost. The reset value of 100 us lies below this bound.
+
 4.3 Engine status
 -----------------
 
