@@ -61,8 +61,8 @@ legal 256-context build reads 0x08000100. Testbenches take the count from
 this register, and ``FREE_CONTEXTS`` reads the same value after reset.
 
 A new idle time applies at once to every bound context, idle or not,
-because the idle scan compares each context with the register at every visit
-(specification, section 4.6). A new retransmit time applies to the next
+because the idle scan compares the idle age of each context with the
+register at every visit (specification, section 4.6). A new retransmit time applies to the next
 timer started, and a new retry limit to the next resend counted, after the
 write. A new MAC address applies to the next frame started.
 
