@@ -85,8 +85,9 @@ Pin                  Width  Dir
 -----------------------
 
 The host writes a stream of 32-bit words through the bridge. Every command
-starts with a header word whose bits [31:28] hold the opcode. The commands are
-listed below.
+starts with a header word whose bits [31:28] hold the opcode. Header bits
+that no field of the command uses are ignored. The commands are listed
+below.
 
 ======  ===============  ======================================  =====================================
 Opcode  Command          Header fields                           Following words
@@ -106,6 +107,9 @@ host byte address of its payload (a multiple of 16), the payload length in
 bytes (1 to 4,096, in bits [12:0]) and the remote address at which the target
 stores it. A memory write or read address is a host byte address and a
 multiple of 16. Host memory is 128 MB, so address bits [31:27] must be zero.
+The payload of a work request must lie within host memory. Its end is not
+checked, and a payload that runs past the end of host memory wraps to
+address 0.
 An unknown opcode or a bad field returns an error word and the rest of the
 command, as far as its header defines it, is discarded.
 
@@ -195,7 +199,9 @@ Type    Name          Meaning
 ======  ============  ===========================================================
 0x01    CONNECT       opens the binding, sequence is the first data sequence (0)
 0x02    DATA          one fragment of a request, at most 1,024 payload bytes
-0x03    HALT          closes the binding, sequence is the next unsent sequence
+0x03    HALT          closes the binding, sequence is the top sequence: one above
+                      the highest sequence given to a frame of the binding, sent
+                      or not
 0x81    CONNECT_ACK   target accepted CONNECT
 0x82    ACK           every data frame with a lower sequence has been received
 0x83    NAK           sequence is the next frame the target expects

@@ -67,7 +67,7 @@ bridge      600    1         1          CLKOS   6    7       0       ``bridge_cl
 One VCO period is 90 degrees of ``tx90_clock``, so its CPHASE is one more
 than that of CLKOP. For ``sdram_out_clock`` one VCO period is 60 degrees and
 one fine step is 7.5 degrees. The phase P in degrees is the parameter
-``SDRAM_OUT_PHASE`` of ``dci_top`` (default 180), chosen by the SDRAM timing
+``SDRAM_OUT_PHASE`` of ``dci_top`` (default 270), chosen by the SDRAM timing
 budget of the memory specification. CPHASE is 2 + floor(P / 60) and FPHASE is
 floor((P mod 60) x 8 / 60), so P is rounded down to a multiple of 7.5
 degrees.
@@ -450,8 +450,9 @@ strobes and ``usb_output_enable_n`` are high and the data and byte enable
 pins are at high impedance. The data output and input registers in the same
 I/O cells are cleared with them, because a cell has one set/reset line. The
 reset follows the core PLL lock through asynchronous stages only, so it holds
-from configuration until the first bridge pulse ends, and the pins never
-depend on the configuration state of their registers.
+from configuration until the bridge clock is first good (2.2), and the pins
+never depend on the configuration state of their registers. Unlike a return
+after a loss (3.2), this first good starts no bridge pulse.
 
 A word moves at a rising edge at which the chip sees its strobe low and its
 flag low: ``usb_read_n`` with ``usb_rxf_n`` and ``usb_output_enable_n`` for a
@@ -465,10 +466,19 @@ captured at that same edge:
   its edge and at least one byte enable was set.
 * An upstream word is accepted when ``usb_write_n`` and ``usb_txe_n`` were
   both low at its edge. A word presented while ``usb_txe_n`` was high is
-  presented again, and so is every later word, in order.
+  presented again, and so is every later word, in order. This holds only if
+  ``usb_txe_n`` stays high for at least two edges once it rises, because the
+  word presented at the next edge is decided before the refusal is seen and
+  must be refused too. The bridge chip is assumed to behave so.
 
-The bus is shared by direction in bursts of at most 64 words, and the two
-directions take turns while both have work. The bus turns around as follows:
+The bus is shared by direction in bursts, and the two directions take turns
+while both have work. While the other direction has work, a burst ends at
+once when its own words cannot move, that is a read burst when the skid
+buffer holds more than 4 words (5.2) and a write burst when ``usb_txe_n`` is
+high. It ends in any case after 64 words, or 65 for a read burst, whose last
+two host words are already under their strobes when the 63rd is counted.
+While the other direction has no work, a burst runs on without limit. The bus
+turns around as follows:
 
 ==============================  ============================================================
 Step                            Edges

@@ -82,16 +82,25 @@ Source  The trigger fires in an armed cycle in which
 3       ``trigger_in`` is high, or ``capture_force`` is high
 ======  =======================================================================
 
-The records presented in the trigger cycle are kept, including the one that
-fired a kind trigger. The first record in the buffer is TRIGGER, stamped with
-the trigger cycle and carrying the trigger source in [1:0].
-``snapshot_request`` is a one-cycle pulse in the cycle after the trigger, and
-``capture_triggered`` is high from that cycle. The capture's own snapshot
-begins with the first SNAP_BEGIN presented two or more cycles after the
-trigger. Snapshot records presented before it belong to a snapshot that was
-under way at the trigger and are not kept. ``capture_snapshot`` is high from
-the cycle after the trigger until the binding core presents the SNAP_END of
-the capture's own snapshot.
+The records presented in the trigger cycle are kept if their class is
+enabled (3.3), the one that fired a kind trigger included. The first record
+in the buffer is TRIGGER, stamped with the trigger cycle and carrying the
+trigger source in [1:0]. ``snapshot_request`` is a one-cycle pulse in the
+cycle after the trigger, and ``capture_triggered`` is high from that cycle.
+The capture's own snapshot begins with the first SNAP_BEGIN presented two or
+more cycles after the trigger. Snapshot records presented before it belong to
+a snapshot that was under way at the trigger and are not kept.
+``capture_snapshot`` is high from the cycle after the trigger until the
+binding core presents the SNAP_END of the capture's own snapshot.
+
+A record is kept or not by the cycle in which its source presents it, but it
+carries the cycle in which its event took effect. Every record is presented
+at most two cycles after its stamp, except MOVE. The MOVE records of one walk
+all carry the cycle of the MOVE, and the last of a queue of 2,048 requests is
+presented 2,049 cycles after it (request queue specification, section 5). A
+kept record can therefore be stamped up to 2,049 cycles (41 us) before the
+trigger cycle. Its effect is already in the snapshot, and a replay, which
+orders the records by their stamps, takes it as part of the snapshot.
 
 3.2 End of a capture
 --------------------
