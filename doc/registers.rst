@@ -181,7 +181,9 @@ no effect.
 A trace read (opcode 0x7) with record count R returns the oldest records not
 yet read since arming, at most R of them, and the header of the trace data
 group gives the number actually returned, which can be zero. Records can be
-read while the capture is running.
+read while the capture is running. A trace read waits until a write of
+``TRACE_CONTROL`` ahead of it in the command stream has reached the capture,
+so a read right behind an arm returns records of the new capture only.
 
 The buffer is a ring of 4,096 records, and a record that has been read frees
 its place. The capture therefore runs on for as long as the host keeps fewer
