@@ -230,7 +230,7 @@ operations one after another and writes the word back. The engine takes its
 next operation in the order below.
 
 #. A timer that the sweep has just found expired.
-#. A received frame from the receive FIFO (8 entries).
+#. A received frame from the receive FIFO (256 entries).
 #. A command from the command FIFO (16 entries).
 #. A scheduler candidate, while the transmit job queue has room.
 #. The next sweep read.
@@ -301,6 +301,30 @@ generation match, and it writes an RX_HEADER record with the accepted bit.
 Every frame delivered counts in ``FRAMES_RECEIVED``. A frame not passed,
 not accepted or lost because the receive FIFO was full counts in
 ``FRAMES_DROPPED``.
+
+A port keeps taking received frames into its receive FIFO while its engine
+is held, and the engine works through them once it is free. The engine is
+held while a queue request waits on a snapshot hold (request queue
+specification, section 7) and while its event queue is full, which lasts as
+long as the binding core takes no event during a migration walk or a
+snapshot. The FIFO is sized for the longest of these holds, derived below
+at 280 contexts, against frames of 64 bytes arriving back to back at line
+rate (84 bytes on the wire, 672 ns).
+
+====================================  ==========================================  ============
+Hold                                  Derivation                                  Cycles
+====================================  ==========================================  ============
+migration of every context            serial sum of specification 7.1, less       4,286
+                                      detection
+snapshot                              free list, generations, entries N each,     3,170
+                                      queue walk N + 2, two per waiting bucket
+                                      for 1,024 buckets
+total                                 149.1 us, 222 frames                        7,456
+====================================  ==========================================  ============
+
+A hold longer than this, such as captures armed back to back during a
+migration, can still fill the FIFO, and a frame that finds it full is
+dropped and counted.
 
 5.7 Acknowledgement and resend
 ------------------------------

@@ -196,6 +196,8 @@ never loses a completion.
 
 While ``hold_request`` is high the ports are stopped and queue commands are
 still taken, so the enqueues that the binding core has committed can finish.
+A port whose request waits keeps taking received frames into its receive
+FIFO (packet pipeline specification, section 5.6).
 ``hold_acknowledge`` rises once the pipeline and any walk are empty and
 ``queue_command_valid`` is low, and stays high until ``hold_request`` falls.
 No command is accepted while it is high.

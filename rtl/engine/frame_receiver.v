@@ -111,10 +111,12 @@ module frame_receiver #(
         end
     end
 
+    // Sized for every frame that can arrive at line rate while the engine
+    // is held by a migration walk and a snapshot together.
     packet_fifo #(
         .WIDTH         (2 + 3 + CONTEXT_BITS + 8 + 24 + 32 + 16),
-        .DEPTH         (8),
-        .ADDRESS_WIDTH (3)
+        .DEPTH         (256),
+        .ADDRESS_WIDTH (8)
     ) receive_fifo (
         .clock         (clock),
         .reset_n       (reset_n),
