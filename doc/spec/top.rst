@@ -271,6 +271,34 @@ contents of host memory is given by the reset rules of the memory
 specification, which keep the contents through a reset as short as a
 ``DOMAIN_RESET`` pulse.
 
+The SDRAM logic and its pin registers are reset with an asynchronous clear,
+which would change the pins at an untimed moment of the SDRAM cycle. A
+planned SDRAM reset therefore parks the pins first, on ``sdram_clock``. The
+request passes a two-flop synchronizer and a register copy beside each
+controller, the controller's stage registers take the reset value of every
+pin (DESELECT, bank and address 0, DQM high, DQ released, CKE low) at the
+next edge, and the pin registers at the edge after that. The reset
+synchronizer of the SDRAM logic is asserted from a fifth SDRAM flip-flop of
+the request, one edge after the pins are parked, so its clear finds every
+pin already at its reset value. The steps are given below in SDRAM cycles
+from the edge at which the synchronizer output rises.
+
+=====  ===============================================================
+Edge   Step
+=====  ===============================================================
+0      synchronized request high
+1      park copy beside each controller high
+2      stage registers parked
+3      pins parked, CKE low
+4      reset asserted, pins unchanged
+=====  ===============================================================
+
+The pins are therefore parked five or six SDRAM cycles after the request
+flip-flop of the reset control block rises, and the SDRAM logic is reset one
+cycle later. The release follows the request's fall through the
+same stages and the two stages of the reset synchronizer. Only a loss of
+memory PLL lock clears the pins asynchronously (3.3).
+
 **Bridge.** ``usb_reset_n`` falls for the pulse, so the bridge chip empties
 its FIFOs. The command and response crossings are emptied, which loses up to
 512 command words and 512 upstream words, with up to 7 more in the skid

@@ -14,6 +14,7 @@ module memory_subsystem #(
     input  wire         sdram_clock_out,
     input  wire         sdram_reset_n,
     input  wire         sdram_crossing_reset_n,
+    input  wire         sdram_park,
 
     // engine memory port
     input  wire         memory_request_valid,
@@ -110,6 +111,24 @@ module memory_subsystem #(
             controller_b_reset_n <= 1'b0;
         else
             controller_b_reset_n <= 1'b1;
+
+    // park request, one copy beside each controller
+    reg controller_a_park;
+    reg controller_b_park;
+
+    (* keep *)
+    always @(posedge sdram_clock or negedge sdram_reset_n)
+        if (!sdram_reset_n)
+            controller_a_park <= 1'b0;
+        else
+            controller_a_park <= sdram_park;
+
+    (* keep *)
+    always @(posedge sdram_clock or negedge sdram_reset_n)
+        if (!sdram_reset_n)
+            controller_b_park <= 1'b0;
+        else
+            controller_b_park <= sdram_park;
 
     // ========================================================================
     // Core reset seen from the SDRAM side
@@ -714,6 +733,7 @@ module memory_subsystem #(
         .clock                (sdram_clock),
         .reset_n              (controller_a_reset_n),
         .flush                (sdram_flush),
+        .park                 (controller_a_park),
         .request_valid        (a_request_valid),
         .request_ready        (a_request_ready),
         .request_write        (a_request_write),
@@ -753,6 +773,7 @@ module memory_subsystem #(
         .clock                (sdram_clock),
         .reset_n              (controller_b_reset_n),
         .flush                (sdram_flush),
+        .park                 (controller_b_park),
         .request_valid        (b_request_valid),
         .request_ready        (b_request_ready),
         .request_write        (b_request_write),

@@ -22,6 +22,7 @@ module sdram_controller #(
     input  wire         clock,
     input  wire         reset_n,
     input  wire         flush,
+    input  wire         park,
 
     input  wire         request_valid,
     output wire         request_ready,
@@ -571,7 +572,10 @@ module sdram_controller #(
     reg [3:0]  stage_mask;
     reg [31:0] stage_data;
     reg        stage_drive;
+    reg        stage_park;
 
+    // A parked stage holds the reset value of every pin, so the pins reach
+    // it at an edge and the reset that follows changes none of them.
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             stage_command <= COMMAND_DESELECT;
@@ -580,13 +584,15 @@ module sdram_controller #(
             stage_mask    <= 4'hF;
             stage_data    <= 32'd0;
             stage_drive   <= 1'b0;
+            stage_park    <= 1'b0;
         end else begin
-            stage_command <= command;
-            stage_bank    <= command_bank;
-            stage_address <= command_address;
-            stage_mask    <= word_mask;
-            stage_data    <= word_data;
-            stage_drive   <= word_drive;
+            stage_command <= park ? COMMAND_DESELECT : command;
+            stage_bank    <= park ? 2'd0 : command_bank;
+            stage_address <= park ? 13'd0 : command_address;
+            stage_mask    <= park ? 4'hF : word_mask;
+            stage_data    <= park ? 32'd0 : word_data;
+            stage_drive   <= word_drive && !park;
+            stage_park    <= park;
         end
     end
 
@@ -610,7 +616,7 @@ module sdram_controller #(
         if (!reset_n)
             clock_enable_register <= 1'b0;
         else
-            clock_enable_register <= 1'b1;
+            clock_enable_register <= !stage_park;
 
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

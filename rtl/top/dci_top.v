@@ -280,14 +280,26 @@ module dci_top #(
         .reset_n       (tx_reset_n)
     );
 
-    // A loss of memory PLL lock resets the SDRAM logic at once, so it runs
-    // no cycle on the unlocked clock. The SDRAM ends of the crossings follow
-    // the planned reset, after the core ends have closed, and take the lock
-    // at once only while this block is in reset or before the planned reset
-    // has taken over.
+    // A planned SDRAM reset parks the pins before it clears them. The
+    // request passes two SDRAM flip-flops and a copy beside each controller,
+    // the pins take their reset values two edges after that copy, and the
+    // reset is asserted from an SDRAM flip-flop one edge later still, so its
+    // asynchronous clear finds every pin at its reset value. A loss of memory PLL lock resets the SDRAM logic at once, so it
+    // runs no cycle on the unlocked clock. The SDRAM ends of the crossings
+    // follow the planned reset, after the core ends have closed, and take the
+    // lock at once only while this block is in reset or before the planned
+    // reset has taken over.
+    reg [5:0] sdram_stop;
+    initial sdram_stop = 6'd0;
+
+    always @(posedge sdram_clock)
+        sdram_stop <= {sdram_stop[4:0], domain_assert[1]};
+
+    wire sdram_park = sdram_stop[1];
+
     reset_synchronizer sdram_reset (
         .clock         (sdram_clock),
-        .async_reset_n (memory_pll_locked && !domain_assert[1]),
+        .async_reset_n (memory_pll_locked && !sdram_stop[5]),
         .reset_n       (sdram_reset_n)
     );
 
@@ -459,6 +471,7 @@ module dci_top #(
         .sdram_clock_out        (sdram_out_clock),
         .sdram_reset_n          (sdram_reset_n),
         .sdram_crossing_reset_n (sdram_crossing_reset_n),
+        .sdram_park             (sdram_park),
         .memory_request_valid   (memory_request_valid),
         .memory_request_ready   (memory_request_ready),
         .memory_request_write   (memory_request_write),

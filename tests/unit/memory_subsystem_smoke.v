@@ -95,6 +95,7 @@ module memory_subsystem_smoke;
         .sdram_clock_out        (sdram_clock_out),
         .sdram_reset_n          (sdram_reset_n),
         .sdram_crossing_reset_n (sdram_reset_n),
+        .sdram_park             (1'b0),
         .memory_request_valid   (memory_request_valid),
         .memory_request_ready   (memory_request_ready),
         .memory_request_write   (memory_request_write),
