@@ -554,9 +554,10 @@ the 400 ns minimum of clause 22 when the core oscillator runs fast. A clause 22
 frame has 32 preamble bits, start, opcode, PHY and register address,
 turnaround and 16 data bits, 64 bits or 28.16 µs in all. Output bits change
 with the falling edge of MDC, and input bits are taken at the rising edge,
-440 ns after the PHY launched them against its 300 ns maximum. MDC and its
-divider take no reset and run on through a core reset, so a reset never cuts
-a high or low phase below 220 ns. A core reset ends the frame in progress.
+440 ns after the PHY launched them against its 300 ns maximum. MDC has no
+asynchronous clear. A core reset lets a high phase run its full 220 ns and
+then holds MDC low, and MDC first rises 11 cycles after the reset ends, so
+no phase is shorter than 220 ns. A core reset ends the frame in progress.
 
 Each side serves its two PHYs in turn with one read per turn. In a port's turn
 the PHY's interrupt status register is read if the interrupt pin is active

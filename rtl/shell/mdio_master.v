@@ -28,18 +28,30 @@ module mdio_master #(
     // MDC runs all the time. Output bits change with its falling edge and
     // input bits are taken at its rising edge, 440 ns after the PHY launched
     // them against a 300 ns worst case.
-    // MDC and its phase take no reset and run through a core reset, because
-    // a clear would cut a high phase below its 160 ns least.
+    // MDC takes no asynchronous clear, which would cut a high phase below
+    // its 160 ns least. A core reset ends the high phase in progress after
+    // its full HALF_PERIOD cycles and holds MDC low, and the phase restarts
+    // with the reset, so MDC first rises HALF_PERIOD cycles after it.
     reg [4:0] phase;
-    initial phase      = 5'd0;
+    reg [4:0] high_count;
     initial mdio_clock = 1'b0;
+    initial high_count = 5'd0;
 
     wire falling = (phase == HALF_PERIOD * 2 - 1);
     wire rising  = (phase == HALF_PERIOD - 1);
 
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            phase <= 5'd0;
+        else
+            phase <= falling ? 5'd0 : phase + 1'b1;
+    end
+
     always @(posedge clock) begin
-        phase <= falling ? 5'd0 : phase + 1'b1;
-        if (falling)
+        high_count <= mdio_clock ? high_count + 1'b1 : 5'd0;
+        if (!reset_n)
+            mdio_clock <= mdio_clock && high_count < HALF_PERIOD - 1;
+        else if (falling)
             mdio_clock <= 1'b0;
         else if (rising)
             mdio_clock <= 1'b1;
