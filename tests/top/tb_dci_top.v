@@ -5725,24 +5725,397 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario port_enable_flush
+    // port_enable_flush
     // ------------------------------------------------------------------------
+    // One 4 KB request is bound on port 0, and the port's enable bit is
+    // cleared 0.5, 2, 4 and 6 us into its second DATA frame, a new key each
+    // round. The fall has the effect of a link loss, so the frame on the wire
+    // must end with TX_ER and no frame may start on port 0 until the bit is
+    // set again, while the request completes on another port.
+    //
+    // The cut may come at most 1 us after the bridge chip hands over the data
+    // word of the write: 3 to 4 core cycles through the command crossing
+    // (shell, 3.2), two more until the new value is seen (register map,
+    // 4.7), four transmit cycles for the far end of the flushed FIFO to close
+    // (shell, 3.3) and two for the TX_ER byte to leave its output cell
+    // (shell, 5.6) come to about 0.3 us.
+    localparam real FLUSH_CUT_LIMIT = 1000.0;
+
     task run_port_enable_flush;
-        fail("scenario not written");
+        integer    round;
+        integer    port;
+        integer    tag;
+        integer    data_before;
+        integer    aborted_before;
+        integer    late_frames;
+        realtime   offset;
+        realtime   previous_start;
+        realtime   frame_start;
+        realtime   taken;
+        realtime   frame_end;
+        realtime   watched_start;
+        realtime   first_late;
+        realtime   started;
+        begin
+            power_up;
+            configure(10, 100, 4);
+            add_targets(4);
+            load_host_memory(8192);
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 1000.0;
+
+            for (round = 0; round < 4; round = round + 1) begin
+                offset         = round == 0 ? 500.0 : 2000.0 * round;
+                data_before    = phy.data_frames_in[0];
+                aborted_before = phy.frames_aborted[0];
+                post_to(round, 4096, PAYLOAD_BASE, tag);
+                doorbell;
+
+                // end of the first DATA frame, then the start of the second
+                started = $realtime;
+                while (phy.data_frames_in[0] == data_before && $realtime - started < 200000.0)
+                    #5;
+                if (phy.data_frames_in[0] == data_before)
+                    fail("no DATA frame on port 0 within 200 us of the post");
+                previous_start = phy.tx_start[0];
+                started        = $realtime;
+                while (phy.tx_start[0] == previous_start && $realtime - started < 20000.0)
+                    #5;
+                if (phy.tx_start[0] == previous_start)
+                    fail("no second DATA frame on port 0 within 20 us of the first");
+                frame_start = phy.tx_start[0];
+
+                // clear the enable bit inside the frame
+                /* verilator lint_off ZERODLY */
+                if (frame_start + offset > $realtime)
+                    #(frame_start + offset - $realtime);
+                /* verilator lint_on ZERODLY */
+                write_register(CONTROL, 32'h0000_00E1);
+                wait_commands_taken;
+                taken = $realtime;
+                if (!phy.tx_in_frame[0] || phy.tx_start[0] != frame_start)
+                    fail("the write of CONTROL came after the second DATA frame had ended");
+
+                while (phy.tx_in_frame[0] && phy.tx_start[0] == frame_start && $realtime - taken < 20000.0)
+                    #2;
+                frame_end = $realtime;
+                $display("round %0d: enable bit of port 0 cleared %0.2f us into the second DATA frame, frame %0s %0.3f us later",
+                         round, (taken - frame_start) / 1000.0,
+                         phy.frames_aborted[0] != aborted_before ? "cut with TX_ER" : "ended whole",
+                         (frame_end - taken) / 1000.0);
+                if (phy.frames_aborted[0] == aborted_before) begin
+                    $display("TEST FAILED: port 0: the frame on the wire ran to its end after the enable bit was cleared, no TX_ER (transmit flush) at %t",
+                             $realtime);
+                    failures = failures + 1;
+                end else if (frame_end - taken > FLUSH_CUT_LIMIT)
+                    fail("port 0: the frame on the wire was cut more than 1 us after the enable bit was cleared");
+
+                // nothing more leaves port 0 while its enable bit is clear
+                watched_start = phy.tx_start[0];
+                late_frames   = 0;
+                first_late    = 0.0;
+                started       = $realtime;
+                while (phy.request_state[tag] == 1 && $realtime - started < 500000.0) begin
+                    #100;
+                    if (phy.tx_start[0] != watched_start) begin
+                        if (late_frames == 0)
+                            first_late = phy.tx_start[0];
+                        late_frames   = late_frames + 1;
+                        watched_start = phy.tx_start[0];
+                    end
+                end
+                sleep_us(10);
+                if (phy.tx_start[0] != watched_start && late_frames == 0)
+                    first_late = phy.tx_start[0];
+                if (phy.tx_start[0] != watched_start)
+                    late_frames = late_frames + 1;
+                if (late_frames != 0) begin
+                    $display("TEST FAILED: port 0: %0d frames started while its enable bit was clear, the first %0.2f us after the write (transmit flush) at %t",
+                             late_frames, (first_late - taken) / 1000.0, $realtime);
+                    failures = failures + 1;
+                end
+                expect_register(STATUS, 32'h0000_0010, 32'd0);
+                if (phy.request_state[tag] == 1)
+                    fail("the request of the disabled port did not complete within 500 us");
+
+                write_register(CONTROL, 32'h0000_00F1);
+                wait_port_live(0, 200);
+            end
+
+            drain(500);
+            check_idle(0);
+        end
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario core_reset_counters
+    // core_reset_counters
     // ------------------------------------------------------------------------
+    // Every MAC counter must read zero after a core reset, whatever value the
+    // transmit domain's frame toggle kept through it. The core bit resets the
+    // core with ports 0 and 2 at an odd frame count since power-up, the reset
+    // pin with every port odd. Before each reset every port has also taken a
+    // frame with a bad FCS, so only the overflow drops are zero already.
+    integer mac_sent_base     [0:3];
+    integer mac_received_base [0:3];
+    integer mac_corrupt_base  [0:3];
+    integer mac_sent_mark     [0:3];
+    integer mac_out_mark      [0:3];
+
     task run_core_reset_counters;
-        fail("scenario not written");
+        begin
+            power_up;
+            configure(10, 30, 2);
+            add_targets(4);
+            load_host_memory(8192);
+            mark_mac_base;
+
+            counter_traffic(4'b1010);
+            check_mac_counts;
+            core_bit_reset;
+            check_mac_cleared("the core bit");
+
+            counter_traffic(4'b0101);
+            check_mac_counts;
+            core_reset;
+            check_mac_cleared("the reset pin");
+            check_idle(0);
+        end
+    endtask
+
+    task mark_mac_base;
+        integer port;
+        begin
+            for (port = 0; port < 4; port = port + 1) begin
+                mac_sent_base[port]     = phy.frames_in[port];
+                mac_received_base[port] = phy.frames_out[port] - phy.frames_corrupted[port];
+                mac_corrupt_base[port]  = phy.frames_corrupted[port];
+            end
+        end
+    endtask
+
+    // Target p takes one request, two where its bit is set, so port p sends
+    // a CONNECT, one DATA frame a request and a HALT. Each port then gets an
+    // unmatched ACK and a copy of it with a bad FCS.
+    task counter_traffic(input [3:0] second);
+        integer port;
+        integer tag;
+        begin
+            for (port = 0; port < 4; port = port + 1) begin
+                post_to(port, 128, PAYLOAD_BASE + 256 * port, tag);
+                if (second[port])
+                    post_to(port, 128, PAYLOAD_BASE + 256 * port + 128, tag);
+            end
+            doorbell;
+            drain(500);
+            check_idle(0);
+
+            for (port = 0; port < 4; port = port + 1) begin
+                phy.inject_reply(port, 8'h82, 16'hFFFF, 8'd0, 24'd0, 32'hFFFF_FFFF, 32'd0);
+                phy.fcs_percent[port] = 100;
+                phy.queue_reply(port, 8'h82, 16'hFFFF, 8'd0, 24'd0, 32'hFFFF_FFFF, 32'd0,
+                                phy.source_address + port);
+                phy.fcs_percent[port] = 0;
+            end
+            sleep_us(5);
+        end
+    endtask
+
+    // The MAC counters against the PHY model since the last core reset
+    task automatic check_mac_counts;
+        integer    port;
+        integer    odd_ports;
+        reg [31:0] sent;
+        reg [31:0] received;
+        reg [31:0] errors;
+        reg [31:0] drops;
+        begin
+            odd_ports = 0;
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(MAC_COUNTERS + 4 * port, sent);
+                read_register(MAC_COUNTERS + 4 * port + 1, received);
+                read_register(MAC_COUNTERS + 4 * port + 2, errors);
+                read_register(MAC_COUNTERS + 4 * port + 3, drops);
+                $display("port %0d before the reset: MAC sent %0d, received %0d, FCS errors %0d, overflow drops %0d; %0d frames since power-up",
+                         port, sent, received, errors, drops, phy.frames_in[port]);
+                if (sent != phy.frames_in[port] - mac_sent_base[port] ||
+                    received != phy.frames_out[port] - phy.frames_corrupted[port] - mac_received_base[port] ||
+                    errors != phy.frames_corrupted[port] - mac_corrupt_base[port] || drops != 0) begin
+                    $display("TEST FAILED: port %0d MAC counters differ from the PHY model: sent %0d of %0d, received %0d of %0d, FCS errors %0d of %0d at %t",
+                             port, sent, phy.frames_in[port] - mac_sent_base[port], received,
+                             phy.frames_out[port] - phy.frames_corrupted[port] - mac_received_base[port], errors,
+                             phy.frames_corrupted[port] - mac_corrupt_base[port], $realtime);
+                    failures = failures + 1;
+                end
+                if (phy.frames_in[port] % 2 == 1)
+                    odd_ports = odd_ports + 1;
+                mac_sent_mark[port] = phy.frames_in[port] + phy.frames_aborted[port];
+                mac_out_mark[port]  = phy.frames_out[port];
+            end
+            if (odd_ports == 0)
+                fail("no port has sent an odd number of frames, so the reset meets no set toggle");
+        end
+    endtask
+
+    // Every MAC counter reads zero, and no frame has moved on any port since
+    // the counts before the reset.
+    task automatic check_mac_cleared(input [8*16-1:0] means);
+        integer    port;
+        integer    counter;
+        reg [31:0] value;
+        begin
+            for (port = 0; port < 4; port = port + 1) begin
+                if (phy.frames_in[port] + phy.frames_aborted[port] != mac_sent_mark[port] ||
+                    phy.frames_out[port] != mac_out_mark[port])
+                    fail("a frame moved between the reset and the counter reads");
+                for (counter = 0; counter < 4; counter = counter + 1) begin
+                    read_register(MAC_COUNTERS + 4 * port + counter, value);
+                    if (value != 32'd0) begin
+                        $display("TEST FAILED: port %0d MAC %0s reads %0d after a core reset by %0s, expected 0 at %t",
+                                 port, counter == 0 ? "FRAMES_SENT" : counter == 1 ? "FRAMES_RECEIVED" :
+                                 counter == 2 ? "FCS_ERRORS" : "OVERFLOW_DROPS", value, means, $realtime);
+                        failures = failures + 1;
+                    end
+                end
+            end
+            $display("MAC counters read after the core reset by %0s", means);
+            mark_mac_base;
+        end
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario core_reset_mdc
+    // core_reset_mdc
     // ------------------------------------------------------------------------
+    // MDC high and low times
+    // Every MDC phase on both sides, in every scenario, must last at least
+    // 160 ns (IEEE Std 802.3, 22.2.2.13, as cited by the I/O timing
+    // specification). A phase is timed from one edge between known levels to
+    // the next, so the level held from time zero is not judged.
+    localparam real MDC_PHASE_MIN = 160.0;
+
+    integer  mdc_phases;
+    integer  mdc_short_phases;
+    realtime mdc_shortest_high;
+    realtime mdc_shortest_low;
+
+    initial begin
+        mdc_phases        = 0;
+        mdc_short_phases  = 0;
+        mdc_shortest_high = 1.0e9;
+        mdc_shortest_low  = 1.0e9;
+    end
+
+    genvar mdc_side;
+    generate
+        for (mdc_side = 0; mdc_side < 2; mdc_side = mdc_side + 1) begin : mdc_timing
+            reg      level;
+            reg      level_known;
+            realtime edge_time;
+
+            initial begin
+                level       = 1'b0;
+                level_known = 1'b0;
+                edge_time   = -1.0;
+            end
+
+            always @(mdio_clock[mdc_side])
+                if (mdio_clock[mdc_side] === 1'b0 || mdio_clock[mdc_side] === 1'b1) begin
+                    if (level_known && mdio_clock[mdc_side] !== level) begin
+                        if (edge_time >= 0.0) begin
+                            mdc_phases = mdc_phases + 1;
+                            if (level && $realtime - edge_time < mdc_shortest_high)
+                                mdc_shortest_high = $realtime - edge_time;
+                            if (!level && $realtime - edge_time < mdc_shortest_low)
+                                mdc_shortest_low = $realtime - edge_time;
+                            if ($realtime - edge_time < MDC_PHASE_MIN) begin
+                                mdc_short_phases = mdc_short_phases + 1;
+                                failures         = failures + 1;
+                                if (mdc_short_phases <= 4)
+                                    $display("TEST FAILED: MDC %0s %0s phase of %0.1f ns, under 160 ns (IEEE Std 802.3, 22.2.2.13) at %t",
+                                             mdc_side ? "right" : "left", level ? "high" : "low", $realtime - edge_time,
+                                             $realtime);
+                            end
+                        end
+                        edge_time = $realtime;
+                    end
+                    level       = mdio_clock[mdc_side];
+                    level_known = 1'b1;
+                end
+        end
+    endgenerate
+
+    // MDC level at each core reset, left side
+    // A reset that clears MDC does so in its own time step, so a fall in
+    // that step counts as MDC high when the reset asserted.
+`ifndef NETLIST
+    reg      mdc_level_at_reset;
+    realtime mdc_time_at_reset;
+    realtime mdc_left_rise;
+    realtime mdc_left_fall;
+    integer  mdc_early_resets;
+
+    initial begin
+        mdc_level_at_reset = 1'b0;
+        mdc_time_at_reset  = 0.0;
+        mdc_left_rise      = 0.0;
+        mdc_left_fall      = 0.0;
+        mdc_early_resets   = 0;
+    end
+
+    always @(posedge mdio_clock[0]) mdc_left_rise = $realtime;
+    always @(negedge mdio_clock[0]) mdc_left_fall = $realtime;
+
+    always @(negedge dut.core_reset_n) begin
+        mdc_level_at_reset = mdc_left_rise > mdc_left_fall || mdc_left_fall == $realtime;
+        mdc_time_at_reset  = $realtime - (mdc_level_at_reset ? mdc_left_rise : mdc_left_fall);
+        if (mdc_level_at_reset && mdc_time_at_reset < MDC_PHASE_MIN)
+            mdc_early_resets = mdc_early_resets + 1;
+    end
+`endif
+
+    // The core bit of DOMAIN_RESET is written twelve times, at moments spread
+    // over one MDC period with a random offset each. About a third of the
+    // resets assert in the first 160 ns of an MDC high phase, and the MDC
+    // check above must see no short phase.
+    localparam MDC_RESETS = 12;
+
     task run_core_reset_mdc;
-        fail("scenario not written");
+        integer reset;
+        integer offset;
+        integer falls;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(10, 30, 4);
+            mdc_early_resets = 0;
+            for (reset = 0; reset < MDC_RESETS; reset = reset + 1) begin
+                random(36, offset);
+                offset = reset * 440 / MDC_RESETS + offset;
+                @(posedge mdio_clock[0]);
+                /* verilator lint_off ZERODLY */
+                #(offset);
+                /* verilator lint_on ZERODLY */
+                falls = usb_reset_falls;
+                usb_reset_allowed = 1'b1;
+                mark_probe(CORE_DOMAIN);
+                core_bit_write(20);
+                wait_chip_reset(falls, 5);
+                usb_reset_allowed = 1'b0;
+                core_reads_after("after a core reset by DOMAIN_RESET");
+                check_probe(CORE_DOMAIN, "core");
+                $display("core reset %0d: MDC %0s for %0.0f ns when the core reset asserted", reset,
+                         mdc_level_at_reset ? "high" : "low", mdc_time_at_reset);
+            end
+            configure(10, 30, 4);
+            wait_ready;
+
+            $display("MDC: %0d phases checked, shortest high %0.1f ns, shortest low %0.1f ns, %0d short; %0d of %0d core resets in the first 160 ns of a high phase",
+                     mdc_phases, mdc_shortest_high, mdc_shortest_low, mdc_short_phases, mdc_early_resets, MDC_RESETS);
+            if (mdc_early_resets < 3)
+                fail("fewer than three core resets met the first 160 ns of an MDC high phase");
+`else
+            fail("the scenario watches signals inside the design");
+`endif
+        end
     endtask
 
     // ------------------------------------------------------------------------
