@@ -1,6 +1,6 @@
 // simulator: verilator
 // top: tb_dci_top
-// timeout: 600
+// timeout: 120
 // arguments: +scenario=core_reset_mdc
 rtl/cells/model/cell_clock_gate.v
 rtl/cells/model/cell_sram_dc.v
