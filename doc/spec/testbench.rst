@@ -797,14 +797,12 @@ Apart from the pins, the testbench reads the following inside ``dci_top``:
 the bridge pad enables for the bus probe of 2.1, the ports of every crossing
 FIFO for 3.5, the domain resets and the waiting accesses for 4.2, the MAC
 receive resets and receive crossings for the receive resets, the engine's
-core clock and reset to place the cycle count that is rebuilt from MDC and to
-check it, the memory PLL lock, which is forced low, and the unlock controls of
-both PLL models (``unlock`` and ``unlock_stretch``). The engine stamps its
-records with the core cycles since its reset, and the testbench rebuilds that
-count from MDC, which is the core clock divided by 22 and runs on through a
-core reset. The first MDC rise after the reset is placed from the last core
-edge that still saw the engine in reset, so every bound measured from a trace
-stamp is set against testbench events.
+core clock and reset to check the cycle count that is rebuilt from MDC, the
+memory PLL lock, which is forced low, and the unlock controls of both PLL
+models (``unlock`` and ``unlock_stretch``). The engine stamps its records with
+the core cycles since its reset, and the testbench rebuilds that count from
+MDC, which is the core clock divided by 22 and first rises at cycle 11, so
+every bound measured from a trace stamp is set against testbench events.
 
 With ``NETLIST`` defined, every one of these accesses is left out, so the
 testbench can drive a synthesized netlist. The PHY reset time is then the
@@ -812,12 +810,10 @@ netlist's own (it must be synthesized with ``PHY_RESET_US`` of 20), the bus
 probe relies on the four-state contention check of the bridge model, the
 receive release is taken from ``CLOCK_STATUS`` instead of the first RXC cycle,
 and the memory PLL lock loss, the crossing checks and the first-cycle probes
-are not run. The cycle count takes the first MDC rise after a reset as cycle
-11, which can be up to 21 cycles off, and the smoke scenario does not use it.
-``flow/netlist_smoke.sh`` runs the smoke scenario this way on the netlist
-that ``synth_ecp5`` writes, in Verilator, with the Yosys models of the logic
-cells and the project's own models of the block RAM, I/O, delay, DDR and PLL
-cells in ``tests/sim_models/ecp5``. Before the long run it
+are not run. ``flow/netlist_smoke.sh`` runs the smoke scenario this way on
+the netlist that ``synth_ecp5`` writes, in Verilator, with the Yosys models
+of the logic cells and the project's own models of the block RAM, I/O,
+delay, DDR and PLL cells in ``tests/sim_models/ecp5``. Before the long run it
 checks the block RAM model against its RTL in the three shapes of the design
 (``tests/netlist/memory_shapes.f``), and the DDR, PLL and pad models against
 the timing that the design relies on (``tests/netlist/*cell*.f``, which

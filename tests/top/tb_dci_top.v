@@ -355,15 +355,12 @@ module tb_dci_top;
     // Engine cycle count
     // ========================================================================
     // The engine stamps its trace records with the core cycles since the end
-    // of the core reset. MDC is the core clock divided by 22 and runs on
-    // through a core reset, so the count is rebuilt from that pin: the first
-    // MDC rise after the reset is placed from the last core edge that still
-    // saw the engine in reset, each later gap between rises is rounded to
-    // whole cycles of the core clock, which runs at twice the board clock,
-    // and the count between rises is taken one cycle low at most, so a bound
-    // measured from it is never loosened. A netlist run cannot see the reset
-    // and takes the first rise as cycle 11, which can be up to 21 cycles off,
-    // and no scenario run on a netlist uses the count.
+    // of the core reset. MDC is the core clock divided by 22, restarts with
+    // the core reset and first rises at cycle 11, so the count is rebuilt
+    // from that pin: each gap between MDC rises is rounded to whole cycles of
+    // the core clock, which runs at twice the board clock, and the count
+    // between rises is taken one cycle low at most, so a bound measured from
+    // it is never loosened.
     realtime   board_edge;
     realtime   core_period;
     realtime   mdc_time;
@@ -387,26 +384,11 @@ module tb_dci_top;
     always @(posedge reset_n)
         mdc_cycle = -1;
 
-`ifndef NETLIST
-    realtime core_reset_edge;
-
-    initial core_reset_edge = 0.0;
-
-    always @(posedge dut.core_clock)
-        if (dut.core_reset_n !== 1'b1)
-            core_reset_edge = $realtime;
-`endif
-
     always @(posedge mdio_clock[0])
         if (reset_n === 1'b1) begin
-            if (mdc_cycle < 0) begin
-`ifndef NETLIST
-                if (dut.core_reset_n === 1'b1)
-                    mdc_cycle = $rtoi(($realtime - core_reset_edge) / core_period + 0.5);
-`else
+            if (mdc_cycle < 0)
                 mdc_cycle = 11;
-`endif
-            end else
+            else
                 mdc_cycle = mdc_cycle + $rtoi(($realtime - mdc_time) / core_period + 0.5);
             mdc_time = $realtime;
         end
