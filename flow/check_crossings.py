@@ -75,7 +75,7 @@ PLANNED = [
     ("core",            "core_reset.",           "core",     {LOCK, "core"}),
     ("transmit",        "tx_reset.",             "transmit", {LOCK, "core"}),
     ("SDRAM",           "sdram_reset.",          "sdram",    {LOCK, "sdram"}),
-    ("SDRAM crossings", "sdram_crossing_reset.", "sdram",    {LOCK, "core"}),
+    ("SDRAM crossings", "sdram_crossing_reset.", "sdram",    {LOCK, "core", "sdram"}),
     ("bridge",          "bridge_reset.",         "bridge",   {"core"}),
 ] + [("receive %d" % port, "ports[%d].mac.receive_reset." % port, "receive %d" % port, {"core"})
      for port in range(4)]

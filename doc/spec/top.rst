@@ -278,9 +278,10 @@ request passes a two-flop synchronizer and a register copy beside each
 controller, the controller's stage registers take the reset value of every
 pin (DESELECT, bank and address 0, DQM high, DQ released, CKE low) at the
 next edge, and the pin registers at the edge after that. The reset
-synchronizer of the SDRAM logic is asserted from a fifth SDRAM flip-flop of
-the request, one edge after the pins are parked, so its clear finds every
-pin already at its reset value. The steps are given below in SDRAM cycles
+synchronizers of the SDRAM logic and of the SDRAM ends of the memory
+crossings are asserted from a fifth SDRAM flip-flop of the request, one edge
+after the pins are parked, so the clear finds every pin already at its reset
+value and the crossing ends close at an SDRAM edge. The steps are given below in SDRAM cycles
 from the edge at which the synchronizer output rises.
 
 =====  ===============================================================
@@ -290,7 +291,7 @@ Edge   Step
 1      park copy beside each controller high
 2      stage registers parked
 3      pins parked, CKE low
-4      reset asserted, pins unchanged
+4      SDRAM logic and crossing ends reset, pins unchanged
 =====  ===============================================================
 
 The pins are therefore parked five or six SDRAM cycles after the request

@@ -145,6 +145,9 @@ module dci_top #(
     reg                  bridge_good_last;
     reg                  bridge_seen_good;
     reg                  memory_guard;
+    reg                  lock_request;
+    reg                  lock_delay;
+    reg                  lock_assert;
 
     // The core bit of DOMAIN_RESET runs its pulse here and not with the
     // other pulses, because the core reset that it starts clears those. The
@@ -199,6 +202,9 @@ module dci_top #(
             bridge_good_last <= 1'b0;
             bridge_seen_good <= 1'b0;
             memory_guard     <= 1'b0;
+            lock_request     <= 1'b0;
+            lock_delay       <= 1'b0;
+            lock_assert      <= 1'b0;
         end else begin
             pin_sync         <= {pin_sync[1:0], reset_n};
             core_delay       <= {core_delay[CORE_LEAD-2:0], core_request};
@@ -218,6 +224,9 @@ module dci_top #(
             bridge_good_last <= bridge_good;
             bridge_seen_good <= bridge_seen_good || bridge_good;
             memory_guard     <= domain_assert[1] || memory_locked_core;
+            lock_request     <= !memory_locked_core;
+            lock_delay       <= lock_request;
+            lock_assert      <= lock_delay && lock_request;
         end
     end
 
@@ -284,11 +293,13 @@ module dci_top #(
     // request passes two SDRAM flip-flops and a copy beside each controller,
     // the pins take their reset values two edges after that copy, and the
     // reset is asserted from an SDRAM flip-flop one edge later still, so its
-    // asynchronous clear finds every pin at its reset value. A loss of memory PLL lock resets the SDRAM logic at once, so it
-    // runs no cycle on the unlocked clock. The SDRAM ends of the crossings
-    // follow the planned reset, after the core ends have closed, and take the
-    // lock at once only while this block is in reset or before the planned
-    // reset has taken over.
+    // asynchronous clear finds every pin at its reset value. The SDRAM ends
+    // of the crossings are reset at the same edge. A loss of memory PLL lock
+    // resets the SDRAM logic at once, so it runs no cycle on the unlocked
+    // clock, and the SDRAM ends of the crossings follow the reset that this
+    // block plans for the loss (lock_assert), after the core ends have
+    // closed. They take the lock at once only while this block is in reset or
+    // before that reset has taken over.
     reg [5:0] sdram_stop;
     initial sdram_stop = 6'd0;
 
@@ -305,7 +316,7 @@ module dci_top #(
 
     reset_synchronizer sdram_crossing_reset (
         .clock         (sdram_clock),
-        .async_reset_n ((memory_pll_locked || memory_guard) && !domain_assert[1]),
+        .async_reset_n ((memory_pll_locked || memory_guard) && !lock_assert && !sdram_stop[5]),
         .reset_n       (sdram_crossing_reset_n)
     );
 
