@@ -245,7 +245,9 @@ is dropped and found again by a later sweep.
 The scheduler scans one group of 16 contexts per cycle and takes the lowest
 context in it whose bit is set in ``(context_unsent & eligible) | control``,
 starting after the context picked last, so contexts are served in round
-robin. It stays on a group while that group has a candidate. Data
+robin. Until the next pick, every look at the group of the context picked
+last takes the contexts after it ahead of those before it. The scan stays on
+a group while that group has a candidate. Data
 candidates are offered only while the DMA accepts a fetch and the job queue
 has room.
 

@@ -394,18 +394,33 @@ module transport_engine #(
             unsent_group = unsent_group | (unsent_padded[group_index*16 +: 16] & {16{scan_select[group_index]}});
     end
 
-    wire [15:0] start_mask   = (start_active && scan_evaluated == start_group) ? (16'hFFFF << start_bit) : 16'hFFFF;
+    // The first look at the start group after a pick sees only the contexts
+    // after the one picked. Every later look at it, until the next pick,
+    // still takes those contexts ahead of the ones before the start, so a
+    // context that became ready after the scan passed it is not overtaken by
+    // the one picked last.
+    wire        in_start_group = scan_evaluated == start_group;
+    wire [15:0] upper_mask   = in_start_group ? (16'hFFFF << start_bit) : 16'hFFFF;
+    wire [15:0] start_mask   = start_active ? upper_mask : 16'hFFFF;
     wire [15:0] group_bits   = ((unsent_group & flag_read_data[15:0] & {16{data_open}}) | flag_read_data[31:16]) &
                                start_mask & {16{scan_valid}};
+    wire [15:0] upper_bits   = group_bits & upper_mask;
     wire        group_hit    = |group_bits;
 
     reg  [3:0] group_first;
+    reg  [3:0] lowest_any;
+    reg  [3:0] lowest_upper;
     integer    bit_index;
     always @(*) begin
-        group_first = 4'd0;
-        for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1)
+        lowest_any   = 4'd0;
+        lowest_upper = 4'd0;
+        for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1) begin
             if (group_bits[bit_index])
-                group_first = bit_index[3:0];
+                lowest_any = bit_index[3:0];
+            if (upper_bits[bit_index])
+                lowest_upper = bit_index[3:0];
+        end
+        group_first = (|upper_bits) ? lowest_upper : lowest_any;
     end
 
     localparam [GROUP_ADDRESS-1:0] LAST_GROUP = GROUPS[GROUP_ADDRESS-1:0] - 1'b1;
@@ -460,9 +475,7 @@ module transport_engine #(
                     scan_evaluated <= scan_next;
                     scan_select    <= scan_select_next;
                 end
-                // The start point is kept while data candidates are masked,
-                // or the lowest busy context of the group wins every pick.
-                if (scan_valid && !group_hit && scan_evaluated == start_group && data_open)
+                if (scan_valid && !group_hit && scan_evaluated == start_group)
                     start_active <= 1'b0;
             end
         end
