@@ -5697,10 +5697,200 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario port_round_robin
+    // port_round_robin
     // ------------------------------------------------------------------------
+    // Ports 1 to 3 are down, so key A (context 0) and key B (context 1) share
+    // port 0. A keeps twelve 4 KB requests queued while B posts one of 64
+    // bytes, which must not wait for A's queue to run dry.
+    //
+    // Bound on B's wait: a data pick needs a free DMA slot (packet pipeline
+    // 5.2, 5.5), so when B's CONNECT_ACK arrives at most two of A's jobs are
+    // committed, the one on the wire and one in the other slot. The next pick
+    // goes to B, so at most one request of A starts between the CONNECT_ACK
+    // and B's DATA, and B waits at most two 4 KB requests of wire (2 x 35.0 us,
+    // packet pipeline 5.10) plus 2 us for the receive path, the pick and the
+    // fetch of 64 bytes.
+    localparam real ROUND_ROBIN_WAIT_US = 72.0;
+    localparam      ROUND_ROBIN_QUEUED  = 12;
+
     task run_port_round_robin;
-        fail("scenario not written");
+        integer    port;
+        integer    tag;
+        integer    tag_b;
+        integer    posts_a;
+        integer    outstanding_a;
+        integer    frame;
+        integer    started_a;
+        integer    context_a;
+        integer    context_b;
+        reg        posted_b;
+        reg [31:0] key_a;
+        reg [31:0] key_b;
+        realtime   first_post;
+        realtime   acked_b;
+        realtime   sent_b;
+        begin
+            power_up;
+            configure(10, 150, 2);
+            add_targets(2);
+            key_a = target_keys[0];
+            key_b = target_keys[1];
+            load_host_memory(16384);
+            for (port = 1; port < 4; port = port + 1)
+                phy.set_link_mode(port, 3);
+            wait_live_ports(4'b0001, 100);
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 1000.0;
+
+            // A kept at twelve outstanding, B posted 60 us in
+            wire_frames   = 0;
+            wire_watching = 1'b1;
+            posts_a       = 0;
+            posted_b      = 1'b0;
+            tag_b         = 0;
+            fork
+                watch_wire;
+                begin
+                    first_post = $realtime;
+                    while (!(posted_b && phy.request_state[tag_b] != 2'd1) && $realtime - first_post < 310000.0) begin
+                        if (!posted_b && $realtime - first_post >= 60000.0) begin
+                            post_to(1, 64, PAYLOAD_BASE + 12288, tag_b);
+                            doorbell;
+                            posted_b = 1'b1;
+                        end
+                        outstanding_a = phy.requests_outstanding;
+                        if (posted_b && phy.request_state[tag_b] == 2'd1)
+                            outstanding_a = outstanding_a - 1;
+                        if (outstanding_a < ROUND_ROBIN_QUEUED) begin
+                            post_to(0, 4096, PAYLOAD_BASE + (posts_a % 3) * 4096, tag);
+                            doorbell;
+                            posts_a = posts_a + 1;
+                        end else
+                            #500;
+                    end
+                    drain(1000);
+                    wire_watching = 1'b0;
+                end
+            join
+
+            // B's CONNECT_ACK at the port and B's first DATA on the wire
+            acked_b   = -1.0;
+            sent_b    = -1.0;
+            context_a = -1;
+            context_b = -1;
+            for (frame = 0; frame < wire_frames; frame = frame + 1) begin
+                if (!wire_outbound[frame] && wire_type[frame] == 8'h81 && wire_key[frame] == key_b && acked_b < 0.0)
+                    acked_b = wire_end[frame];
+                if (wire_outbound[frame] && wire_type[frame] == 8'h02 && wire_key[frame] == key_b &&
+                    (sent_b < 0.0 || wire_start[frame] < sent_b)) begin
+                    sent_b    = wire_start[frame];
+                    context_b = wire_context[frame];
+                end
+                if (wire_outbound[frame] && wire_key[frame] == key_a)
+                    context_a = wire_context[frame];
+            end
+            started_a = 0;
+            for (frame = 0; frame < wire_frames; frame = frame + 1)
+                if (wire_outbound[frame] && wire_type[frame] == 8'h02 && wire_key[frame] == key_a &&
+                    wire_flags[frame][0] && wire_start[frame] > acked_b && wire_start[frame] < sent_b)
+                    started_a = started_a + 1;
+
+            $display("round robin: %0d requests of key A on context %0d, one of key B on context %0d", posts_a,
+                     context_a, context_b);
+            if (acked_b < 0.0 || sent_b < 0.0)
+                fail("no CONNECT_ACK or no DATA of key B on the wire");
+            else begin
+                $display("round robin: B's first DATA %0.2f us after its CONNECT_ACK reached port 0, %0d requests of A started between (bound %0.1f us and one request)",
+                         (sent_b - acked_b) / 1000.0, started_a, ROUND_ROBIN_WAIT_US);
+                if (sent_b - acked_b > ROUND_ROBIN_WAIT_US * 1000.0 || started_a > 1) begin
+                    $display("TEST FAILED: port 0 served context %0d to the end of its queue: context %0d's first DATA came %0.2f us after its CONNECT_ACK, behind %0d requests of context %0d, not in round robin at %t",
+                             context_a, context_b, (sent_b - acked_b) / 1000.0, started_a, context_a, $realtime);
+                    failures = failures + 1;
+                end
+            end
+            check_idle(0);
+        end
+    endtask
+
+    // Every frame of the four ports, as the PHY model sees it. A frame to the
+    // target is logged when it ends, one to the FPGA when it begins, and the
+    // model keeps its bytes until the next frame of the port, at least an
+    // interframe gap of 96 ns later, so the wire is looked at every 40 ns.
+    localparam WIRE_FRAMES = 4096;
+    localparam WIRE_BYTES  = 2048;
+
+    reg        wire_watching;
+    integer    wire_frames;
+    integer    wire_seen_in  [0:3];
+    integer    wire_seen_out [0:3];
+    reg        wire_outbound [0:WIRE_FRAMES-1];
+    reg [1:0]  wire_port     [0:WIRE_FRAMES-1];
+    reg [7:0]  wire_type     [0:WIRE_FRAMES-1];
+    reg [7:0]  wire_flags    [0:WIRE_FRAMES-1];
+    reg [8:0]  wire_context  [0:WIRE_FRAMES-1];
+    reg [31:0] wire_key      [0:WIRE_FRAMES-1];
+    realtime   wire_start    [0:WIRE_FRAMES-1];
+    realtime   wire_end      [0:WIRE_FRAMES-1];
+
+    initial begin
+        wire_watching = 1'b0;
+        wire_frames   = 0;
+    end
+
+    task log_frame(input outbound, input integer port, input [7:0] frame_type, input [7:0] flags,
+                   input [8:0] context_number, input [31:0] key, input realtime start, input realtime stop);
+        begin
+            if (wire_frames < WIRE_FRAMES) begin
+                wire_outbound[wire_frames] = outbound;
+                wire_port[wire_frames]     = port[1:0];
+                wire_type[wire_frames]     = frame_type;
+                wire_flags[wire_frames]    = flags;
+                wire_context[wire_frames]  = context_number;
+                wire_key[wire_frames]      = key;
+                wire_start[wire_frames]    = start;
+                wire_end[wire_frames]      = stop;
+            end else if (wire_frames == WIRE_FRAMES)
+                fail("more frames on the wire than the log holds");
+            wire_frames = wire_frames + 1;
+        end
+    endtask
+
+    task watch_wire;
+        integer port;
+        integer base;
+        begin
+            for (port = 0; port < 4; port = port + 1) begin
+                wire_seen_in[port]  = phy.frames_in[port];
+                wire_seen_out[port] = phy.frames_out[port];
+            end
+            while (wire_watching) begin
+                #40;
+                for (port = 0; port < 4; port = port + 1) begin
+                    if (phy.frames_in[port] != wire_seen_in[port]) begin
+                        if (phy.frames_in[port] != wire_seen_in[port] + 1)
+                            fail("frames to the target missed by the wire log");
+                        wire_seen_in[port] = phy.frames_in[port];
+                        base = port * WIRE_BYTES + 8;
+                        log_frame(1'b1, port, phy.tx_bytes[base + 14], phy.tx_bytes[base + 15],
+                                  {phy.tx_bytes[base + 16][0], phy.tx_bytes[base + 17]},
+                                  {phy.tx_bytes[base + 22], phy.tx_bytes[base + 23], phy.tx_bytes[base + 24],
+                                   phy.tx_bytes[base + 25]},
+                                  phy.tx_start[port], phy.tx_start[port] + 8.0 * phy.tx_count[port]);
+                    end
+                    if (phy.frames_out[port] != wire_seen_out[port]) begin
+                        if (phy.frames_out[port] != wire_seen_out[port] + 1)
+                            fail("frames to the FPGA missed by the wire log");
+                        wire_seen_out[port] = phy.frames_out[port];
+                        base = port * WIRE_BYTES + 8;
+                        log_frame(1'b0, port, phy.rx_wire[base + 14], phy.rx_wire[base + 15],
+                                  {phy.rx_wire[base + 16][0], phy.rx_wire[base + 17]},
+                                  {phy.rx_wire[base + 22], phy.rx_wire[base + 23], phy.rx_wire[base + 24],
+                                   phy.rx_wire[base + 25]},
+                                  phy.rx_frame_start[port], phy.rx_frame_start[port] + 8.0 * phy.rx_length[port]);
+                    end
+                end
+            end
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -5718,10 +5908,122 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario idle_time_start
+    // idle_time_start
     // ------------------------------------------------------------------------
+    // Twelve keys take one request of three DATA frames each, 3 to 40 us
+    // apart, and every HALT is timed from the ACK that emptied its context's
+    // queue, the last ACK of its key before the HALT.
+    //
+    // Bounds: the queue empties only once that ACK has reached the port, and
+    // no release comes before the queue has been empty for the idle time
+    // (binding specification 4.6). The release follows within the idle time
+    // plus about 6 us, one scan round of N cycles (binding core 7.1), and 2 us
+    // more cover the receive path of the ACK and the path of the HALT to the
+    // pins. A HALT queued behind other jobs of its port follows the frame
+    // ahead of it within 1 us.
+    localparam IDLE_START_US   = 50;
+    localparam IDLE_START_KEYS = 12;
+
     task run_idle_time_start;
-        fail("scenario not written");
+        integer    port;
+        integer    count;
+        integer    gap;
+        integer    tag;
+        integer    frame;
+        integer    other;
+        integer    halts;
+        integer    early;
+        reg [31:0] free;
+        realtime   started;
+        realtime   emptied;
+        realtime   previous_end;
+        realtime   latest;
+        realtime   earliest_margin;
+        begin
+            power_up;
+            configure(IDLE_START_US, 100, 3);
+            add_targets(IDLE_START_KEYS);
+            load_host_memory(32768);
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 1000.0;
+
+            // one request per key, then every context back in the pool
+            wire_frames   = 0;
+            wire_watching = 1'b1;
+            fork
+                watch_wire;
+                begin
+                    for (count = 0; count < IDLE_START_KEYS; count = count + 1) begin
+                        post_to(count, 2100, PAYLOAD_BASE + count * 2112, tag);
+                        doorbell;
+                        random(38, gap);
+                        sleep_us(3 + gap);
+                    end
+                    drain(1000);
+                    started = $realtime;
+                    free    = 32'd0;
+                    while (free[9:0] != contexts && $realtime - started < (IDLE_START_US + 100) * 1000.0) begin
+                        sleep_us(2);
+                        read_register(FREE_CONTEXTS, free);
+                    end
+                    wire_watching = 1'b0;
+                end
+            join
+
+            // every HALT against the ACK that emptied its queue
+            halts           = 0;
+            early           = 0;
+            earliest_margin = 1.0e9;
+            for (frame = 0; frame < wire_frames; frame = frame + 1)
+                if (wire_outbound[frame] && wire_type[frame] == 8'h03) begin
+                    halts        = halts + 1;
+                    emptied      = -1.0;
+                    previous_end = -1.0;
+                    for (other = 0; other < wire_frames; other = other + 1) begin
+                        if (!wire_outbound[other] && wire_type[other] == 8'h82 && wire_key[other] == wire_key[frame] &&
+                            wire_end[other] < wire_start[frame] && wire_end[other] > emptied)
+                            emptied = wire_end[other];
+                        if (wire_outbound[other] && other != frame && wire_port[other] == wire_port[frame] &&
+                            wire_start[other] < wire_start[frame] && wire_end[other] > previous_end)
+                            previous_end = wire_end[other];
+                    end
+                    latest = emptied + (IDLE_START_US + 8) * 1000.0;
+                    if (previous_end + 1000.0 > latest)
+                        latest = previous_end + 1000.0;
+                    if (emptied < 0.0) begin
+                        $display("TEST FAILED: HALT of key %h on port %0d at %t follows no ACK", wire_key[frame],
+                                 wire_port[frame], wire_start[frame]);
+                        failures = failures + 1;
+                    end else begin
+                        $display("idle time: HALT of context %0d on port %0d began %0.2f us after the ACK that emptied its queue and %0.2f us after the frame ahead of it",
+                                 wire_context[frame], wire_port[frame], (wire_start[frame] - emptied) / 1000.0,
+                                 (wire_start[frame] - previous_end) / 1000.0);
+                        if (wire_start[frame] - emptied - IDLE_START_US * 1000.0 < earliest_margin)
+                            earliest_margin = wire_start[frame] - emptied - IDLE_START_US * 1000.0;
+                        if (wire_start[frame] - emptied < IDLE_START_US * 1000.0)
+                            early = early + 1;
+                        if (wire_start[frame] > latest) begin
+                            $display("TEST FAILED: HALT of context %0d began %0.2f us after its queue emptied, later than the idle time of %0d us plus 8 us, at %t",
+                                     wire_context[frame], (wire_start[frame] - emptied) / 1000.0, IDLE_START_US,
+                                     wire_start[frame]);
+                            failures = failures + 1;
+                        end
+                    end
+                end
+
+            $display("idle time: %0d HALT frames, %0d before the idle time, least margin %0.2f us", halts, early,
+                     earliest_margin / 1000.0);
+            if (early > 0) begin
+                $display("TEST FAILED: %0d of %0d contexts were released before their queue had been empty for the idle time of %0d us, the earliest HALT %0.2f us early",
+                         early, halts, IDLE_START_US, -earliest_margin / 1000.0);
+                failures = failures + 1;
+            end
+            if (halts != IDLE_START_KEYS)
+                fail("not one HALT frame per key");
+            if (free[9:0] != contexts)
+                fail("the pool did not refill after the HALTs");
+            check_idle(0);
+        end
     endtask
 
     // ------------------------------------------------------------------------
