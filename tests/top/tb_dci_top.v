@@ -5713,6 +5713,31 @@ module tb_dci_top;
     localparam real ROUND_ROBIN_WAIT_US = 72.0;
     localparam      ROUND_ROBIN_QUEUED  = 12;
 
+    // Every frame of the four ports, as the PHY model sees it. A frame to the
+    // target is logged when it ends, one to the FPGA when it begins, and the
+    // model keeps its bytes until the next frame of the port, at least an
+    // interframe gap of 96 ns later, so the wire is looked at every 40 ns.
+    localparam WIRE_FRAMES = 4096;
+    localparam WIRE_BYTES  = 2048;
+
+    reg        wire_watching;
+    integer    wire_frames;
+    integer    wire_seen_in  [0:3];
+    integer    wire_seen_out [0:3];
+    reg        wire_outbound [0:WIRE_FRAMES-1];
+    reg [1:0]  wire_port     [0:WIRE_FRAMES-1];
+    reg [7:0]  wire_type     [0:WIRE_FRAMES-1];
+    reg [7:0]  wire_flags    [0:WIRE_FRAMES-1];
+    reg [8:0]  wire_context  [0:WIRE_FRAMES-1];
+    reg [31:0] wire_key      [0:WIRE_FRAMES-1];
+    realtime   wire_start    [0:WIRE_FRAMES-1];
+    realtime   wire_end      [0:WIRE_FRAMES-1];
+
+    initial begin
+        wire_watching = 1'b0;
+        wire_frames   = 0;
+    end
+
     task run_port_round_robin;
         integer    port;
         integer    tag;
@@ -5811,31 +5836,6 @@ module tb_dci_top;
             check_idle(0);
         end
     endtask
-
-    // Every frame of the four ports, as the PHY model sees it. A frame to the
-    // target is logged when it ends, one to the FPGA when it begins, and the
-    // model keeps its bytes until the next frame of the port, at least an
-    // interframe gap of 96 ns later, so the wire is looked at every 40 ns.
-    localparam WIRE_FRAMES = 4096;
-    localparam WIRE_BYTES  = 2048;
-
-    reg        wire_watching;
-    integer    wire_frames;
-    integer    wire_seen_in  [0:3];
-    integer    wire_seen_out [0:3];
-    reg        wire_outbound [0:WIRE_FRAMES-1];
-    reg [1:0]  wire_port     [0:WIRE_FRAMES-1];
-    reg [7:0]  wire_type     [0:WIRE_FRAMES-1];
-    reg [7:0]  wire_flags    [0:WIRE_FRAMES-1];
-    reg [8:0]  wire_context  [0:WIRE_FRAMES-1];
-    reg [31:0] wire_key      [0:WIRE_FRAMES-1];
-    realtime   wire_start    [0:WIRE_FRAMES-1];
-    realtime   wire_end      [0:WIRE_FRAMES-1];
-
-    initial begin
-        wire_watching = 1'b0;
-        wire_frames   = 0;
-    end
 
     task log_frame(input outbound, input integer port, input [7:0] frame_type, input [7:0] flags,
                    input [8:0] context_number, input [31:0] key, input realtime start, input realtime stop);
