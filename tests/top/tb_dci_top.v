@@ -5704,12 +5704,12 @@ module tb_dci_top;
     // bytes, which must not wait for A's queue to run dry.
     //
     // Bound on B's wait: a data pick needs a free DMA slot (packet pipeline
-    // 5.2, 5.5), so when B's CONNECT_ACK arrives at most two of A's jobs are
-    // committed, the one on the wire and one in the other slot. The next pick
-    // goes to B, so at most one request of A starts between the CONNECT_ACK
-    // and B's DATA, and B waits at most two 4 KB requests of wire (2 x 35.0 us,
-    // packet pipeline 5.10) plus 2 us for the receive path, the pick and the
-    // fetch of 64 bytes.
+    // specification, sections 5.2 and 5.5), so when B's CONNECT_ACK arrives at
+    // most two of A's jobs are committed, the one on the wire and one in the
+    // other slot. The next pick goes to B, so at most one request of A starts
+    // between the CONNECT_ACK and B's DATA, and B waits at most two 4 KB
+    // requests of wire (2 x 35.0 us, section 5.10) plus 2 us for the receive
+    // path, the pick and the fetch of 64 bytes.
     localparam real ROUND_ROBIN_WAIT_US = 72.0;
     localparam      ROUND_ROBIN_QUEUED  = 12;
 
@@ -5916,11 +5916,11 @@ module tb_dci_top;
     //
     // Bounds: the queue empties only once that ACK has reached the port, and
     // no release comes before the queue has been empty for the idle time
-    // (binding specification 4.6). The release follows within the idle time
-    // plus about 6 us, one scan round of N cycles (binding core 7.1), and 2 us
-    // more cover the receive path of the ACK and the path of the HALT to the
-    // pins. A HALT queued behind other jobs of its port follows the frame
-    // ahead of it within 1 us.
+    // (specification, section 4.6). The release follows within the idle time
+    // plus about 6 us, one scan round of N cycles (binding core specification,
+    // section 7.1), and 2 us more cover the receive path of the ACK and the
+    // path of the HALT to the pins. A HALT queued behind other jobs of its
+    // port follows the frame ahead of it within 1 us.
     localparam IDLE_START_US   = 50;
     localparam IDLE_START_KEYS = 12;
 
