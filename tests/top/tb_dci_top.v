@@ -5690,10 +5690,137 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario bridge_read_stall
+    // bridge_read_stall
     // ------------------------------------------------------------------------
+    // Long host memory reads keep the upstream direction busy while the host
+    // stream behind them fills the command path. Three streams are sent whole
+    // with nothing awaited between their commands, and every command must be
+    // answered.
+    localparam [15:0] TRACE_TRIGGER_KIND = 16'h0011;
+    localparam [31:0] STALL_SPARE        = PAYLOAD_BASE + 32'h0000_4000;
+
     task run_bridge_read_stall;
-        fail("scenario not written");
+        integer read;
+        integer write;
+        integer tag;
+        reg     answered;
+        begin
+            power_up;
+            configure(10, 30, 4);
+            add_targets(16);
+            load_host_memory(16384);
+
+            // two reads, a write and a register read
+            memory_read(PAYLOAD_BASE, 1024);
+            memory_read(PAYLOAD_BASE + 4096, 1024);
+            memory_write_pattern(STALL_SPARE, 1024);
+            expect_register_later(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+            watch_bridge("two reads, a write and a register read", 200, answered);
+            if (answered) begin
+                memory_read(STALL_SPARE, 1024);
+                watch_bridge("read of the written range", 100, answered);
+            end
+
+            // two reads and 300 register writes
+            memory_read(PAYLOAD_BASE + 8192, 1024);
+            memory_read(PAYLOAD_BASE + 12288, 1024);
+            for (write = 0; write < 300; write = write + 1)
+                write_register(TRACE_TRIGGER_KIND, write % 32);
+            expect_register_later(TRACE_TRIGGER_KIND, 32'h0000_001F, 299 % 32);
+            watch_bridge("two reads and 300 register writes", 200, answered);
+
+            // twelve reads of 256 words, a register read and 150 requests
+            for (read = 0; read < 12; read = read + 1)
+                memory_read(PAYLOAD_BASE + read * 1024, 256);
+            expect_register_later(CREDITS, 32'h0000_0FFF, 32'd2048);
+            for (tag = 0; tag < 150; tag = tag + 1)
+                post_random(0, target_count, 64, 256);
+            doorbell;
+            watch_bridge("twelve reads and 150 requests", 200, answered);
+
+            drain(1000);
+            check_idle(0);
+        end
+    endtask
+
+    // The host interface handles one command at a time and takes or sends
+    // one word a core cycle, so each case above needs 53 to 77 us at 50 MHz
+    // (2,052 to 3,086 words up), and its limit leaves room for bus turns and
+    // memory latency. A working bridge with a command unanswered is never
+    // quiet for longer than one memory read latency, well under 1 us, so a
+    // bus quiet for 20 us has stopped.
+    task automatic watch_bridge(input [8*40-1:0] name, input integer limit_us, output reg answered);
+        realtime started;
+        realtime moved;
+        integer  down;
+        integer  up;
+        integer  words;
+        reg      quiet;
+        begin
+            started  = $realtime;
+            moved    = started;
+            down     = bridge.words_down;
+            up       = bridge.words_up;
+            words    = memory_words_received;
+            answered = 1'b0;
+            quiet    = 1'b0;
+            while (!answered && !quiet && $realtime - started < limit_us * 1000.0) begin
+                #100;
+                answered = memory_reads_received >= memory_reads_sent && reads_received >= reads_sent &&
+                           bridge.downstream_count(0) == 0;
+                if (bridge.words_down != down || bridge.words_up != up) begin
+                    down  = bridge.words_down;
+                    up    = bridge.words_up;
+                    moved = $realtime;
+                end else if ($realtime - moved >= 20000.0)
+                    quiet = 1'b1;
+            end
+
+            if (answered) begin
+                $display("%0s: answered in %0.1f us", name, ($realtime - started) / 1000.0);
+                if (later_count > 0)
+                    check_later(name);
+            end else if (!quiet) begin
+                $display("TEST FAILED: %0s not answered within %0d us, %0d host words waiting in the chip at %t", name,
+                         limit_us, bridge.downstream_count(0), $realtime);
+                failures = failures + 1;
+                restart_after_stall;
+            end else begin
+                $display("TEST FAILED: bridge stopped in %0s: no word moved for %0.1f us with %0d host words waiting in the chip (usb_rxf_n %b, usb_output_enable_n %b, usb_read_n %b, usb_write_n %b), %0d memory words received, %0d memory reads and %0d register reads unanswered at %t",
+                         name, ($realtime - moved) / 1000.0, bridge.downstream_count(0), usb_rxf_n,
+                         usb_output_enable_n, usb_read_n, usb_write_n, memory_words_received - words,
+                         memory_reads_sent - memory_reads_received, reads_sent - reads_received, $realtime);
+                failures = failures + 1;
+                restart_after_stall;
+            end
+        end
+    endtask
+
+    // Only the reset pin clears a stopped bridge. The commands and requests
+    // in flight are lost with the core reset, and the next case starts on a
+    // new session.
+    task automatic restart_after_stall;
+        integer    falls;
+        reg [31:0] value;
+        begin
+            falls = usb_reset_falls;
+            usb_reset_allowed = 1'b1;
+            reset_n = 1'b0;
+            #200;
+            phy.void_session;
+            #800;
+            reset_n = 1'b1;
+            wait_chip_reset(falls, 2);
+            usb_reset_allowed = 1'b0;
+
+            // The first answer of the new session drops the cut group.
+            reads_received = reads_sent;
+            later_count    = 0;
+            read_register(ID, value);
+            memory_reads_received = memory_reads_sent;
+            configure(configured_idle, configured_retransmit, configured_retry_limit);
+            wait_ready;
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -5753,10 +5880,98 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario rearm_trace_read
+    // rearm_trace_read
     // ------------------------------------------------------------------------
+    // A capture is armed again while its records are unread, and a trace read
+    // of 256 records is the very next host word. The read must return only
+    // records of the new capture, none of kind 0, and a group count equal to
+    // the records that it carries.
     task run_rearm_trace_read;
-        fail("scenario not written");
+        reg [31:0] status;
+        reg [31:0] written;
+        reg [31:0] lost;
+        reg [31:0] value;
+        integer    snapshot;
+        integer    first;
+        integer    returned;
+        integer    record;
+        integer    empty;
+        integer    file;
+        begin
+            power_up;
+
+            // An idle engine's capture holds TRIGGER, SNAP_BEGIN, the free
+            // FIFO and the generations at seven contexts a record, and SNAP_END.
+            snapshot = 3 + 2 * ((contexts + 6) / 7);
+
+            // first capture, left unread
+            arm_trace;
+            wait_snapshot_end(status);
+            $display("first capture: %0d records unread, %0d expected", status[12:0], snapshot);
+            if (status[12:0] != snapshot)
+                fail("first capture does not hold the snapshot of an idle engine");
+
+            // armed again, trace read right behind the arm
+            first = trace_count;
+            arm_trace;
+            read_trace_group(256, returned);
+            read_register(ID, value);
+            empty = 0;
+            for (record = first; record < first + returned; record = record + 1)
+                if (trace_records[record][107:103] == 5'h00)
+                    empty = empty + 1;
+            $display("trace read behind the arm: %0d records, %0d of kind 0, first of kind %h", returned, empty,
+                     trace_records[first][107:103]);
+            if (empty != 0)
+                $display("TEST FAILED: trace read behind a re-arm returned %0d records of kind 0 in a group of %0d at %t",
+                         empty, returned, $realtime);
+            if (empty != 0)
+                failures = failures + 1;
+            if (returned > 0 && trace_records[first][107:103] != 5'h1F)
+                fail("trace read behind a re-arm does not start at the TRIGGER of the new capture");
+            if (returned > snapshot)
+                fail("trace read behind a re-arm returned more records than the new capture holds");
+
+            // the rest of the new capture
+            wait_snapshot_end(status);
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            sleep_us(2);
+            read_register(TRACE_WRITTEN, written);
+            read_register(TRACE_LOST, lost);
+            trace_read_rest(first + returned);
+            $display("second capture: %0d records written, %0d lost, %0d read", written, lost, trace_count - first);
+            if (written != snapshot || lost != 0)
+                fail("second capture does not hold the snapshot of an idle engine");
+            if (trace_count - first != written)
+                fail("records read since the re-arm differ from TRACE_WRITTEN");
+            empty = 0;
+            for (record = first + returned; record < trace_count; record = record + 1)
+                if (trace_records[record][107:103] == 5'h00)
+                    empty = empty + 1;
+            if (empty != 0)
+                fail("records of kind 0 after the first trace read of the second capture");
+
+            file = $fopen(trace_file, "w");
+            $fdisplay(file, "# configuration 0x%h", configuration);
+            for (record = first; record < trace_count; record = record + 1)
+                $fdisplay(file, "%h", trace_records[record]);
+            $fclose(file);
+        end
+    endtask
+
+    task automatic wait_snapshot_end(output [31:0] status);
+        integer tries;
+        begin
+            tries  = 0;
+            status = 32'd0;
+            while ((!status[16] || status[18]) && tries < 100) begin
+                sleep_us(1);
+                read_register(TRACE_STATUS, status);
+                tries = tries + 1;
+            end
+            if (!status[16] || status[18])
+                fail("capture not triggered or snapshot not ended after 100 us");
+        end
     endtask
 
     // ------------------------------------------------------------------------
