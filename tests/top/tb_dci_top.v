@@ -5744,11 +5744,13 @@ module tb_dci_top;
     endtask
 
     // The host interface handles one command at a time and takes or sends
-    // one word a core cycle, so each case above needs 53 to 77 us at 50 MHz
+    // one word a core cycle, so each case above needs 62 to 76 us at 50 MHz
     // (2,052 to 3,086 words up), and its limit leaves room for bus turns and
-    // memory latency. A working bridge with a command unanswered is never
-    // quiet for longer than one memory read latency, well under 1 us, so a
-    // bus quiet for 20 us has stopped.
+    // memory latency. The bus can rest while the engine works through the
+    // command path, at most 520 words (crossing and skid) at two core cycles
+    // a word for short commands, which the framer collects and then hands on.
+    // That is 20.8 us, so a bus quiet for 50 us with a command unanswered has
+    // stopped.
     task automatic watch_bridge(input [8*40-1:0] name, input integer limit_us, output reg answered);
         realtime started;
         realtime moved;
@@ -5772,7 +5774,7 @@ module tb_dci_top;
                     down  = bridge.words_down;
                     up    = bridge.words_up;
                     moved = $realtime;
-                end else if ($realtime - moved >= 20000.0)
+                end else if ($realtime - moved >= 50000.0)
                     quiet = 1'b1;
             end
 
