@@ -5922,8 +5922,11 @@ module tb_dci_top;
             for (record = first; record < first + returned; record = record + 1)
                 if (trace_records[record][107:103] == 5'h00)
                     empty = empty + 1;
-            $display("trace read behind the arm: %0d records, %0d of kind 0, first of kind %h", returned, empty,
-                     trace_records[first][107:103]);
+            if (returned > 0)
+                $display("trace read behind the arm: %0d records, %0d of kind 0, first of kind %h", returned, empty,
+                         trace_records[first][107:103]);
+            else
+                $display("trace read behind the arm: no record");
             if (empty != 0)
                 $display("TEST FAILED: trace read behind a re-arm returned %0d records of kind 0 in a group of %0d at %t",
                          empty, returned, $realtime);
