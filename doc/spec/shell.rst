@@ -418,7 +418,9 @@ IDDRX1F     the pad sampled at rising edge k and at the falling edge after it
 
 Between frames (RX_DV and RX_ER low) the PHY sends its status on RXD: bit 0
 link, bits [2:1] speed (10 for 1000 Mb/s) and bit 3 full duplex. A status
-value is taken once the same nibble has been seen four times in a row.
+value is taken on the fifth status byte in a row with the same nibble,
+because a value held for fewer bytes would not always pass the two equal
+samples of the core synchronizer (2.2).
 ``inband_link_up`` is high for link up at 1000 Mb/s full duplex and is low
 while the receive domain is in reset. A status change reaches
 ``inband_link_up`` about 160 ns after the PHY shows it, and a PHY that loses
@@ -552,9 +554,10 @@ the 400 ns minimum of clause 22 when the core oscillator runs fast. A clause 22
 frame has 32 preamble bits, start, opcode, PHY and register address,
 turnaround and 16 data bits, 64 bits or 28.16 µs in all. Output bits change
 with the falling edge of MDC, and input bits are taken at the rising edge,
-440 ns after the PHY launched them against its 300 ns maximum. MDC and its
-divider take no reset and run on through a core reset, so a reset never cuts
-a high or low phase below 220 ns. A core reset ends the frame in progress.
+440 ns after the PHY launched them against its 300 ns maximum. MDC has no
+asynchronous clear. A core reset lets a high phase run its full 220 ns and
+then holds MDC low, and MDC first rises 11 cycles after the reset ends, so
+no phase is shorter than 220 ns. A core reset ends the frame in progress.
 
 Each side serves its two PHYs in turn with one read per turn. In a port's turn
 the PHY's interrupt status register is read if the interrupt pin is active
