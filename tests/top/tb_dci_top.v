@@ -5747,8 +5747,9 @@ module tb_dci_top;
     // one word a core cycle, so each case above needs 62 to 76 us at 50 MHz
     // (2,052 to 3,086 words up), and its limit leaves room for bus turns and
     // memory latency. The bus can rest while the engine works through the
-    // command path, at most 520 words (crossing and skid) at two core cycles
-    // a word for short commands, which the framer collects and then hands on.
+    // command path, at most 520 words in the crossing and skid (top-level
+    // specification, 5.2) at two core cycles a word for short commands,
+    // which the framer collects and then hands on.
     // That is 20.8 us, so a bus quiet for 50 us with a command unanswered has
     // stopped.
     task automatic watch_bridge(input [8*40-1:0] name, input integer limit_us, output reg answered);
@@ -6260,7 +6261,7 @@ module tb_dci_top;
     // A capture is armed again while its records are unread, and a trace read
     // of 256 records is the very next host word. The read must return only
     // records of the new capture, none of kind 0, and a group count equal to
-    // the records that it carries.
+    // the records that it carries (register map, 4.5).
     task run_rearm_trace_read;
         reg [31:0] status;
         reg [31:0] written;
@@ -6276,7 +6277,8 @@ module tb_dci_top;
             power_up;
 
             // An idle engine's capture holds TRIGGER, SNAP_BEGIN, the free
-            // FIFO and the generations at seven contexts a record, and SNAP_END.
+            // FIFO and the generations at seven contexts a record, and SNAP_END
+            // (interface specification, 6.1).
             snapshot = 3 + 2 * ((contexts + 6) / 7);
 
             // first capture, left unread
