@@ -5704,10 +5704,126 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario held_port_snapshot
+    // held_port_snapshot
     // ------------------------------------------------------------------------
+    // The request mix runs at 1 M/s while a capture is armed again 2 to 20 us
+    // after each snapshot ends. Every snapshot holds the ports off the
+    // queues, and nothing is lost on the wire, so no received frame may be
+    // dropped and every request must complete with status 0.
+    // A capture cycle takes about 12 us of snapshot, at most 20 us of pause
+    // and six register reads, so 2.1 ms of traffic arms 50 or more.
+    localparam HELD_CAPTURE_US   = 2100;
+    localparam HELD_CAPTURES_MIN = 40;
+
     task run_held_port_snapshot;
-        fail("scenario not written");
+        integer    count;
+        integer    port;
+        integer    pause;
+        integer    captures;
+        integer    captures_dropping;
+        integer    dropped;
+        integer    dropped_most;
+        integer    failed_before;
+        reg [31:0] value;
+        reg [31:0] status;
+        reg [31:0] dropped_before [0:3];
+        reg [31:0] dropped_last   [0:3];
+        reg        posting;
+        realtime   started;
+        realtime   waited;
+        begin
+            power_up;
+            configure(10, 100, 2);
+            add_targets(4096);
+            load_host_memory(8192);
+            phy.failures_allowed = 1'b1;
+            failed_before = completions_by_status[2];
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(PORT_COUNTERS + 16 * port + 2, value);
+                dropped_before[port] = value;
+                dropped_last[port]   = value;
+            end
+
+            // the mix at 1 M/s over 4,096 keys, one request in 32 of 2,000 bytes
+            posting           = 1'b1;
+            captures          = 0;
+            captures_dropping = 0;
+            dropped_most      = 0;
+            fork
+                begin
+                    for (count = 0; count < HELD_CAPTURE_US + 200; count = count + 1) begin
+                        if (count % 32 == 31)
+                            post_random(0, 4096, 2000, 2000);
+                        else
+                            post_random(0, 4096, 128, 128);
+                        doorbell;
+                        #1000;
+                    end
+                    posting = 1'b0;
+                end
+                begin
+                    sleep_us(200);
+                    started = $realtime;
+                    while (posting) begin
+                        arm_trace;
+                        captures = captures + 1;
+
+                        // snapshot over
+                        status = 32'd0;
+                        waited = $realtime;
+                        while ((!status[16] || status[18]) && $realtime - waited < 200000.0)
+                            read_register(TRACE_STATUS, status);
+                        if (!status[16] || status[18])
+                            fail("a snapshot did not end within 200 us");
+
+                        // answers dropped since the previous snapshot ended
+                        dropped = 0;
+                        for (port = 0; port < 4; port = port + 1) begin
+                            read_register(PORT_COUNTERS + 16 * port + 2, value);
+                            dropped = dropped + (value - dropped_last[port]);
+                            dropped_last[port] = value;
+                        end
+                        if (dropped > 0) begin
+                            captures_dropping = captures_dropping + 1;
+                            if (captures_dropping <= 8)
+                                $display("capture %0d: FRAMES_DROPPED rose by %0d around its snapshot at %t",
+                                         captures, dropped, $realtime);
+                        end
+                        if (dropped > dropped_most)
+                            dropped_most = dropped;
+
+                        random(19, pause);
+                        sleep_us(2 + pause);
+                    end
+                    $display("%0d captures in %0.1f us, %0d with received frames dropped, at most %0d at once",
+                             captures, ($realtime - started) / 1000.0, captures_dropping, dropped_most);
+                end
+            join
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            drain(2000);
+
+            // every answer taken and every request delivered
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(PORT_COUNTERS + 16 * port + 2, value);
+                dropped = value - dropped_before[port];
+                read_register(PORT_COUNTERS + 16 * port + 3, value);
+                $display("port %0d: %0d received frames dropped, %0d frames resent, %0d answers sent by the targets",
+                         port, dropped, value, phy.frames_out[port]);
+                if (dropped != 0) begin
+                    $display("TEST FAILED: port %0d dropped %0d answers that matched their binding while captures held the ports (FRAMES_DROPPED) at %t",
+                             port, dropped, $realtime);
+                    failures = failures + 1;
+                end
+            end
+            if (completions_by_status[2] != failed_before) begin
+                $display("TEST FAILED: %0d requests completed with status 2 although no frame was lost on the wire at %t",
+                         completions_by_status[2] - failed_before, $realtime);
+                failures = failures + 1;
+            end
+            if (captures < HELD_CAPTURES_MIN)
+                fail("too few captures armed during the traffic");
+            check_idle(0);
+        end
     endtask
 
     // ------------------------------------------------------------------------
