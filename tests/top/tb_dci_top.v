@@ -5827,10 +5827,164 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario held_port_migration
+    // held_port_migration
     // ------------------------------------------------------------------------
+    // Ports 1 to 3 are down, so every context binds on port 0 in post order
+    // and stays bound under a long idle time. Context 13 then takes the whole
+    // store behind a CONNECT that port 0's target never answers. Port 1
+    // returns and port 0 falls, and the walk reaches context 13 fourteenth,
+    // so its MOVE of 2,048 requests holds the queue unit while port 1
+    // receives the CONNECT_ACKs of the contexts moved before it. The retry
+    // limit of 0 makes a lost CONNECT_ACK fail the whole queue one
+    // retransmit time later.
+    localparam HELD_MIGRATION_IDLE_US = 20000;
+    localparam HELD_RETRANSMIT_US     = 1000;
+    localparam HELD_CONTEXT           = 13;
+
     task run_held_port_migration;
-        fail("scenario not written");
+        integer     port;
+        integer     count;
+        integer     tag;
+        integer     offset;
+        integer     record;
+        integer     walked;
+        integer     position;
+        integer     queued;
+        integer     misbound;
+        integer     dropped;
+        integer     failed_before;
+        integer     completed_before;
+        reg [31:0]  value;
+        reg [31:0]  credits;
+        reg [31:0]  free;
+        reg [31:0]  read_cycle;
+        reg [31:0]  dropped_before [0:3];
+        reg [31:0]  resent_before;
+        reg [107:0] record_value;
+        realtime    started;
+        realtime    loss_time;
+        begin
+            power_up;
+            configure(HELD_MIGRATION_IDLE_US, HELD_RETRANSMIT_US, 255);
+            add_targets(contexts);
+            load_host_memory(8192);
+            for (port = 1; port < 4; port = port + 1)
+                phy.set_link_mode(port, 3);
+            wait_live_ports(4'b0001, 100);
+            phy.failures_allowed = 1'b1;
+            phy.drop_connects[phy.find_target(target_keys[HELD_CONTEXT])] = 1'b1;
+            phy.ack_delay[1] = 1000.0;
+
+            // one request per key, so key k binds context k
+            completed_before = completions;
+            for (count = 0; count < contexts; count = count + 1) begin
+                random(512, offset);
+                post_to(count, 16, PAYLOAD_BASE + offset * 16, tag);
+                if (count % 8 == 7 || count == contexts - 1)
+                    doorbell;
+            end
+            started = $realtime;
+            while (completions - completed_before < contexts - 1 && $realtime - started < 2000000.0)
+                sleep_us(10);
+            read_register(FREE_CONTEXTS, free);
+            misbound = 0;
+            for (count = 0; count < contexts; count = count + 1)
+                if (count != HELD_CONTEXT && phy.binding_context[phy.find_target(target_keys[count])] != count)
+                    misbound = misbound + 1;
+            $display("%0d keys bound on port 0 in %0.1f us, %0d contexts free, %0d keys on another context than their own",
+                     completions - completed_before, ($realtime - started) / 1000.0, free[9:0], misbound);
+            if (completions - completed_before != contexts - 1 || free[9:0] != 10'd0 || misbound != 0)
+                fail("the keys did not bind every context in post order");
+
+            // the rest of the store behind the unanswered CONNECT
+            for (count = 1; count < 2048; count = count + 1) begin
+                random(512, offset);
+                post_to(HELD_CONTEXT, 16, PAYLOAD_BASE + offset * 16, tag);
+                if (count % 8 == 7 || count == 2047)
+                    doorbell;
+            end
+            started = $realtime;
+            credits = 32'd1;
+            while (credits[11:0] != 12'd0 && $realtime - started < 1000000.0) begin
+                sleep_us(10);
+                read_register(CREDITS, credits);
+            end
+            sleep_us(20);
+
+            // port 1 back and a capture, then port 0 falls
+            phy.set_link_mode(1, 0);
+            wait_live_ports(4'b0011, 60);
+            arm_trace;
+            sleep_us(20);
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(PORT_COUNTERS + 16 * port + 2, value);
+                dropped_before[port] = value;
+            end
+            read_register(PORT_COUNTERS + 16 + 3, resent_before);
+            loss_total       = 0;
+            fill_completions = completions;
+            fill_data_frames = 0;
+            for (port = 0; port < 4; port = port + 1)
+                fill_data_frames = fill_data_frames + phy.data_frames_in[port];
+            failed_before = completions_by_status[2];
+            check_full(read_cycle);
+            loss_time = $realtime;
+            add_loss(0, 3);
+
+            // Set after the loss, so that a resend of the unanswered CONNECT
+            // on port 0 cannot count against it.
+            write_register(RETRY_LIMIT, 0);
+            sleep_us(150);
+            read_trace("held_port_migration.txt", 0);
+            report_trace_losses;
+            account_losses(read_cycle, -1, 0);
+
+            // order of the walk and the queue it met
+            walked   = 0;
+            position = 0;
+            queued   = 0;
+            for (record = 0; record < trace_count && record < 16384; record = record + 1) begin
+                record_value = trace_records[record_order[record]];
+                if (record_value[107:103] == 5'h14 && record_value[70:62] == HELD_CONTEXT)
+                    queued = record_value[61:50];
+                if (record_value[107:103] == 5'h07) begin
+                    walked = walked + 1;
+                    if (record_value[70:62] == HELD_CONTEXT)
+                        position = walked;
+                end
+            end
+            $display("walk: %0d contexts migrated, context %0d with %0d requests as number %0d", walked,
+                     HELD_CONTEXT, queued, position);
+            if (queued != 2048)
+                fail("the snapshot does not show the whole store on one context");
+
+            // every request delivered on port 1, every answer taken
+            drain(4000);
+            $display("%0d requests completed, the last %0.1f us after the loss", completions - fill_completions,
+                     (last_completion_time - loss_time) / 1000.0);
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(PORT_COUNTERS + 16 * port + 2, value);
+                dropped = value - dropped_before[port];
+                if (dropped != 0) begin
+                    $display("TEST FAILED: port %0d dropped %0d answers that matched their binding during the migration walk (FRAMES_DROPPED) at %t",
+                             port, dropped, $realtime);
+                    failures = failures + 1;
+                end
+            end
+            read_register(PORT_COUNTERS + 16 + 3, value);
+            $display("port 1: %0d frames resent, %0d answers sent by the targets", value - resent_before,
+                     phy.frames_out[1]);
+            if (value != resent_before)
+                fail("port 1 resent frames although every frame was answered 1 us after it ended");
+            if (completions_by_status[2] != failed_before) begin
+                $display("TEST FAILED: %0d requests completed with status 2 although the targets answered every frame at %t",
+                         completions_by_status[2] - failed_before, $realtime);
+                failures = failures + 1;
+            end
+
+            configure(10, 100, 3);
+            check_idle(0);
+        end
     endtask
 
     // ------------------------------------------------------------------------
