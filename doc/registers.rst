@@ -60,9 +60,17 @@ follows the context count parameter. The image holds 280 contexts, and the
 legal 256-context build reads 0x08000100. Testbenches take the count from
 this register, and ``FREE_CONTEXTS`` reads the same value after reset.
 
-A new idle time, retransmit time or retry limit applies to the next timer
-started or the next resend counted after the write. A new MAC address
-applies to the next frame started.
+A new idle time applies at once to every bound context, idle or not,
+because the idle scan compares the idle age of each context with the
+register at every visit (specification, section 4.6). A new retransmit time applies to the next
+timer started, and a new retry limit to the next resend counted, after the
+write. A new MAC address applies to the next frame started.
+
+``RETRANSMIT_TIME`` must be at least 109 us, or 118 us while host memory
+commands run, plus the time that the target takes to answer a frame (packet
+pipeline specification, section 5.8). A shorter time can send a frame that
+is only late a second time and fail its requests at the retry limit although
+no frame was lost. The reset value of 100 us lies below this bound.
 
 4.3 Engine status
 -----------------
@@ -173,7 +181,9 @@ no effect.
 A trace read (opcode 0x7) with record count R returns the oldest records not
 yet read since arming, at most R of them, and the header of the trace data
 group gives the number actually returned, which can be zero. Records can be
-read while the capture is running.
+read while the capture is running. A trace read waits until a write of
+``TRACE_CONTROL`` ahead of it in the command stream has reached the capture,
+so a read right behind an arm returns records of the new capture only.
 
 The buffer is a ring of 4,096 records, and a record that has been read frees
 its place. The capture therefore runs on for as long as the host keeps fewer
@@ -198,8 +208,8 @@ two-flop synchronizer, so they lag their source by up to three core cycles.
 =======  =====================  ====  ===========================================================================
 Address  Name                   Type  Fields
 =======  =====================  ====  ===========================================================================
-0x0180   ``CLOCK_STATUS``       RO    [0] core PLL locked, [1] memory PLL locked, [2] bridge clock good,
-                                      [7:4] receive clock good and its domain released, per port
+0x0180   ``CLOCK_STATUS``       RO    [0] core PLL locked, [1] memory PLL locked, [2] bridge clock passed by
+                                      its watchdog, [7:4] receive clock good and its domain released, per port
 0x0181   ``RESET_STATUS``       RO    [0] transmit domain in reset, [1] SDRAM domain in reset,
                                       [2] bridge crossings closed, [7:4] receive domain held in reset, per port
 0x0182   ``CLOCK_EVENTS``       W1C   [1] memory PLL lost lock, [2] bridge clock went bad,
@@ -213,6 +223,13 @@ A ``CLOCK_EVENTS`` bit is set on the fall of the matching ``CLOCK_STATUS``
 bit. When a fall and a host write of 1 to the same bit meet in one cycle,
 the set wins and the bit stays 1. The core PLL has no event bit, because a
 loss of its lock resets the core domain and the register with it.
+
+Bit 2 of ``CLOCK_STATUS`` is the verdict of the bridge clock watchdog alone,
+as are bit 2 of ``CLOCK_EVENTS`` and ``BRIDGE_WATCHDOG_TRIPS``. The reset
+plan also needs the bridge PLL locked for a good bridge clock (top-level
+specification, section 2.2), so a loss of bridge PLL lock whose output runs
+on resets the bridge but shows in none of them, only in bit 2 of
+``RESET_STATUS`` while the reset lasts.
 
 The core bit of ``DOMAIN_RESET`` resets the core domain as the reset pin does
 (top-level specification, reset plan), and the bridge chip is reset with it.
@@ -265,6 +282,6 @@ while the descriptor store is full.
 Upstream groups produced by commands (register data, memory data, trace data
 and errors) leave in command order. Completions, whether from the queues or
 from rejections, are placed between these groups and never inside one, and
-their order relative to command responses is free. A memory read is issued
-to host memory only when the upstream path has room for all of its data, so
-the memory data of one group is never interrupted.
+their order relative to command responses is free. A memory read holds
+every command behind it until its last data word has entered the upstream
+path, and its group is never split by completions.
