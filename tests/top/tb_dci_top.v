@@ -5710,10 +5710,14 @@ module tb_dci_top;
     // after each snapshot ends. Every snapshot holds the ports off the
     // queues, and nothing is lost on the wire, so no received frame may be
     // dropped and every request must complete with status 0.
+    //
     // A capture cycle takes about 12 us of snapshot, at most 20 us of pause
-    // and six register reads, so 2.1 ms of traffic arms 50 or more.
+    // and six register reads, so 2.1 ms of traffic arms 50 or more. The
+    // retransmit time covers the least of 109 us and an answer held for the
+    // longest snapshot, 63.4 us, so no frame goes out twice for lateness.
     localparam HELD_CAPTURE_US   = 2100;
     localparam HELD_CAPTURES_MIN = 40;
+    localparam HELD_RESEND_US    = 200;
 
     task run_held_port_snapshot;
         integer    count;
@@ -5733,7 +5737,7 @@ module tb_dci_top;
         realtime   waited;
         begin
             power_up;
-            configure(10, 100, 2);
+            configure(10, HELD_RESEND_US, 2);
             add_targets(4096);
             load_host_memory(8192);
             phy.failures_allowed = 1'b1;
@@ -5814,6 +5818,8 @@ module tb_dci_top;
                              port, dropped, $realtime);
                     failures = failures + 1;
                 end
+                if (value != 32'd0)
+                    fail("a port resent frames although no frame was lost and the retransmit time covers a snapshot");
             end
             if (completions_by_status[2] != failed_before) begin
                 $display("TEST FAILED: %0d requests completed with status 2 although no frame was lost on the wire at %t",
