@@ -1,6 +1,6 @@
 // simulator: verilator
 // top: tb_dci_top
-// timeout: 600
+// timeout: 300
 // arguments: +scenario=held_port_migration
 // check: env PYTHONPATH=model python3 -m dci_model.replay {out}/held_port_migration.txt
 rtl/cells/model/cell_clock_gate.v

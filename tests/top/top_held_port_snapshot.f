@@ -1,6 +1,6 @@
 // simulator: verilator
 // top: tb_dci_top
-// timeout: 600
+// timeout: 300
 // arguments: +scenario=held_port_snapshot
 rtl/cells/model/cell_clock_gate.v
 rtl/cells/model/cell_sram_dc.v
