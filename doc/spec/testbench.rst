@@ -202,7 +202,8 @@ Kind  Symptom                                       Expected LINK cause
 The target of a key follows the transport rules of the interface and rules
 T2 to T5 of the protocol models. It keeps the newest binding number, whether
 that binding is open and the expected sequence. A frame of an older binding
-is dropped and counted as stale. CONNECT opens a newer binding, HALT closes
+is dropped and counted as stale, except HALT, which is answered with
+HALT_ACK and changes nothing. CONNECT opens a newer binding, HALT closes
 the binding or makes a newer one the newest, and DATA with the expected
 sequence is accepted and answered with a cumulative ACK. Any other DATA of
 the open binding gets NAK with the expected sequence. Replies go back on the

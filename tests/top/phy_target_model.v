@@ -812,7 +812,8 @@ module phy_target_model #(
             end else if (target < 0) begin
                 $display("TEST FAILED: port %0d: frame for unknown key %h at %t", port, key, $realtime);
                 note_error;
-            end else if (binding_known[target] && binding_older(binding, newest_binding[target])) begin
+            end else if (binding_known[target] && binding_older(binding, newest_binding[target])
+                         && frame_type != HALT) begin
                 frames_stale[port] = frames_stale[port] + 1;
             end else begin
                 // one context_number and generation per binding
@@ -852,8 +853,12 @@ module phy_target_model #(
                             $display("TEST FAILED: port %0d: HALT fields wrong for key %h", port, key);
                             note_error;
                         end
+                        // A HALT of an older binding is answered and changes
+                        // nothing, because that binding is closed already.
                         if (halt_silent[target])
                             halts_ignored[port] = halts_ignored[port] + 1;
+                        else if (binding_known[target] && binding_older(binding, newest_binding[target]))
+                            queue_reply(port, HALT_ACK, context_number, generation, sequence_number, key, binding, source);
                         else begin
                             if (!binding_known[target] || binding_older(newest_binding[target], binding)) begin
                                 binding_known[target]      = 1'b1;
