@@ -145,8 +145,9 @@ module sdram_model #(
     realtime   last_data_change;
     realtime   beat_stored_time;
     realtime   last_edge_time;
-    realtime   hold_change_time;
-    realtime   clock_enable_fall_time;
+    realtime   clock_enable_change;
+    reg        clock_enable_settled;
+    reg        inputs_ignored;
     realtime   refresh_gap_start;
 
     integer    index;
@@ -220,8 +221,9 @@ module sdram_model #(
         last_data_change     = 0.0;
         beat_stored_time     = -1.0e9;
         last_edge_time       = -1.0e9;
-        hold_change_time     = -1.0;
-        clock_enable_fall_time = -1.0;
+        clock_enable_change  = 0.0;
+        clock_enable_settled = 1'b0;
+        inputs_ignored       = 1'b0;
         refresh_gap_start    = 0.0;
     end
 
@@ -235,19 +237,22 @@ module sdram_model #(
     // ========================================================================
     // Input setup and hold
     // ========================================================================
-    // Data pins are checked only at the edges that take write data. A reset
-    // of the SDRAM domain changes CKE and the command pins together, at any
-    // time, which the device takes for one edge (host memory specification,
-    // section 7.1), so that change is exempt. A hold violation is judged at
-    // the next edge, once the fall of CKE in the same time step is known.
+    // Data pins are checked only at the edges that take write data. The
+    // device registers CKE, so the edge that first sees CKE low still takes
+    // the command, bank, address and mask, and a change of those inside its
+    // window is a violation whatever CKE does. Only an edge that follows a
+    // settled low CKE ignores them, as in power-down and clock suspend.
     always @(chip_select_n or ras_n or cas_n or write_enable_n or bank or address or mask) begin
         last_input_change = $realtime;
-        if (powered_up && $realtime - last_edge_time < T_IH && $realtime > T_IH)
-            hold_change_time = $realtime;
+        if (powered_up && !inputs_ignored && $realtime - last_edge_time < T_IH && $realtime > T_IH)
+            timing_error("input hold", -1);
     end
 
-    always @(negedge clock_enable)
-        clock_enable_fall_time = $realtime;
+    always @(clock_enable) begin
+        clock_enable_change = $realtime;
+        if ($realtime - last_edge_time < T_IH)
+            clock_enable_settled = 1'b0;
+    end
 
     always @(data)
         if (!driving) begin
@@ -284,11 +289,10 @@ module sdram_model #(
         edge_count = edge_count + 1;
         if (first_edge_time < 0.0)
             first_edge_time = $realtime;
-        if ($realtime - last_input_change < T_IS && powered_up && last_input_change != clock_enable_fall_time)
+        inputs_ignored = clock_enable_settled;
+        if ($realtime - last_input_change < T_IS && powered_up && !inputs_ignored)
             timing_error("input setup", -1);
-        if (hold_change_time >= 0.0 && hold_change_time != clock_enable_fall_time)
-            timing_error("input hold", -1);
-        hold_change_time = -1.0;
+        clock_enable_settled = clock_enable === 1'b0 && $realtime - clock_enable_change >= T_IS;
         last_edge_time = $realtime;
 
         // Clock suspend and power down ignore the command of an edge whose
