@@ -5746,10 +5746,180 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario rearm_snapshot
+    // rearm_snapshot
     // ------------------------------------------------------------------------
+    // A capture is armed, cleared in its snapshot and armed again, three
+    // times with the engine idle and its PHYs held in reset and three times
+    // under traffic. Each capture armed again is checked and replayed.
     task run_rearm_snapshot;
-        fail("scenario not written");
+        integer     trial;
+        integer     first_record;
+        integer     port;
+        integer     waited;
+        reg [31:0]  value;
+        reg [255:0] file_name;
+        reg         rearm_done;
+        begin
+            power_up;
+            configure(10, 50, 2);
+            add_targets(48);
+            load_host_memory(16384);
+
+            // idle engine, every PHY held in reset by PHY_CONTROL
+            write_register(16'h0102, 32'h0000_130F);
+            waited = 0;
+            value  = 32'h0000_00FF;
+            while (value[7:0] != 8'd0 && waited < 400) begin
+                sleep_us(4);
+                waited = waited + 4;
+                read_register(STATUS, value);
+            end
+            if (value[7:0] != 8'd0)
+                fail("ports still up 400 us after their PHYs were held in reset");
+            first_record = 0;
+            for (trial = 0; trial < 3; trial = trial + 1) begin
+                file_name = {"rearm_snapshot_", 8'h31 + trial[7:0], ".txt"};
+                rearm_in_snapshot(40 + 30 * trial, file_name, first_record);
+                first_record = trace_count;
+            end
+
+            // loaded engine, replies held 20 us so contexts keep their queues
+            write_register(16'h0102, 32'h0000_1300);
+            wait_ready;
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 20000.0;
+            rearm_done = 1'b0;
+            fork
+                while (!rearm_done)
+                    traffic(32, 0, target_count, 64, 512, 192);
+                begin
+                    sleep_us(60);
+                    for (trial = 3; trial < 6; trial = trial + 1) begin
+                        file_name = {"rearm_snapshot_", 8'h31 + trial[7:0], ".txt"};
+                        rearm_in_snapshot(40 + 30 * (trial - 3), file_name, first_record);
+                        first_record = trace_count;
+                        sleep_us(20);
+                    end
+                    rearm_done = 1'b1;
+                end
+            join
+            drain(2000);
+            check_idle(0);
+        end
+    endtask
+
+    // A capture is armed, cleared after the given number of no-operation
+    // words, which lands in its snapshot, and armed again two words later.
+    // Every word of that sequence is queued at once, so nothing else enters
+    // the host stream between them. TRACE_STATUS bit 18 must fall only at the
+    // SNAP_END of the capture armed again, and that capture must begin with a
+    // whole snapshot of its own (trace record format, trace capture 3.1).
+    task automatic rearm_in_snapshot(input integer words, input [8*256-1:0] file_name, input integer first_record);
+        integer    word;
+        integer    waited;
+        reg [31:0] status;
+        begin
+            arm_trace;
+            for (word = 0; word < words; word = word + 1)
+                send(32'd0);
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            send(32'd0);
+            send(32'd0);
+            write_register(TRACE_CONTROL, TRACE_MASK | 32'd1);
+
+            // triggered, and the snapshot written
+            waited = 0;
+            status = 32'd0;
+            while ((!status[16] || status[18]) && waited < 200) begin
+                sleep_us(2);
+                waited = waited + 2;
+                read_register(TRACE_STATUS, status);
+            end
+            if (!status[16] || status[18])
+                fail("capture armed again not triggered, or its snapshot still running after 200 us");
+            read_trace(file_name, first_record);
+            check_rearmed_snapshot(words, first_record);
+        end
+    endtask
+
+    // The capture must start with TRIGGER, its first snapshot record must be
+    // SNAP_BEGIN, and the snapshot must hold exactly one SNAP_BEGIN and one
+    // SNAP_END, the free contexts, bound entries and waiting buckets that
+    // SNAP_BEGIN counts, and one generation for every context.
+    task automatic check_rearmed_snapshot(input integer words, input integer first_record);
+        integer     record;
+        integer     slot;
+        integer     begins;
+        integer     ends;
+        integer     begin_record;
+        integer     end_record;
+        integer     free_listed;
+        integer     generations;
+        integer     entries;
+        integer     waits;
+        integer     free_counted;
+        integer     bound_counted;
+        integer     waits_counted;
+        reg [4:0]   first_kind;
+        reg [4:0]   kind;
+        reg [107:0] value;
+        begin
+            begins        = 0;
+            ends          = 0;
+            begin_record  = -1;
+            end_record    = -1;
+            free_listed   = 0;
+            generations   = 0;
+            entries       = 0;
+            waits         = 0;
+            free_counted  = -1;
+            bound_counted = -1;
+            waits_counted = -1;
+            first_kind    = 5'd0;
+            for (record = first_record; record < trace_count; record = record + 1) begin
+                value = trace_records[record];
+                kind  = value[107:103];
+                if (kind >= 5'h10 && kind <= 5'h16 && first_kind == 5'd0)
+                    first_kind = kind;
+                case (kind)
+                    5'h10: begin
+                        begins        = begins + 1;
+                        begin_record  = record;
+                        free_counted  = value[30:22];
+                        bound_counted = value[66:58] + value[57:49] + value[48:40] + value[39:31];
+                        waits_counted = value[21:11];
+                    end
+                    5'h11:
+                        for (slot = 0; slot < 7; slot = slot + 1)
+                            if (value[69 - 10 * slot])
+                                free_listed = free_listed + 1;
+                    5'h12:
+                        generations = generations + (contexts - value[70:62] < 7 ? contexts - value[70:62] : 7);
+                    5'h13: entries = entries + 1;
+                    5'h15: waits = waits + 1;
+                    5'h16: begin
+                        ends       = ends + 1;
+                        end_record = record;
+                    end
+                    default: ;
+                endcase
+            end
+            $display("capture armed again %0d words after the first: %0d records, first snapshot kind %h, %0d SNAP_BEGIN, %0d SNAP_END, %0d of %0d free contexts, %0d generations, %0d of %0d entries, %0d of %0d waiting buckets",
+                     words, trace_count - first_record, first_kind, begins, ends, free_listed, free_counted,
+                     generations, entries, bound_counted, waits, waits_counted);
+            if (trace_count == first_record || trace_records[first_record][107:103] != 5'h1F)
+                fail("capture armed again does not begin with TRIGGER");
+            if (first_kind != 5'h10)
+                $display("TEST FAILED: capture armed again in a snapshot has no snapshot of its own: its first snapshot record is kind %h, not SNAP_BEGIN, at %t",
+                         first_kind, $realtime);
+            if (first_kind != 5'h10)
+                failures = failures + 1;
+            else if (begins != 1 || ends != 1 || end_record < begin_record)
+                fail("capture armed again does not hold one SNAP_BEGIN followed by one SNAP_END");
+            else if (free_listed != free_counted || generations != contexts || entries != bound_counted ||
+                     waits != waits_counted)
+                fail("snapshot of the capture armed again is not whole");
+        end
     endtask
 
     // ------------------------------------------------------------------------
