@@ -5930,10 +5930,155 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario sdram_reset_pins
+    // sdram_reset_pins
     // ------------------------------------------------------------------------
+    // The SDRAM domain is reset by its DOMAIN_RESET bit at 20 phases of the
+    // SDRAM clock against the core clock, 0.5 ns apart, while work requests
+    // read payload from host memory and a memory write leads each pulse.
+    // Neither SDRAM model may see the command, bank, address or mask pins
+    // change inside the input setup and hold of 1.5 and 0.8 ns (I/O timing
+    // specification, section 3.2), which an asynchronous clear at a core
+    // edge from 1.5 ns before to 0.8 ns after an SDRAM clock edge meets. Host
+    // memory must keep the whole pattern (memory specification, section 7.1).
     task run_sdram_reset_pins;
-        fail("scenario not written");
+        integer step;
+        integer chunk;
+        integer errors_before;
+        integer caught;
+        integer in_window;
+        real    phase;
+        real    shift;
+        reg     window;
+        reg     pulses_done;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(10, 30, 8);
+            add_targets(32);
+            load_host_memory(PAYLOAD_BYTES);
+
+            pulses_done = 1'b0;
+            caught      = 0;
+            in_window   = 0;
+            fork
+                while (!pulses_done)
+                    traffic(16, 0, target_count, 1024, 4096, 32);
+                begin
+                    sleep_us(20);
+                    for (step = 0; step < 20; step = step + 1) begin
+                        sdram_phase(phase);
+                        shift = 0.25 + 0.5 * step - phase;
+                        if (shift < 0.0)
+                            shift = shift + 10.0;
+                        if (shift > 0.01)
+                            shift_sdram_clock(shift);
+                        sdram_phase(phase);
+                        window = phase < 1.5 || phase > 10.0 - 0.8;
+                        if (window)
+                            in_window = in_window + 1;
+
+                        errors_before = sdram_a.errors + sdram_b.errors;
+                        sdram_pulse_behind_write(PAYLOAD_BASE + 1024 * step);
+                        $display("  SDRAM clock edge %0.2f ns after the core edge%0s: %0d SDRAM model errors", phase,
+                                 window ? ", inside the input window" : "", sdram_a.errors + sdram_b.errors - errors_before);
+                        if (sdram_a.errors + sdram_b.errors != errors_before) begin
+                            caught = caught + 1;
+                            $display("TEST FAILED: a DOMAIN_RESET pulse of the SDRAM domain changed the SDRAM pins asynchronously, inside the input window, %0.2f ns ahead of the SDRAM clock edge at %t",
+                                     phase, $realtime);
+                            failures = failures + 1;
+                        end
+                    end
+                    pulses_done = 1'b1;
+                end
+            join
+            drain(2000);
+            $display("%0d of 20 SDRAM pulses at a phase inside the input window, %0d with a pin change inside it",
+                     in_window, caught);
+            if (in_window == 0)
+                fail("no SDRAM pulse met a phase inside the input window");
+
+            // the whole pattern
+            for (chunk = 0; chunk < loaded_bytes / 1024; chunk = chunk + 1)
+                memory_read(PAYLOAD_BASE + 1024 * chunk, 256);
+            wait_memory_reads;
+            check_idle(0);
+`else
+            fail("the SDRAM reset pins scenario needs the RTL");
+`endif
+        end
+    endtask
+
+
+`ifndef NETLIST
+    // Time from a core clock edge to the next SDRAM clock edge at the pins,
+    // 0 to 10 ns. Every core edge has the same phase, because both PLLs
+    // follow the oscillator.
+    task automatic sdram_phase(output real phase);
+        realtime core_edge;
+        begin
+            @(posedge dut.core_clock);
+            core_edge = $realtime;
+            @(posedge sdram_a_clock);
+            phase = $realtime - core_edge;
+            if (phase > 9.999)
+                phase = phase - 10.0;
+        end
+    endtask
+
+    // A DOMAIN_RESET pulse asserts at a core edge, so it meets the SDRAM
+    // clock at one phase. The memory PLL loses lock across one fall of its
+    // clock with that half period stretched by the shift, which delays the
+    // SDRAM clock against the core clock as another bitstream could. The
+    // loss starts 3.3 ns after an SDRAM edge, 4.2 ns ahead of the pins' next
+    // clock edge, and the host waits for both controllers to restart.
+    task automatic shift_sdram_clock(input real shift);
+        reg [31:0] value;
+        integer    waited;
+        begin
+            lose_lock(1'b0, 1.0 + shift / (dut.memory_pll.period / 8.0));
+            #2.0;
+            dut.memory_pll.unlock = 1'b0;
+            waited = 0;
+            value  = 32'd0;
+            while (value[2:0] != 3'b011 && waited < 40) begin
+                sleep_us(2);
+                waited = waited + 2;
+                read_register(16'h0140, value);
+            end
+            if (value[2:0] != 3'b011)
+                fail("SDRAMs not initialized 40 us after a memory PLL loss");
+            expect_register(CLOCK_EVENTS, 32'h0000_0002, 32'h0000_0002);
+            write_register(CLOCK_EVENTS, 32'h0000_0002);
+            expect_register(CLOCK_STATUS, 32'h0000_0002, 32'h0000_0002);
+        end
+    endtask
+`endif
+
+    // A pulse written right behind a 1 KB memory write of the pattern, whose
+    // last beats are still on their way to the SDRAM when the pulse asserts.
+    // A read of the range waits for the restart. Both CKE fall, the core side
+    // counts one flush, and no port goes down.
+    task automatic sdram_pulse_behind_write(input [31:0] address);
+        reg [127:0] losses_before;
+        reg [31:0]  resets_before;
+        integer     falls_a;
+        integer     falls_b;
+        begin
+            read_link_losses(losses_before);
+            read_register(MEMORY_RESETS, resets_before);
+            falls_a = cke_falls_a;
+            falls_b = cke_falls_b;
+            memory_write_pattern(address, 256);
+            write_register(DOMAIN_RESET, 32'h2);
+            memory_read(address, 256);
+            wait_memory_reads;
+            if (cke_falls_a == falls_a || cke_falls_b == falls_b)
+                fail("CKE of an SDRAM did not fall in the SDRAM reset");
+            expect_register(MEMORY_RESETS, 32'hFFFF_FFFF, resets_before + 1);
+            expect_register(DOMAIN_RESET, 32'h0000_00F7, 32'd0);
+            expect_register(RESET_STATUS, 32'h0000_00F7, 32'd0);
+            check_link_losses(losses_before, 4'b0000, "over the SDRAM reset");
+        end
     endtask
 
     initial begin
