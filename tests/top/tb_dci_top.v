@@ -5932,13 +5932,38 @@ module tb_dci_top;
     // ------------------------------------------------------------------------
     // sdram_reset_pins
     // ------------------------------------------------------------------------
-    // The SDRAM domain is reset by its DOMAIN_RESET bit at 20 phases of the
-    // SDRAM clock against the core clock, 0.5 ns apart, while work requests
-    // read payload from host memory and a memory write leads each pulse.
-    // Neither SDRAM model may see the command, bank, address or mask pins
-    // change inside the input setup and hold of 1.5 and 0.8 ns (I/O timing
-    // specification, section 3.2), which an asynchronous clear at a core
-    // edge from 1.5 ns before to 0.8 ns after an SDRAM clock edge meets. Host
+`ifndef NETLIST
+    // phase of the last core edge at each fall of CKE
+    realtime cke_core_edge;
+    real     cke_phase;
+
+    initial begin
+        cke_core_edge = 0.0;
+        cke_phase     = -1.0;
+    end
+
+    always @(posedge dut.core_clock)
+        cke_core_edge = $realtime;
+
+    always @(negedge sdram_a_clock_enable) begin : cke_fall
+        realtime core_edge;
+        core_edge = cke_core_edge;
+        @(posedge sdram_a_clock);
+        cke_phase = $realtime - core_edge;
+        while (cke_phase > 9.999)
+            cke_phase = cke_phase - 10.0;
+    end
+`endif
+
+    // The SDRAM domain is reset by its DOMAIN_RESET bit 20 times while work
+    // requests read payload from host memory and a memory write leads each
+    // pulse. Before each pulse the SDRAM clock is moved against the core
+    // clock, so the pulses meet it at phases spread over its period. Neither
+    // SDRAM model may see the command, bank, address or mask pins change
+    // inside the input setup and hold of 1.5 and 0.8 ns (I/O timing
+    // specification, section 3.2). A clear launched at a core edge meets
+    // that window when the edge lies between 1.5 ns before and 0.8 ns after
+    // an SDRAM clock edge at the pins, and at least three pulses must. Host
     // memory must keep the whole pattern (memory specification, section 7.1).
     task run_sdram_reset_pins;
         integer step;
@@ -5972,19 +5997,19 @@ module tb_dci_top;
                             shift = shift + 10.0;
                         if (shift > 0.01)
                             shift_sdram_clock(shift);
-                        sdram_phase(phase);
-                        window = phase < 1.5 || phase > 10.0 - 0.8;
-                        if (window)
-                            in_window = in_window + 1;
 
                         errors_before = sdram_a.errors + sdram_b.errors;
                         sdram_pulse_behind_write(PAYLOAD_BASE + 1024 * step);
-                        $display("  SDRAM clock edge %0.2f ns after the core edge%0s: %0d SDRAM model errors", phase,
-                                 window ? ", inside the input window" : "", sdram_a.errors + sdram_b.errors - errors_before);
+                        window = cke_phase < 1.5 || cke_phase > 10.0 - 0.8;
+                        if (window)
+                            in_window = in_window + 1;
+                        $display("  CKE fell %0.2f ns ahead of the SDRAM clock edge after the last core edge%0s: %0d SDRAM model errors",
+                                 cke_phase, window ? ", inside the input window" : "",
+                                 sdram_a.errors + sdram_b.errors - errors_before);
                         if (sdram_a.errors + sdram_b.errors != errors_before) begin
                             caught = caught + 1;
-                            $display("TEST FAILED: a DOMAIN_RESET pulse of the SDRAM domain changed the SDRAM pins asynchronously, inside the input window, %0.2f ns ahead of the SDRAM clock edge at %t",
-                                     phase, $realtime);
+                            $display("TEST FAILED: a DOMAIN_RESET pulse of the SDRAM domain changed the SDRAM pins asynchronously, inside the input window, at a core edge %0.2f ns ahead of the SDRAM clock edge at %t",
+                                     cke_phase, $realtime);
                             failures = failures + 1;
                         end
                     end
@@ -5992,10 +6017,10 @@ module tb_dci_top;
                 end
             join
             drain(2000);
-            $display("%0d of 20 SDRAM pulses at a phase inside the input window, %0d with a pin change inside it",
+            $display("%0d of 20 SDRAM pulses with a core edge inside the input window, %0d with a pin change inside it",
                      in_window, caught);
-            if (in_window == 0)
-                fail("no SDRAM pulse met a phase inside the input window");
+            if (in_window < 3)
+                fail("fewer than three SDRAM pulses met a phase inside the input window");
 
             // the whole pattern
             for (chunk = 0; chunk < loaded_bytes / 1024; chunk = chunk + 1)
@@ -6008,11 +6033,11 @@ module tb_dci_top;
         end
     endtask
 
-
 `ifndef NETLIST
     // Time from a core clock edge to the next SDRAM clock edge at the pins,
-    // 0 to 10 ns. Every core edge has the same phase, because both PLLs
-    // follow the oscillator.
+    // 0 to 10 ns. The PLL models follow the oscillator only to their delay
+    // resolution, so the phase drifts by some tens of picoseconds a
+    // microsecond.
     task automatic sdram_phase(output real phase);
         realtime core_edge;
         begin
@@ -6025,12 +6050,11 @@ module tb_dci_top;
         end
     endtask
 
-    // A DOMAIN_RESET pulse asserts at a core edge, so it meets the SDRAM
-    // clock at one phase. The memory PLL loses lock across one fall of its
-    // clock with that half period stretched by the shift, which delays the
-    // SDRAM clock against the core clock as another bitstream could. The
-    // loss starts 3.3 ns after an SDRAM edge, 4.2 ns ahead of the pins' next
-    // clock edge, and the host waits for both controllers to restart.
+    // The memory PLL loses lock across one fall of its clock, with that half
+    // period stretched by the shift, which delays the SDRAM clock against the
+    // core clock as another bitstream could place it. The loss starts 3.3 ns
+    // after an SDRAM edge, 4.2 ns ahead of the next clock edge at the pins,
+    // and the host waits for both controllers to restart.
     task automatic shift_sdram_clock(input real shift);
         reg [31:0] value;
         integer    waited;
