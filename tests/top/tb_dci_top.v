@@ -5933,13 +5933,15 @@ module tb_dci_top;
     // sdram_reset_pins
     // ------------------------------------------------------------------------
 `ifndef NETLIST
-    // phase of the last core edge at each fall of CKE
+    // Last core edge at each fall of CKE, from the nearest SDRAM clock edge
+    // at the pins, -5 to 5 ns. A clear launched at that edge meets the input
+    // window of the device from -1.5 ns to 0.8 ns.
     realtime cke_core_edge;
-    real     cke_phase;
+    real     cke_offset;
 
     initial begin
         cke_core_edge = 0.0;
-        cke_phase     = -1.0;
+        cke_offset    = 10.0;
     end
 
     always @(posedge dut.core_clock)
@@ -5949,9 +5951,9 @@ module tb_dci_top;
         realtime core_edge;
         core_edge = cke_core_edge;
         @(posedge sdram_a_clock);
-        cke_phase = $realtime - core_edge;
-        while (cke_phase > 9.999)
-            cke_phase = cke_phase - 10.0;
+        cke_offset = core_edge - $realtime;
+        while (cke_offset < -5.0)
+            cke_offset = cke_offset + 10.0;
     end
 `endif
 
@@ -6000,16 +6002,16 @@ module tb_dci_top;
 
                         errors_before = sdram_a.errors + sdram_b.errors;
                         sdram_pulse_behind_write(PAYLOAD_BASE + 1024 * step);
-                        window = cke_phase < 1.5 || cke_phase > 10.0 - 0.8;
+                        window = cke_offset > -1.5 && cke_offset < 0.8;
                         if (window)
                             in_window = in_window + 1;
-                        $display("  CKE fell %0.2f ns ahead of the SDRAM clock edge after the last core edge%0s: %0d SDRAM model errors",
-                                 cke_phase, window ? ", inside the input window" : "",
+                        $display("  SDRAM pulse %0d: core edge %0.2f ns from the SDRAM clock edge%0s, %0d SDRAM model errors",
+                                 step, cke_offset, window ? ", inside the input window" : "",
                                  sdram_a.errors + sdram_b.errors - errors_before);
                         if (sdram_a.errors + sdram_b.errors != errors_before) begin
                             caught = caught + 1;
-                            $display("TEST FAILED: a DOMAIN_RESET pulse of the SDRAM domain changed the SDRAM pins asynchronously, inside the input window, at a core edge %0.2f ns ahead of the SDRAM clock edge at %t",
-                                     cke_phase, $realtime);
+                            $display("TEST FAILED: DOMAIN_RESET pulse of the SDRAM domain changed the SDRAM pins asynchronously, inside the input window, core edge %0.2f ns from the SDRAM clock edge at %t",
+                                     cke_offset, $realtime);
                             failures = failures + 1;
                         end
                     end
