@@ -6005,9 +6005,8 @@ module tb_dci_top;
                         window = cke_offset > -1.5 && cke_offset < 0.8;
                         if (window)
                             in_window = in_window + 1;
-                        $display("  SDRAM pulse %0d: core edge %0.2f ns from the SDRAM clock edge%0s, %0d SDRAM model errors",
-                                 step, cke_offset, window ? ", inside the input window" : "",
-                                 sdram_a.errors + sdram_b.errors - errors_before);
+                        $display("  SDRAM pulse %0d: core edge %0.2f ns from the SDRAM clock edge, %0s the input window, %0d SDRAM model errors",
+                                 step, cke_offset, window ? "inside" : "outside", sdram_a.errors + sdram_b.errors - errors_before);
                         if (sdram_a.errors + sdram_b.errors != errors_before) begin
                             caught = caught + 1;
                             $display("TEST FAILED: DOMAIN_RESET pulse of the SDRAM domain changed the SDRAM pins asynchronously, inside the input window, core edge %0.2f ns from the SDRAM clock edge at %t",
