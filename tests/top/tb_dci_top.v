@@ -5811,9 +5811,9 @@ module tb_dci_top;
     // A capture is armed, cleared after the given number of no-operation
     // words, which lands in its snapshot, and armed again two words later.
     // Every word of that sequence is queued at once, so nothing else enters
-    // the host stream between them. TRACE_STATUS bit 18 must fall only at the
-    // SNAP_END of the capture armed again, and that capture must begin with a
-    // whole snapshot of its own (trace record format, trace capture 3.1).
+    // the host stream between them. The host waits for TRACE_STATUS bit 18 to
+    // fall, and the capture armed again must then begin with a whole snapshot
+    // of its own (trace record format, trace capture 3.1).
     task automatic rearm_in_snapshot(input integer words, input [8*256-1:0] file_name, input integer first_record);
         integer    word;
         integer    waited;
@@ -6079,10 +6079,10 @@ module tb_dci_top;
     endtask
 `endif
 
-    // A pulse written right behind a 1 KB memory write of the pattern, whose
-    // last beats are still on their way to the SDRAM when the pulse asserts.
-    // A read of the range waits for the restart. Both CKE fall, the core side
-    // counts one flush, and no port goes down.
+    // A pulse written right behind a 1 KB memory write of the pattern, so the
+    // last beats of the write can still be on their way to the SDRAM when the
+    // pulse asserts. A read of the range waits for the restart. Both CKE
+    // fall, the core side counts one flush, and no port goes down.
     task automatic sdram_pulse_behind_write(input [31:0] address);
         reg [127:0] losses_before;
         reg [31:0]  resets_before;
