@@ -50,6 +50,7 @@ module dci_engine #(
     input  wire [3:0]   receive_error,
     input  wire [3:0]   port_up,
     input  wire [11:0]  port_cause,
+    output wire [3:0]   port_live,
 
     // shell registers
     output wire         shell_register_write,
@@ -86,7 +87,6 @@ module dci_engine #(
     // configuration
     wire         engine_enable;
     wire [3:0]   port_enable;
-    wire [3:0]   port_live;
     wire [15:0]  idle_time;
     wire [15:0]  retransmit_time;
     wire [7:0]   retry_limit;
@@ -119,6 +119,8 @@ module dci_engine #(
     wire [CONTEXT_BITS-1:0] queue_command_context;
     wire [CONTEXT_BITS-1:0] queue_command_old_context;
     wire [CONTEXTS-1:0]     context_nonempty;
+    wire                    queue_emptied;
+    wire [CONTEXT_BITS-1:0] queue_emptied_context;
     wire [CONTEXTS-1:0]     context_unsent;
 
     // port commands and events
@@ -357,6 +359,8 @@ module dci_engine #(
         .queue_command_context        (queue_command_context),
         .queue_command_old_context    (queue_command_old_context),
         .context_nonempty             (context_nonempty),
+        .queue_emptied                (queue_emptied),
+        .queue_emptied_context        (queue_emptied_context),
         .context_unsent               (context_unsent),
         .port_request_valid           (port_request_valid),
         .port_request_ready           (port_request_ready),
@@ -412,6 +416,8 @@ module dci_engine #(
         .queue_command_context     (queue_command_context),
         .queue_command_old_context (queue_command_old_context),
         .context_nonempty          (context_nonempty),
+        .queue_emptied             (queue_emptied),
+        .queue_emptied_context     (queue_emptied_context),
         .port_command_valid        (port_command_valid),
         .port_command_ready        (port_command_ready),
         .port_command_kind         (port_command_kind),
