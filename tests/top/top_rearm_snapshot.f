@@ -1,7 +1,7 @@
 // simulator: verilator
 // top: tb_dci_top
-// timeout: 900
-// arguments: +scenario=rearm_snapshot
+// timeout: 120
+// arguments: +scenario=rearm_snapshot +timeout_us=3000
 // check: env PYTHONPATH=model python3 -m dci_model.replay {out}/rearm_snapshot_1.txt
 // check: env PYTHONPATH=model python3 -m dci_model.replay {out}/rearm_snapshot_2.txt
 // check: env PYTHONPATH=model python3 -m dci_model.replay {out}/rearm_snapshot_3.txt

@@ -1,7 +1,7 @@
 // simulator: verilator
 // top: tb_dci_top
-// timeout: 900
-// arguments: +scenario=sdram_reset_pins
+// timeout: 180
+// arguments: +scenario=sdram_reset_pins +timeout_us=6000
 rtl/cells/model/cell_clock_gate.v
 rtl/cells/model/cell_sram_dc.v
 rtl/cells/model/cell_sram_sp.v
