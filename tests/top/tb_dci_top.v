@@ -6826,10 +6826,180 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario rearm_snapshot
+    // rearm_snapshot
     // ------------------------------------------------------------------------
+    // A capture is armed, cleared in its snapshot and armed again, three
+    // times with the engine idle and its PHYs held in reset and three times
+    // under traffic. Each capture armed again is checked and replayed.
     task run_rearm_snapshot;
-        fail("scenario not written");
+        integer     trial;
+        integer     first_record;
+        integer     port;
+        integer     waited;
+        reg [31:0]  value;
+        reg [255:0] file_name;
+        reg         rearm_done;
+        begin
+            power_up;
+            configure(10, 50, 2);
+            add_targets(48);
+            load_host_memory(16384);
+
+            // idle engine, every PHY held in reset by PHY_CONTROL
+            write_register(16'h0102, 32'h0000_130F);
+            waited = 0;
+            value  = 32'h0000_00FF;
+            while (value[7:0] != 8'd0 && waited < 400) begin
+                sleep_us(4);
+                waited = waited + 4;
+                read_register(STATUS, value);
+            end
+            if (value[7:0] != 8'd0)
+                fail("ports still up 400 us after their PHYs were held in reset");
+            first_record = 0;
+            for (trial = 0; trial < 3; trial = trial + 1) begin
+                file_name = {"rearm_snapshot_", 8'h31 + trial[7:0], ".txt"};
+                rearm_in_snapshot(40 + 30 * trial, file_name, first_record);
+                first_record = trace_count;
+            end
+
+            // loaded engine, replies held 20 us so contexts keep their queues
+            write_register(16'h0102, 32'h0000_1300);
+            wait_ready;
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 20000.0;
+            rearm_done = 1'b0;
+            fork
+                while (!rearm_done)
+                    traffic(32, 0, target_count, 64, 512, 192);
+                begin
+                    sleep_us(60);
+                    for (trial = 3; trial < 6; trial = trial + 1) begin
+                        file_name = {"rearm_snapshot_", 8'h31 + trial[7:0], ".txt"};
+                        rearm_in_snapshot(40 + 30 * (trial - 3), file_name, first_record);
+                        first_record = trace_count;
+                        sleep_us(20);
+                    end
+                    rearm_done = 1'b1;
+                end
+            join
+            drain(2000);
+            check_idle(0);
+        end
+    endtask
+
+    // A capture is armed, cleared after the given number of no-operation
+    // words, which lands in its snapshot, and armed again two words later.
+    // Every word of that sequence is queued at once, so nothing else enters
+    // the host stream between them. The host waits for TRACE_STATUS bit 18 to
+    // fall, and the capture armed again must then begin with a whole snapshot
+    // of its own (trace record format, trace capture 3.1).
+    task automatic rearm_in_snapshot(input integer words, input [8*256-1:0] file_name, input integer first_record);
+        integer    word;
+        integer    waited;
+        reg [31:0] status;
+        begin
+            arm_trace;
+            for (word = 0; word < words; word = word + 1)
+                send(32'd0);
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            send(32'd0);
+            send(32'd0);
+            write_register(TRACE_CONTROL, TRACE_MASK | 32'd1);
+
+            // triggered, and the snapshot written
+            waited = 0;
+            status = 32'd0;
+            while ((!status[16] || status[18]) && waited < 200) begin
+                sleep_us(2);
+                waited = waited + 2;
+                read_register(TRACE_STATUS, status);
+            end
+            if (!status[16] || status[18])
+                fail("capture armed again not triggered, or its snapshot still running after 200 us");
+            read_trace(file_name, first_record);
+            check_rearmed_snapshot(words, first_record);
+        end
+    endtask
+
+    // The capture must start with TRIGGER, its first snapshot record must be
+    // SNAP_BEGIN, and the snapshot must hold exactly one SNAP_BEGIN and one
+    // SNAP_END, the free contexts, bound entries and waiting buckets that
+    // SNAP_BEGIN counts, and one generation for every context.
+    task automatic check_rearmed_snapshot(input integer words, input integer first_record);
+        integer     record;
+        integer     slot;
+        integer     begins;
+        integer     ends;
+        integer     begin_record;
+        integer     end_record;
+        integer     free_listed;
+        integer     generations;
+        integer     entries;
+        integer     waits;
+        integer     free_counted;
+        integer     bound_counted;
+        integer     waits_counted;
+        reg [4:0]   first_kind;
+        reg [4:0]   kind;
+        reg [107:0] value;
+        begin
+            begins        = 0;
+            ends          = 0;
+            begin_record  = -1;
+            end_record    = -1;
+            free_listed   = 0;
+            generations   = 0;
+            entries       = 0;
+            waits         = 0;
+            free_counted  = -1;
+            bound_counted = -1;
+            waits_counted = -1;
+            first_kind    = 5'd0;
+            for (record = first_record; record < trace_count; record = record + 1) begin
+                value = trace_records[record];
+                kind  = value[107:103];
+                if (kind >= 5'h10 && kind <= 5'h16 && first_kind == 5'd0)
+                    first_kind = kind;
+                case (kind)
+                    5'h10: begin
+                        begins        = begins + 1;
+                        begin_record  = record;
+                        free_counted  = value[30:22];
+                        bound_counted = value[66:58] + value[57:49] + value[48:40] + value[39:31];
+                        waits_counted = value[21:11];
+                    end
+                    5'h11:
+                        for (slot = 0; slot < 7; slot = slot + 1)
+                            if (value[69 - 10 * slot])
+                                free_listed = free_listed + 1;
+                    5'h12:
+                        generations = generations + (contexts - value[70:62] < 7 ? contexts - value[70:62] : 7);
+                    5'h13: entries = entries + 1;
+                    5'h15: waits = waits + 1;
+                    5'h16: begin
+                        ends       = ends + 1;
+                        end_record = record;
+                    end
+                    default: ;
+                endcase
+            end
+            $display("capture armed again %0d words after the first: %0d records, first snapshot kind %h, %0d SNAP_BEGIN, %0d SNAP_END, %0d of %0d free contexts, %0d generations, %0d of %0d entries, %0d of %0d waiting buckets",
+                     words, trace_count - first_record, first_kind, begins, ends, free_listed, free_counted,
+                     generations, entries, bound_counted, waits, waits_counted);
+            if (trace_count == first_record || trace_records[first_record][107:103] != 5'h1F)
+                fail("capture armed again does not begin with TRIGGER");
+            if (first_kind != 5'h10)
+                $display("TEST FAILED: capture armed again in a snapshot has no snapshot of its own: its first snapshot record is kind %h, not SNAP_BEGIN, at %t",
+                         first_kind, $realtime);
+            if (first_kind != 5'h10)
+                failures = failures + 1;
+            else if (begins != 1 || ends != 1 || end_record < begin_record)
+                fail("capture armed again does not hold one SNAP_BEGIN followed by one SNAP_END");
+            else if (free_listed != free_counted || generations != contexts || entries != bound_counted ||
+                     waits != waits_counted)
+                fail("snapshot of the capture armed again is not whole");
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -6932,10 +7102,180 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
-    // scenario sdram_reset_pins
+    // sdram_reset_pins
     // ------------------------------------------------------------------------
+`ifndef NETLIST
+    // Last core edge at each fall of CKE, from the nearest SDRAM clock edge
+    // at the pins, -5 to 5 ns. A clear launched at that edge meets the input
+    // window of the device from -1.5 ns to 0.8 ns.
+    realtime cke_core_edge;
+    real     cke_offset;
+
+    initial begin
+        cke_core_edge = 0.0;
+        cke_offset    = 10.0;
+    end
+
+    always @(posedge dut.core_clock)
+        cke_core_edge = $realtime;
+
+    always @(negedge sdram_a_clock_enable) begin : cke_fall
+        realtime core_edge;
+        core_edge = cke_core_edge;
+        @(posedge sdram_a_clock);
+        cke_offset = core_edge - $realtime;
+        while (cke_offset < -5.0)
+            cke_offset = cke_offset + 10.0;
+    end
+`endif
+
+    // The SDRAM domain is reset by its DOMAIN_RESET bit 20 times while work
+    // requests read payload from host memory and a memory write leads each
+    // pulse. Before each pulse the SDRAM clock is moved against the core
+    // clock, so the pulses meet it at phases spread over its period. Neither
+    // SDRAM model may see the command, bank, address or mask pins change
+    // inside the input setup and hold of 1.5 and 0.8 ns (I/O timing
+    // specification, section 3.2). A clear launched at a core edge meets
+    // that window when the edge lies between 1.5 ns before and 0.8 ns after
+    // an SDRAM clock edge at the pins, and at least three pulses must. Host
+    // memory must keep the whole pattern (memory specification, section 7.1).
     task run_sdram_reset_pins;
-        fail("scenario not written");
+        integer step;
+        integer chunk;
+        integer errors_before;
+        integer caught;
+        integer in_window;
+        real    phase;
+        real    shift;
+        reg     window;
+        reg     pulses_done;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(10, 30, 8);
+            add_targets(32);
+            load_host_memory(PAYLOAD_BYTES);
+
+            pulses_done = 1'b0;
+            caught      = 0;
+            in_window   = 0;
+            fork
+                while (!pulses_done)
+                    traffic(16, 0, target_count, 1024, 4096, 32);
+                begin
+                    sleep_us(20);
+                    for (step = 0; step < 20; step = step + 1) begin
+                        sdram_phase(phase);
+                        shift = 0.25 + 0.5 * step - phase;
+                        if (shift < 0.0)
+                            shift = shift + 10.0;
+                        if (shift > 0.01)
+                            shift_sdram_clock(shift);
+
+                        errors_before = sdram_a.errors + sdram_b.errors;
+                        sdram_pulse_behind_write(PAYLOAD_BASE + 1024 * step);
+                        window = cke_offset > -1.5 && cke_offset < 0.8;
+                        if (window)
+                            in_window = in_window + 1;
+                        $display("  SDRAM pulse %0d: core edge %0.2f ns from the SDRAM clock edge, %0s the input window, %0d SDRAM model errors",
+                                 step, cke_offset, window ? "inside" : "outside", sdram_a.errors + sdram_b.errors - errors_before);
+                        if (sdram_a.errors + sdram_b.errors != errors_before) begin
+                            caught = caught + 1;
+                            $display("TEST FAILED: DOMAIN_RESET pulse of the SDRAM domain changed the SDRAM pins asynchronously, inside the input window, core edge %0.2f ns from the SDRAM clock edge at %t",
+                                     cke_offset, $realtime);
+                            failures = failures + 1;
+                        end
+                    end
+                    pulses_done = 1'b1;
+                end
+            join
+            drain(2000);
+            $display("%0d of 20 SDRAM pulses with a core edge inside the input window, %0d with a pin change inside it",
+                     in_window, caught);
+            if (in_window < 3)
+                fail("fewer than three SDRAM pulses met a phase inside the input window");
+
+            // the whole pattern
+            for (chunk = 0; chunk < loaded_bytes / 1024; chunk = chunk + 1)
+                memory_read(PAYLOAD_BASE + 1024 * chunk, 256);
+            wait_memory_reads;
+            check_idle(0);
+`else
+            fail("the SDRAM reset pins scenario needs the RTL");
+`endif
+        end
+    endtask
+
+`ifndef NETLIST
+    // Time from a core clock edge to the next SDRAM clock edge at the pins,
+    // 0 to 10 ns. The PLL models follow the oscillator only to their delay
+    // resolution, so the phase drifts by some tens of picoseconds a
+    // microsecond.
+    task automatic sdram_phase(output real phase);
+        realtime core_edge;
+        begin
+            @(posedge dut.core_clock);
+            core_edge = $realtime;
+            @(posedge sdram_a_clock);
+            phase = $realtime - core_edge;
+            if (phase > 9.999)
+                phase = phase - 10.0;
+        end
+    endtask
+
+    // The memory PLL loses lock across one fall of its clock, with that half
+    // period stretched by the shift, which delays the SDRAM clock against the
+    // core clock as another bitstream could place it. The loss starts 3.3 ns
+    // after an SDRAM edge, 4.2 ns ahead of the next clock edge at the pins,
+    // and the host waits for both controllers to restart.
+    task automatic shift_sdram_clock(input real shift);
+        reg [31:0] value;
+        integer    waited;
+        begin
+            lose_lock(1'b0, 1.0 + shift / (dut.memory_pll.period / 8.0));
+            #2.0;
+            dut.memory_pll.unlock = 1'b0;
+            waited = 0;
+            value  = 32'd0;
+            while (value[2:0] != 3'b011 && waited < 40) begin
+                sleep_us(2);
+                waited = waited + 2;
+                read_register(16'h0140, value);
+            end
+            if (value[2:0] != 3'b011)
+                fail("SDRAMs not initialized 40 us after a memory PLL loss");
+            expect_register(CLOCK_EVENTS, 32'h0000_0002, 32'h0000_0002);
+            write_register(CLOCK_EVENTS, 32'h0000_0002);
+            expect_register(CLOCK_STATUS, 32'h0000_0002, 32'h0000_0002);
+        end
+    endtask
+`endif
+
+    // A pulse written right behind a 1 KB memory write of the pattern, so the
+    // last beats of the write can still be on their way to the SDRAM when the
+    // pulse asserts. A read of the range waits for the restart. Both CKE
+    // fall, the core side counts one flush, and no port goes down.
+    task automatic sdram_pulse_behind_write(input [31:0] address);
+        reg [127:0] losses_before;
+        reg [31:0]  resets_before;
+        integer     falls_a;
+        integer     falls_b;
+        begin
+            read_link_losses(losses_before);
+            read_register(MEMORY_RESETS, resets_before);
+            falls_a = cke_falls_a;
+            falls_b = cke_falls_b;
+            memory_write_pattern(address, 256);
+            write_register(DOMAIN_RESET, 32'h2);
+            memory_read(address, 256);
+            wait_memory_reads;
+            if (cke_falls_a == falls_a || cke_falls_b == falls_b)
+                fail("CKE of an SDRAM did not fall in the SDRAM reset");
+            expect_register(MEMORY_RESETS, 32'hFFFF_FFFF, resets_before + 1);
+            expect_register(DOMAIN_RESET, 32'h0000_00F7, 32'd0);
+            expect_register(RESET_STATUS, 32'h0000_00F7, 32'd0);
+            check_link_losses(losses_before, 4'b0000, "over the SDRAM reset");
+        end
     endtask
 
     initial begin
