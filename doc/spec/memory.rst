@@ -307,11 +307,14 @@ testbench uses 3.0 and 0.8 ns.
 
 The SDRAM domain reset follows the lock of its PLL and the SDRAM pulse of
 the ``DOMAIN_RESET`` register (top-level specification, reset plan). When it is asserted in
-mid-traffic, the core side sees the crossings close and starts a flush. On a
-loss of PLL lock the dispatch logic, the controllers and the pin registers are
-reset at once, and the SDRAM ends of the crossings one core cycle later, once
-the core ends have closed (``sdram_crossing_reset_n``). The
-following rules hold, and a checker can hold the design to each.
+mid-traffic, the core side sees the crossings close and starts a flush. A
+pulse first parks the pins at an SDRAM edge (DESELECT, DQM high, CKE low),
+and the dispatch logic, the controllers and the SDRAM ends of the crossings
+are reset one edge later (top-level specification 3.4). On a loss of PLL lock
+the dispatch logic, the controllers and the pin registers are reset at once,
+and the SDRAM ends of the crossings one core cycle later, once the core ends
+have closed (``sdram_crossing_reset_n``). The following rules hold, and a
+checker can hold the design to each.
 
 * ``memory_request_ready`` falls with the close that the top level raises
   two core cycles before a ``DOMAIN_RESET`` pulse, or within six core cycles
@@ -343,8 +346,9 @@ the reset lasts at most 90 us. A longer reset holds rows open beyond tRAS
 max (100 us, assumed as in 4.1), and the contents are then undefined, so the
 host must reload any buffer it needs. The 64 ms refresh period is not the
 limit, because refresh every 7.6 us completes a round of 8,192 rows in
-62.3 ms and leaves 1.7 ms of slack. CKE falls asynchronously to the SDRAM
-clock, which the device tolerates for one edge, but the outcome also
+62.3 ms and leaves 1.7 ms of slack. After a pulse the pins meet the
+device's setup and hold at every edge. After a loss of PLL lock CKE and the
+command pins change asynchronously to the SDRAM clock, and the outcome also
 depends on the SDRAM clock staying within the data sheet limits while the
 PLL is unlocked. This has not been checked on a board.
 

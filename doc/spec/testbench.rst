@@ -137,7 +137,10 @@ pin delays                             3.0 + 0.8 ns    added to tAC, tOH and tHZ
 The model also reports an activate of an active bank, a read or write to a
 bank that is not active, a refresh or mode register set with a bank active,
 a write burst that meets read data on the bus, and an unknown command or
-write data bit in Icarus. With ``CONTROLLER_RULES`` set, as in the
+write data bit in Icarus. The command, bank, address and mask pins are held
+to tIS and tIH at every edge, the edge at which CKE is first seen low
+included, because the device still takes the command of that edge. Only an
+edge that follows a settled low CKE ignores them. With ``CONTROLLER_RULES`` set, as in the
 testbench, it also holds the controller to the command rules of the host
 memory specification (section 4.3): no READ or WRITE within 4 cycles of the
 previous one, READ to WRITE at least 8 cycles, no PRECHARGE that cuts a burst
@@ -376,6 +379,12 @@ and at every TXC edge, so a level held from time zero is seen at the first
 TXC edge. Any value other than low fails the test, whatever state the
 simulator gave the flip-flops. The target model's TX sample starts idle, so
 it never opens a frame of its own at a TXC edge of time zero.
+
+3.9 MDC phases
+--------------
+
+In every scenario, each high and each low phase of MDC on both sides must
+last at least 160 ns (IEEE Std 802.3, 22.2.2.13), core resets included.
 
 4 Resets
 ========
@@ -637,6 +646,49 @@ Scenario             Traffic and checks
 ``together``         lost together four times and the core PLL three times in a memory write,
                      as in 4.5. Traffic after the losses is captured and replayed. The scenario
                      needs the RTL.
+``bridge_read_``     three command streams sent whole with nothing awaited: two memory reads of
+``stall``            1,024 words, a write of 1,024 words and a register read; two reads and 300
+                     register writes; twelve reads of 256 words, ``CREDITS`` and 150 work
+                     requests. Every command must be answered, and no word may stand still in
+                     either direction for 50 us while a command is unanswered.
+``rearm_trace_``     a capture is armed and its snapshot left unread, the capture is armed again
+``read``             and a trace read of 256 records is the very next word. That group must hold
+                     records of the new capture only, none of kind 0, and the records read since
+                     the arm must equal ``TRACE_WRITTEN``. The capture is replayed.
+``port_round_``      ports 1 to 3 down, key A kept at 12 outstanding requests of 4,096 bytes
+``robin``            on port 0, then one request of 64 bytes for key B. B's first DATA must
+                     start within 72 us of its CONNECT_ACK, behind at most one request of A.
+``idle_time_``       idle time 50 us, twelve keys with one request of 2,100 bytes each. Every
+``start``            HALT must start at least the idle time and at most the idle time plus 8 us
+                     after the ACK that emptied its queue, or within 1 us of the frame ahead of
+                     it on its port.
+``held_port_``       the request mix at 1 M/s over 4,096 keys, retry limit 2, with a capture
+``snapshot``         armed again 2 to 20 us after each snapshot ends for 2.1 ms. No port may
+                     drop a frame (``FRAMES_DROPPED``) and every request must complete with
+                     status 0.
+``held_port_``       ports 1 to 3 down, 279 keys bound on port 0 and a 280th holding the whole
+``migration``        store behind a CONNECT that port 0 never answers. Port 1 returns and port
+                     0 is lost, so the walk moves 2,048 requests while port 1 answers. No frame
+                     may be dropped or resent, and every request must complete with status 0.
+                     The capture is replayed.
+``port_enable_``     one request of 4,096 bytes per round, and port 0's enable bit cleared 0.5,
+``flush``            2, 4 and 6 us into its second DATA frame. The frame on the wire must end
+                     with TX_ER within 1 us, and no frame may start on port 0 while the bit is
+                     clear.
+``core_reset_``      frames with odd and even counts on the four ports and one bad FCS on each,
+``counters``         then a core reset by the core bit and one by the reset pin. Every MAC
+                     counter must read 0 after each.
+``core_reset_``      the core bit of ``DOMAIN_RESET`` written twelve times spread over one MDC
+``mdc``              period, at least three of them in the first 160 ns of a high phase. The MDC
+                     phase check of 3.9 applies, as in every scenario.
+``rearm_``           a capture cleared 40, 70 and 100 words into its snapshot and armed again
+``snapshot``         two words later, three times idle and three times under traffic. Each new
+                     capture must begin with a whole snapshot of its own and is replayed.
+``sdram_reset_``     20 pulses of ``DOMAIN_RESET`` bit 1, each behind a memory write of 1 KB,
+``pins``             while work requests read payload, with the SDRAM clock moved against the
+                     core clock by short memory PLL losses so that at least three pulses fall
+                     in the input window. The SDRAM model's setup and hold check of 2.2 applies
+                     and the 64 KB of host memory are read back.
 ``four_state``       Icarus, 24 requests over 8 keys with the unknown-output check of 3.4.
 ===================  ==============================================================================
 
@@ -973,6 +1025,13 @@ crossings closed ahead of a core reset      a copy with a core lead of 2 cycles 
 (3.5)
 group cut at its cut point (4.4)            a capture too short for 256 records, so the
                                             trace group header did not match the cut point
+SDRAM setup and hold at a fall of CKE       the RTL before the SDRAM pins were parked ahead of
+(2.2)                                       a planned reset, in ``sdram_reset_pins``
+MDC phases (3.9)                            the RTL before MDC kept its high phase through a
+                                            core reset, in ``core_reset_mdc`` and
+                                            ``core_reset_counters``
+scenarios of 5.1 from ``bridge_read_stall`` the RTL of release 1.2, each failing on its own
+to ``sdram_reset_pins``                     fault (``runs/rtl_defects_1_2.md``)
 trace group cut after its header (4.4)      a copy whose upstream framer never discards the
                                             rest of a cut group
 ==========================================  =====================================================
@@ -1015,8 +1074,8 @@ The testbench leaves the following out.
   controllers are busy on about 75% of their cycles and the figure is a lower
   bound of what the SDRAMs can carry.
 * Not yet seen to fail on a bad input: the bridge contention probe and the
-  byte-enable and unknown-data checks, SDRAM tRP, tRC, tRRD, tRFC, tMRD,
-  setup, hold and power-up wait, the frame header, binding and remote-overwrite
+  byte-enable and unknown-data checks, SDRAM tRP, tRC, tRRD, tRFC, tMRD and
+  power-up wait, the frame header, binding and remote-overwrite
   checks of the targets, a second completion of a tag, the 2 us and
   100 us bounds of the link-loss scenarios, the comparison of the lost
   records by group with ``TRACE_LOST``, the command words counted at the
