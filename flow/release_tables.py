@@ -345,7 +345,7 @@ def test_log(build, name):
                 section, simulated = "simulation", True
             elif "dci_model.replay" in command:
                 section = "check"
-            elif command[0] in ("verilator", "iverilog"):
+            elif command[0] in ("verilator", "iverilog") or (command[0] == "make" and "build.mk" in command):
                 section = "compile"
             else:
                 unparsed(path, number, line)
