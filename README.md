@@ -139,7 +139,7 @@ The requirements and the review findings are met as listed below.
 |---|---|---|
 | Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 57.44 to 60.39 MHz (target 50), transmit 157.33 to 182.82 (125), SDRAM 130.53 to 135.06 (100), bridge 135.94 to 157.68 (100), receive 166.14 to 210.48 (125) | release run, `flow/check_timing.py` |
 | Transmit clock margin of 10% on every seed | at least 25.9% over 125 MHz on every seed (157.33 MHz on seed 1), with the transmitter's two-slot word buffer and registered decodes; 2.7% at release 1.1 | release run, `runs/pnr_run4.md` |
-| Every seed finishes routing | router1 in 311 to 640 s on each seed, beside a CI run | release run |
+| Every seed finishes routing | router1 in 295 to 600 s on each seed, beside a CI run | release run |
 | Hold | every clock met on all four seeds, least slack 0.359 ns; the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
 | Clock crossings | 797 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, each held to its planned sources (the SDRAM resets from the parked-pin request included), every pair routed below 5.2 ns against 8 or 10 ns | release run, `flow/check_crossings.py`, `runs/crossings.md`, `runs/rtl_defects_1_2.md` |
 | I/O budgets | 20 margins, none negative, with seed 1's routed I/O figures: bridge input setup 0.267 ns, output setup 0.236 ns, output hold 0.509 ns, SDRAM read window 0.225 and 0.375 ns, RGMII receive 0.480 ns, RGMII transmit 0.466 ns; 66 of 95 figures from data sheets, the design, the tools or the routed netlist | release run, `flow/check_io_timing.py`, `doc/spec/io_timing.rst`, `runs/io_timing.md` |
@@ -175,7 +175,7 @@ The requirements and the review findings are met as listed below.
 | Responder rates | the frame core runs 860,702 DATA frames a second of 4 KB writes on one thread against 114,300, and the request mix at 1.74 to 1.80 M frames a second on each of three port threads against 1.0 M; on a veth pair 4 KB writes reach 221,663 frames a second | `make responder-rate`, `make responder-veth`, H5, `runs/responder_rates.md` |
 | Co-simulation | the real `dci_top` driven by the host library through the bridge pins and answered by the responder, six scenarios in CI: 2,000 requests over 320 targets with one doorbell and one capture followed to the end and replayed; a link loss; a core reset by the new bit with the same keys bound again; bridge resets cutting a load and a trace readback; dropped and delayed answers with the retransmit counters moved; two programs in turn | `make test-cosim`, H2, H3, H4, H6, `runs/cosim.md` |
 | Planted faults | 24 rows: 20 caught, among them hold, I/O budget, LPF, crossing, host library, protocol layer, responder core and core bit faults; rows 10 and 24 were missed at their first run (row 10 before the LUT RAM hold design, row 24 before the core bit's test) and are caught now, and both run in CI like live rows; 3 shown equivalent, and row 4, whose line is gone | `tests/mutants.tsv`, `make mutants`, `runs/hold_check.md`, `runs/planted_faults_1_2.md` |
-| Continuous integration | `.ci/run` on a clean checkout of e1b651f with an empty HOME passed in 15 min 53 s: 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 54 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
+| Continuous integration | `.ci/run` on a clean checkout of 163e890 with an empty HOME passed in 14 min 21 s, beside the release run: 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 65 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
 
 ### 4.2 Sizes against the estimates
 
