@@ -59,7 +59,9 @@ drives ``usb_data`` and the byte enables after it has seen
 ``usb_output_enable_n`` rises. Its outputs change between the hold time of
 3.5 ns and the valid time of 7.0 ns of the bridge timing budget (I/O
 timing specification, section 2), and read data is unknown inside that
-window. The FPGA takes its inputs at the falling edge of ``bridge_clock``,
+window. A scenario can move the valid time within the window, and
+``bridge_trace_read`` and ``bridge_host_stall`` run their odd rounds at
+4.0 ns. The FPGA takes its inputs at the falling edge of ``bridge_clock``,
 8.3 ns after the edge, between the valid time and the next hold time. A word
 moves at a rising edge that sees the strobe and the flag low, as the bus
 protocol of that specification states. ``usb_txe_n`` stays high for at least
@@ -651,6 +653,17 @@ Scenario             Traffic and checks
                      register writes; twelve reads of 256 words, ``CREDITS`` and 150 work
                      requests. Every command must be answered, and no word may stand still in
                      either direction for 50 us while a command is unanswered.
+``bridge_trace_``    four rounds. Requests of 128 to 1,024 bytes are posted until 1,024 trace
+``read``             records are unread, then a trace read of those 1,024 records is sent with
+                     four memory writes of 1,024 words, 32 requests and a register read behind
+                     it, and the written range is read back. Every command must be answered as
+                     in ``bridge_read_stall``, every request must complete with status 0, and the
+                     capture is read back whole and replayed.
+``bridge_host_``     six rounds of two memory reads and two writes of 1,024 words and 64 requests
+``stall``            of 256 to 1,024 bytes, with ``usb_txe_n`` held high for 20 to 150 us from 1
+                     to 20 us after the round is sent. Each round reads the range written by the
+                     one before. Every command must be answered as in ``bridge_read_stall``, and
+                     every request must complete with status 0.
 ``rearm_trace_``     a capture is armed and its snapshot left unread, the capture is armed again
 ``read``             and a trace read of 256 records is the very next word. That group must hold
                      records of the new capture only, none of kind 0, and the records read since
@@ -1032,6 +1045,8 @@ MDC phases (3.9)                            the RTL before MDC kept its high pha
                                             ``core_reset_counters``
 scenarios of 5.1 from ``bridge_read_stall`` the RTL of release 1.2, each failing on its own
 to ``sdram_reset_pins``                     fault (``runs/rtl_defects_1_2.md``)
+bridge stop in ``bridge_trace_read`` and    the RTL of release 1.2, which stops in every round
+``bridge_host_stall``                       of both, at 7.0 and at 4.0 ns
 trace group cut after its header (4.4)      a copy whose upstream framer never discards the
                                             rest of a cut group
 ==========================================  =====================================================

@@ -5827,6 +5827,191 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
+    // bridge_trace_read
+    // ------------------------------------------------------------------------
+    // A trace read keeps the upstream direction busy while host memory writes
+    // behind it fill the command path and requests on the four ports fetch
+    // their payload. The group is 1,024 records (4,097 words) because the
+    // host interface FIFO, the response crossing and the replay window hold
+    // about 1,030 words, and a shorter group drains into them once the
+    // command path is full. The capture runs through every round and is read
+    // back whole. Odd rounds run the chip's outputs at 4.0 ns after CLK, even
+    // rounds at the 7.0 ns of the budget.
+    localparam [31:0] BRIDGE_SPARE   = PAYLOAD_BASE + 32'h0001_0000;
+    localparam        BRIDGE_ROUNDS  = 4;
+    localparam [12:0] BRIDGE_RECORDS = 13'd1024;
+
+    task run_bridge_trace_read;
+        integer        round;
+        integer        write;
+        integer        count;
+        integer        groups;
+        integer        waited;
+        integer        file;
+        integer        record;
+        reg            answered;
+        reg [31:0]     status;
+        reg [31:0]     written;
+        reg [31:0]     lost;
+        reg [31:0]     spare;
+        reg [8*40-1:0] name;
+        begin
+            power_up;
+            configure(10, 100, 3);
+            add_targets(32);
+            load_host_memory(16384);
+            arm_trace;
+            trace_count = 0;
+
+            for (round = 0; round < BRIDGE_ROUNDS; round = round + 1) begin
+                bridge.output_valid = (round % 2 == 1) ? 4.0 : 7.0;
+                spare = BRIDGE_SPARE + round * 16384;
+
+                // requests on the ports until a whole group is unread
+                status = 32'd0;
+                waited = 0;
+                while (status[12:0] < BRIDGE_RECORDS && waited < 1000) begin
+                    for (count = 0; count < 32; count = count + 1)
+                        post_random(0, target_count, 128, 1024);
+                    doorbell;
+                    sleep_us(10);
+                    waited = waited + 10;
+                    read_register(TRACE_STATUS, status);
+                end
+                if (status[12:0] < BRIDGE_RECORDS)
+                    fail("too few trace records unread for a whole group");
+
+                // trace read, then writes and requests behind it
+                groups = trace_groups;
+                send({4'h7, 15'd0, BRIDGE_RECORDS});
+                for (write = 0; write < 4; write = write + 1)
+                    memory_write_pattern(spare + write * 4096, 1024);
+                for (count = 0; count < 32; count = count + 1)
+                    post_random(0, target_count, 128, 1024);
+                doorbell;
+                expect_register_later(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+                $sformat(name, "round %0d, trace read and writes", round);
+                $display("%0s: %0d records unread, outputs valid %0.1f ns after CLK", name, status[12:0],
+                         bridge.output_valid);
+                watch_bridge(name, 300, answered);
+                if (answered && (trace_groups != groups + 1 || trace_last_group != BRIDGE_RECORDS))
+                    fail("trace read ahead of the writes not answered whole");
+
+                // written range
+                if (answered) begin
+                    for (write = 0; write < 4; write = write + 1)
+                        memory_read(spare + write * 4096, 1024);
+                    expect_register_later(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+                    $sformat(name, "round %0d, read of the written range", round);
+                    watch_bridge(name, 200, answered);
+                end
+
+                // a stop resets the core, which ends the capture
+                if (!answered) begin
+                    arm_trace;
+                    trace_count = 0;
+                end
+            end
+            bridge.output_valid = 7.0;
+
+            drain(1000);
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            sleep_us(2);
+            read_register(TRACE_STATUS, status);
+            read_register(TRACE_LOST, lost);
+            read_register(TRACE_WRITTEN, written);
+            trace_read_rest(trace_count);
+            $display("trace: %0d records written, %0d read, %0d lost, status %h", written, trace_count, lost, status);
+            if (lost != 0 || status[17])
+                fail("trace capture lost records or filled");
+            if (trace_count != written)
+                fail("trace readback count differs from the records written");
+            if (trace_count > TRACE_KEPT)
+                fail("more trace records than the testbench keeps");
+            file = $fopen(trace_file, "w");
+            $fdisplay(file, "# configuration 0x%h", configuration);
+            for (record = 0; record < trace_count && record < TRACE_KEPT; record = record + 1)
+                $fdisplay(file, "%h", trace_records[record]);
+            $fclose(file);
+
+            check_idle(0);
+            $display("host: %0d of %0d requests completed with status 0", completions_by_status[0], posted);
+            if (completions_by_status[0] != posted)
+                fail("not every request completed with status 0");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // bridge_host_stall
+    // ------------------------------------------------------------------------
+    // The host stops taking upstream words for 20 to 150 us, 1 to 20 us
+    // after a round of host memory reads and writes and requests has been
+    // sent, so memory data fills the response path and the commands behind
+    // it fill the command path. Each round reads back the range written by
+    // the one before. Odd rounds run the chip's outputs at 4.0 ns after CLK.
+    localparam HOST_STALL_ROUNDS = 6;
+
+    task run_bridge_host_stall;
+        integer        round;
+        integer        count;
+        integer        delay;
+        integer        stall;
+        reg            answered;
+        reg [31:0]     read_base;
+        reg [31:0]     spare;
+        reg [8*40-1:0] name;
+        begin
+            power_up;
+            configure(10, 100, 3);
+            add_targets(32);
+            load_host_memory(16384);
+
+            read_base = PAYLOAD_BASE;
+            for (round = 0; round < HOST_STALL_ROUNDS; round = round + 1) begin
+                bridge.output_valid = (round % 2 == 1) ? 4.0 : 7.0;
+                spare = BRIDGE_SPARE + round * 8192;
+
+                // reads, writes and requests
+                for (count = 0; count < 32; count = count + 1)
+                    post_random(0, target_count, 256, 1024);
+                doorbell;
+                memory_read(read_base, 1024);
+                memory_read(read_base + 4096, 1024);
+                memory_write_pattern(spare, 1024);
+                memory_write_pattern(spare + 4096, 1024);
+                for (count = 0; count < 32; count = count + 1)
+                    post_random(0, target_count, 256, 1024);
+                doorbell;
+                expect_register_later(ID, 32'hFFFF_FFFF, 32'h0DC1_0001);
+
+                // host stall
+                random(20, delay);
+                random(131, stall);
+                stall = stall + 20;
+                sleep_us(1 + delay);
+                bridge.host_paused = 1'b1;
+                sleep_us(stall);
+                bridge.host_paused = 1'b0;
+                $sformat(name, "round %0d after a stall", round);
+                $display("%0s of %0d us, %0d us after the round was sent, outputs valid %0.1f ns after CLK, %0d host words waiting in the chip",
+                         name, stall, 1 + delay, bridge.output_valid, bridge.downstream_count(0));
+                watch_bridge(name, 300, answered);
+                read_base = answered ? spare : PAYLOAD_BASE;
+            end
+            bridge.output_valid = 7.0;
+
+            memory_read(read_base, 1024);
+            memory_read(read_base + 4096, 1024);
+            watch_bridge("read of the last written range", 200, answered);
+            drain(1000);
+            check_idle(0);
+            $display("host: %0d of %0d requests completed with status 0", completions_by_status[0], posted);
+            if (completions_by_status[0] != posted)
+                fail("not every request completed with status 0");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // port_round_robin
     // ------------------------------------------------------------------------
     // Ports 1 to 3 are down, so key A (context 0) and key B (context 1) share
@@ -7311,6 +7496,8 @@ module tb_dci_top;
             "domain_resets_cut_commands": run_domain_resets_cut_commands;
             "domain_resets_cut_reads": run_domain_resets_cut_reads;
             "bridge_read_stall": run_bridge_read_stall;
+            "bridge_trace_read": run_bridge_trace_read;
+            "bridge_host_stall": run_bridge_host_stall;
             "port_round_robin": run_port_round_robin;
             "held_port_snapshot": run_held_port_snapshot;
             "held_port_migration": run_held_port_migration;

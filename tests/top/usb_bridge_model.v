@@ -43,6 +43,9 @@ module usb_bridge_model #(
     reg        host_paused;
     reg        checks_on;
 
+    // valid time, which a scenario can move between OUTPUT_HOLD and 7.0 ns
+    real       output_valid;
+
     // Upstream cut point
     // Once a word equal to cut_header is taken while cut_armed is set, the
     // chip takes cut_words words in all, header included, and then holds
@@ -90,6 +93,7 @@ module usb_bridge_model #(
         write_stall_percent  = 0;
         host_paused          = 1'b0;
         checks_on            = 1'b1;
+        output_valid         = OUTPUT_VALID;
         cut_armed            = 1'b0;
         cut_header           = 32'd0;
         cut_words            = 0;
@@ -227,7 +231,7 @@ module usb_bridge_model #(
                 read_stall_left = 1 + random_state % 8;
             end
         end
-        usb_rxf_n <= #(OUTPUT_VALID) chip_in_reset || downstream_head == downstream_tail || read_stall_left > 0;
+        usb_rxf_n <= #(output_valid) chip_in_reset || downstream_head == downstream_tail || read_stall_left > 0;
 
         // transmit flag, held high for at least two edges once risen
         roll(write_stall_percent, stall);
@@ -235,20 +239,20 @@ module usb_bridge_model #(
                 (cut_armed && cut_taken >= cut_words);
         if (txe_high_edges > 0 && txe_high_edges < 2) begin
             txe_high_edges = txe_high_edges + 1;
-            usb_txe_n <= #(OUTPUT_VALID) 1'b1;
+            usb_txe_n <= #(output_valid) 1'b1;
         end else if (stall) begin
             txe_high_edges = usb_txe_n ? txe_high_edges + 1 : 1;
-            usb_txe_n <= #(OUTPUT_VALID) 1'b1;
+            usb_txe_n <= #(output_valid) 1'b1;
         end else begin
             txe_high_edges = 0;
-            usb_txe_n <= #(OUTPUT_VALID) 1'b0;
+            usb_txe_n <= #(output_valid) 1'b0;
         end
 
         // data bus, uncertain between hold and valid
         if (!usb_output_enable_n && !chip_in_reset)
             chip_driving <= #(OUTPUT_HOLD) 1'b1;
         data_out <= #(OUTPUT_HOLD) 32'hxxxxxxxx;
-        data_out <= #(OUTPUT_VALID) downstream[downstream_head % DEPTH];
+        data_out <= #(output_valid) downstream[downstream_head % DEPTH];
     end
 
     always @(posedge usb_output_enable_n)
