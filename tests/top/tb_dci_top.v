@@ -6432,6 +6432,444 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
+    // idle_time_held
+    // ------------------------------------------------------------------------
+    // The HALT timing of idle_time_start, with the walker port of the context
+    // pool held while the contexts age. In the first part twelve keys take
+    // one request of 2,100 bytes each under an idle time of 50 us, while a
+    // capture is armed again 0 to 4 us after each snapshot ends. In the
+    // second part, under an idle time of 40 us, twelve keys bind on ports 0
+    // and 1 while ports 2 and 3 are down, and each is kept busy by a request
+    // of 64 bytes every 10 to 20 us. Ports 2 and 3 then lose in-band link and
+    // return, each on its own, and two keys whose first CONNECT is never
+    // answered bind on a port at each return, so every loss migrates
+    // contexts. Each return also gives the next key its last request, of
+    // 2,100 bytes, and the port falls again 12 to 56 us later, so the walk
+    // of that loss lands before, at or after the ACK that empties the queue
+    // of that key. A port returns only once a BMSR read that started after
+    // its fall shows link up (shell specification, section 6.2), about
+    // 100 us after the fall, so the returns pace the second part.
+    //
+    // Bounds: no HALT may start before the idle time after the ACK that
+    // emptied its queue (specification, section 4.6). The release follows
+    // within the idle time plus one scan round of N cycles, plus the time the
+    // walker port is held by a walk or a snapshot (binding core
+    // specification, section 7.1). A snapshot holds it while it reads the
+    // free list, the generations, the entries and the queues, about 1,110
+    // cycles (22 us) here (packet pipeline specification, section 5.6), and a
+    // walk for one cycle per context and about three per migrated one, about
+    // 6 us (binding core, section 7.2). The holds are taken from the pool
+    // itself, so each HALT must start within the idle time plus the 8 us of
+    // idle_time_start plus the time held after the idle time ran out, or
+    // within 1 us of the frame ahead of it on its port. A retire waits for a
+    // snapshot hold (specification, section 6.1), and a transport with a
+    // full event queue waits for a walk, so a hold under way within 1 us of
+    // the ACK moves the start of the idle time to the end of that hold. Every
+    // key must meet a hold between the start of its last request and its
+    // HALT.
+    localparam HELD_SNAPSHOT_IDLE_US = 50;
+    localparam HELD_WALK_IDLE_US     = 40;
+    localparam HELD_IDLE_KEYS        = 12;
+    localparam HELD_MOVERS           = 96;
+    localparam HELD_IDLE_RESEND_US   = 200;
+    localparam WALKER_HOLDS          = 4096;
+
+    // walker port held by a snapshot (pause) or a walk
+    reg      walker_watching;
+    reg      walker_held;
+    integer  walker_holds;
+    realtime walker_hold_begin [0:WALKER_HOLDS-1];
+    realtime walker_hold_end   [0:WALKER_HOLDS-1];
+
+    initial begin
+        walker_watching = 1'b0;
+        walker_held     = 1'b0;
+        walker_holds    = 0;
+    end
+
+`ifndef NETLIST
+    always @(posedge dut.core_clock) begin : walker_watch
+        reg held;
+        held = walker_watching && (dut.engine.binding.pool.pause || dut.engine.binding.pool.walk_active);
+        if (held && !walker_held && walker_holds < WALKER_HOLDS)
+            walker_hold_begin[walker_holds] = $realtime;
+        if (!held && walker_held) begin
+            if (walker_holds < WALKER_HOLDS)
+                walker_hold_end[walker_holds] = $realtime;
+            walker_holds = walker_holds + 1;
+        end
+        walker_held = held;
+    end
+`endif
+
+    // One port of the second part: back, two keys bound on it, down again
+    integer held_losses;
+    integer held_movers;
+    integer held_returns;
+
+    task automatic flap_port(input integer port);
+        integer count;
+        integer pause;
+        integer tag;
+        begin
+            while (wire_watching && held_movers + 2 <= HELD_MOVERS) begin
+                phy.set_link_mode(port, 0);
+                wait_port_live(port, 200);
+                for (count = 0; count < 2; count = count + 1) begin
+                    phy.drop_connects[phy.find_target(target_keys[2 * HELD_IDLE_KEYS + held_movers])] = 1'b1;
+                    post_to(2 * HELD_IDLE_KEYS + held_movers, 64, PAYLOAD_BASE, tag);
+                    held_movers = held_movers + 1;
+                end
+                doorbell;
+                held_returns = held_returns + 1;
+
+                random(45, pause);
+                sleep_us(12 + pause);
+                if (wire_watching) begin
+                    phy.set_link_mode(port, 3);
+                    held_losses = held_losses + 1;
+                    random(5, pause);
+                    sleep_us(4 + pause);
+                end
+            end
+            phy.set_link_mode(port, 0);
+        end
+    endtask
+
+    function real time_overlap(input real first_begin, input real first_end, input real second_begin,
+                               input real second_end);
+        real overlap_begin;
+        real overlap_end;
+        begin
+            overlap_begin = first_begin > second_begin ? first_begin : second_begin;
+            overlap_end   = first_end < second_end ? first_end : second_end;
+            time_overlap  = overlap_end > overlap_begin ? overlap_end - overlap_begin : 0.0;
+        end
+    endfunction
+
+    function integer halts_seen(input integer first_target, input integer keys);
+        integer frame;
+        integer target;
+        begin
+            halts_seen = 0;
+            for (frame = 0; frame < wire_frames && frame < WIRE_FRAMES; frame = frame + 1)
+                if (wire_outbound[frame] && wire_type[frame] == 8'h03)
+                    for (target = first_target; target < first_target + keys; target = target + 1)
+                        if (wire_key[frame] == target_keys[target])
+                            halts_seen = halts_seen + 1;
+        end
+    endfunction
+
+    task check_held_halts(input integer idle_us, input integer first_target, input integer keys,
+                          input [8*16-1:0] holder, input realtime watched);
+        integer  frame;
+        integer  other;
+        integer  hold;
+        integer  target;
+        integer  halts;
+        integer  early;
+        integer  late;
+        integer  unheld;
+        integer  halts_of_key [0:HELD_IDLE_KEYS-1];
+        realtime emptied;
+        realtime request_start;
+        realtime previous_end;
+        realtime retired;
+        realtime expiry;
+        realtime held;
+        realtime served_held;
+        realtime latest;
+        realtime earliest_margin;
+        realtime held_total;
+        realtime longest;
+        begin
+            // holds of the part
+            held_total = 0.0;
+            longest    = 0.0;
+            for (hold = 0; hold < walker_holds && hold < WALKER_HOLDS; hold = hold + 1) begin
+                held_total = held_total + walker_hold_end[hold] - walker_hold_begin[hold];
+                if (walker_hold_end[hold] - walker_hold_begin[hold] > longest)
+                    longest = walker_hold_end[hold] - walker_hold_begin[hold];
+            end
+            $display("idle time held by %0s: %0d holds of the walker port, %0.1f%% of %0.1f us, the longest %0.2f us",
+                     holder, walker_holds, 100.0 * held_total / watched, watched / 1000.0, longest / 1000.0);
+            if (walker_holds > WALKER_HOLDS)
+                fail("more holds of the walker port than the log keeps");
+
+            // every HALT against the ACK that emptied its queue
+            for (target = 0; target < keys; target = target + 1)
+                halts_of_key[target] = 0;
+            halts           = 0;
+            early           = 0;
+            late            = 0;
+            unheld          = 0;
+            earliest_margin = 1.0e9;
+            for (frame = 0; frame < wire_frames && frame < WIRE_FRAMES; frame = frame + 1) begin
+                target = -1;
+                if (wire_outbound[frame] && wire_type[frame] == 8'h03)
+                    for (other = 0; other < keys; other = other + 1)
+                        if (wire_key[frame] == target_keys[first_target + other])
+                            target = other;
+                if (target >= 0) begin
+                    halts                = halts + 1;
+                    halts_of_key[target] = halts_of_key[target] + 1;
+                    emptied              = -1.0;
+                    previous_end         = -1.0;
+                    for (other = 0; other < wire_frames && other < WIRE_FRAMES; other = other + 1) begin
+                        if (!wire_outbound[other] && wire_type[other] == 8'h82 && wire_key[other] == wire_key[frame] &&
+                            wire_end[other] < wire_start[frame] && wire_end[other] > emptied)
+                            emptied = wire_end[other];
+                        if (wire_outbound[other] && other != frame && wire_port[other] == wire_port[frame] &&
+                            wire_start[other] < wire_start[frame] && wire_end[other] > previous_end)
+                            previous_end = wire_end[other];
+                    end
+                    if (emptied < 0.0) begin
+                        $display("TEST FAILED: HALT of key %h on port %0d at %t follows no ACK", wire_key[frame],
+                                 wire_port[frame], wire_start[frame]);
+                        failures = failures + 1;
+                    end else begin
+                        request_start = emptied;
+                        for (other = 0; other < wire_frames && other < WIRE_FRAMES; other = other + 1)
+                            if (wire_outbound[other] && wire_type[other] == 8'h02 && wire_flags[other][0] &&
+                                wire_key[other] == wire_key[frame] && wire_start[other] < emptied &&
+                                (request_start == emptied || wire_start[other] > request_start))
+                                request_start = wire_start[other];
+                        retired = emptied;
+                        for (hold = 0; hold < walker_holds && hold < WALKER_HOLDS; hold = hold + 1)
+                            if (walker_hold_begin[hold] < emptied + 1000.0 && walker_hold_end[hold] > retired)
+                                retired = walker_hold_end[hold];
+                        expiry      = retired + idle_us * 1000.0;
+                        held        = 0.0;
+                        served_held = 0.0;
+                        for (hold = 0; hold < walker_holds && hold < WALKER_HOLDS; hold = hold + 1) begin
+                            held        = held + time_overlap(walker_hold_begin[hold], walker_hold_end[hold], expiry,
+                                                              wire_start[frame]);
+                            served_held = served_held + time_overlap(walker_hold_begin[hold], walker_hold_end[hold],
+                                                                     request_start, wire_start[frame]);
+                        end
+                        latest = expiry + 8000.0 + held;
+                        if (previous_end + 1000.0 > latest)
+                            latest = previous_end + 1000.0;
+
+                        $display("idle time held by %0s: HALT of context %0d on port %0d began %0.2f us after the ACK that emptied its queue, the walker held %0.2f us since its last request began and %0.2f us after the idle time, bound %0.2f us",
+                                 holder, wire_context[frame], wire_port[frame], (wire_start[frame] - emptied) / 1000.0,
+                                 served_held / 1000.0, held / 1000.0, (latest - emptied) / 1000.0);
+                        if (wire_start[frame] - emptied - idle_us * 1000.0 < earliest_margin)
+                            earliest_margin = wire_start[frame] - emptied - idle_us * 1000.0;
+                        if (wire_start[frame] - emptied < idle_us * 1000.0)
+                            early = early + 1;
+                        if (served_held == 0.0)
+                            unheld = unheld + 1;
+                        if (wire_start[frame] > latest) begin
+                            late = late + 1;
+                            $display("TEST FAILED: HALT of context %0d began %0.2f us after its queue emptied, later than the idle time of %0d us plus 8 us plus %0.2f us of holds, at %t",
+                                     wire_context[frame], (wire_start[frame] - emptied) / 1000.0, idle_us,
+                                     (latest - expiry - 8000.0) / 1000.0, wire_start[frame]);
+                            failures = failures + 1;
+                        end
+                    end
+                end
+            end
+
+            $display("idle time held by %0s: %0d HALT frames, %0d before the idle time, least margin %0.2f us, %0d past the bound, %0d without a hold",
+                     holder, halts, early, earliest_margin / 1000.0, late, unheld);
+            if (early > 0) begin
+                $display("TEST FAILED: %0d of %0d contexts were released before their queue had been empty for the idle time of %0d us while %0s held the walker port, the earliest HALT %0.2f us early",
+                         early, halts, idle_us, holder, -earliest_margin / 1000.0);
+                failures = failures + 1;
+            end
+            if (unheld > 0)
+                fail("a key's last request and its aging met no hold of the walker port");
+            for (target = 0; target < keys; target = target + 1)
+                if (halts_of_key[target] != 1) begin
+                    $display("TEST FAILED: key %h sent %0d HALT frames, not one", target_keys[first_target + target],
+                             halts_of_key[target]);
+                    failures = failures + 1;
+                end
+        end
+    endtask
+
+    task run_idle_time_held;
+        integer    port;
+        integer    count;
+        integer    key;
+        integer    gap;
+        integer    pause;
+        integer    tag;
+        integer    captures;
+        integer    finished;
+        integer    frame;
+        integer    target;
+        integer    migrated;
+        integer    misplaced;
+        integer    posted_before;
+        integer    completed_before;
+        integer    first_port [0:HELD_MOVERS-1];
+        reg [31:0] free;
+        reg [31:0] status;
+        realtime   next_post  [0:HELD_IDLE_KEYS-1];
+        realtime   started;
+        realtime   waited;
+        realtime   watched;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(HELD_SNAPSHOT_IDLE_US, HELD_IDLE_RESEND_US, 3);
+            add_targets(2 * HELD_IDLE_KEYS + HELD_MOVERS);
+            load_host_memory(32768);
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 1000.0;
+            posted_before    = posted;
+            completed_before = completions_by_status[0];
+
+            // captures back to back while twelve keys age
+            wire_frames     = 0;
+            wire_watching   = 1'b1;
+            walker_holds    = 0;
+            walker_watching = 1'b1;
+            started         = $realtime;
+            captures        = 0;
+            fork
+                watch_wire;
+                begin
+                    for (count = 0; count < HELD_IDLE_KEYS; count = count + 1) begin
+                        post_to(count, 2100, PAYLOAD_BASE + count * 2112, tag);
+                        doorbell;
+                        random(38, gap);
+                        sleep_us(3 + gap);
+                    end
+                    drain(1000);
+                    waited = $realtime;
+                    free   = 32'd0;
+                    while (free[9:0] != contexts && $realtime - waited < 500000.0) begin
+                        sleep_us(2);
+                        read_register(FREE_CONTEXTS, free);
+                    end
+                    wire_watching = 1'b0;
+                end
+                while (wire_watching) begin
+                    arm_trace;
+                    captures = captures + 1;
+                    wait_snapshot_end(status);
+                    random(5, pause);
+                    sleep_us(pause);
+                end
+            join
+            walker_watching = 1'b0;
+            watched         = $realtime - started;
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            #100;
+            $display("%0d captures armed while the keys aged", captures);
+            check_held_halts(HELD_SNAPSHOT_IDLE_US, 0, HELD_IDLE_KEYS, "snapshots", watched);
+            if (free[9:0] != contexts)
+                fail("the pool did not refill after the HALTs");
+
+            // walks of ports 2 and 3 while twelve keys on ports 0 and 1 age
+            configure(HELD_WALK_IDLE_US, HELD_IDLE_RESEND_US, 8);
+            phy.set_link_mode(2, 3);
+            phy.set_link_mode(3, 3);
+            wait_live_ports(4'b0011, 100);
+            wire_frames     = 0;
+            wire_watching   = 1'b1;
+            walker_holds    = 0;
+            walker_watching = 1'b1;
+            started         = $realtime;
+            held_losses     = 0;
+            held_movers     = 0;
+            held_returns    = 0;
+            fork
+                watch_wire;
+                begin
+                    for (key = 0; key < HELD_IDLE_KEYS; key = key + 1) begin
+                        post_to(HELD_IDLE_KEYS + key, 64, PAYLOAD_BASE + key * 2112, tag);
+                        random(11, gap);
+                        next_post[key] = $realtime + (10 + gap) * 1000.0;
+                    end
+                    doorbell;
+
+                    // 64 bytes every 10 to 20 us, and the last request at a port's return
+                    finished = 0;
+                    while (finished < HELD_IDLE_KEYS) begin
+                        #500;
+                        if (held_returns > finished) begin
+                            post_to(HELD_IDLE_KEYS + finished, 2100, PAYLOAD_BASE + finished * 2112, tag);
+                            doorbell;
+                            finished = finished + 1;
+                        end
+                        for (key = finished; key < HELD_IDLE_KEYS; key = key + 1)
+                            if ($realtime >= next_post[key]) begin
+                                post_to(HELD_IDLE_KEYS + key, 64, PAYLOAD_BASE + key * 2112, tag);
+                                doorbell;
+                                random(11, gap);
+                                next_post[key] = $realtime + (10 + gap) * 1000.0;
+                            end
+                    end
+                    waited = $realtime;
+                    while (halts_seen(HELD_IDLE_KEYS, HELD_IDLE_KEYS) < HELD_IDLE_KEYS && $realtime - waited < 500000.0)
+                        sleep_us(5);
+                    wire_watching = 1'b0;
+                end
+                begin
+                    // the keys bind before ports 2 and 3 return
+                    sleep_us(10);
+                    flap_port(2);
+                end
+                begin
+                    sleep_us(10);
+                    flap_port(3);
+                end
+            join
+            walker_watching = 1'b0;
+            watched         = $realtime - started;
+            #100;
+            wait_live_ports(4'b1111, 100);
+
+            // bindings never migrated still wait for their first CONNECT_ACK
+            for (count = 0; count < held_movers; count = count + 1)
+                phy.drop_connects[phy.find_target(target_keys[2 * HELD_IDLE_KEYS + count])] = 1'b0;
+            drain(1500);
+            $display("%0d losses of ports 2 and 3, %0d keys bound on them", held_losses, held_movers);
+            check_held_halts(HELD_WALK_IDLE_US, HELD_IDLE_KEYS, HELD_IDLE_KEYS, "walks", watched);
+
+            // aging keys on ports 0 and 1 only, and bindings moved by the walks
+            misplaced = 0;
+            migrated  = 0;
+            for (count = 0; count < HELD_MOVERS; count = count + 1)
+                first_port[count] = -1;
+            for (frame = 0; frame < wire_frames && frame < WIRE_FRAMES; frame = frame + 1)
+                if (wire_outbound[frame]) begin
+                    target = wire_key[frame][31:16] - 16'h0100;
+                    if (target >= HELD_IDLE_KEYS && target < 2 * HELD_IDLE_KEYS && wire_port[frame] > 1)
+                        misplaced = misplaced + 1;
+                    if (target >= 2 * HELD_IDLE_KEYS && target < 2 * HELD_IDLE_KEYS + HELD_MOVERS &&
+                        wire_type[frame] == 8'h01) begin
+                        if (first_port[target - 2 * HELD_IDLE_KEYS] < 0)
+                            first_port[target - 2 * HELD_IDLE_KEYS] = wire_port[frame];
+                        else if (first_port[target - 2 * HELD_IDLE_KEYS] != wire_port[frame])
+                            migrated = migrated + 1;
+                    end
+                end
+            $display("%0d frames of the aging keys on ports 2 and 3, %0d CONNECT frames of migrated bindings on another port",
+                     misplaced, migrated);
+            if (misplaced > 0)
+                fail("an aging key was bound on a port that falls");
+            if (held_losses < 8 || migrated < held_losses)
+                fail("too few losses or migrations while the keys aged");
+
+            // every request with status 0, and the engine idle
+            $display("%0d requests posted, %0d completed with status 0", posted - posted_before,
+                     completions_by_status[0] - completed_before);
+            if (completions_by_status[0] - completed_before != posted - posted_before)
+                fail("not every request completed with status 0");
+            configure(10, 100, 3);
+            check_idle(0);
+`else
+            fail("the idle time scenario with the walker held needs the RTL");
+`endif
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // port_enable_flush
     // ------------------------------------------------------------------------
     // One 4 KB request is bound on port 0, and the port's enable bit is
@@ -7315,6 +7753,7 @@ module tb_dci_top;
             "held_port_snapshot": run_held_port_snapshot;
             "held_port_migration": run_held_port_migration;
             "idle_time_start": run_idle_time_start;
+            "idle_time_held":  run_idle_time_held;
             "port_enable_flush": run_port_enable_flush;
             "core_reset_counters": run_core_reset_counters;
             "core_reset_mdc": run_core_reset_mdc;
