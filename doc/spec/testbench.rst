@@ -662,6 +662,13 @@ Scenario             Traffic and checks
 ``start``            HALT must start at least the idle time and at most the idle time plus 8 us
                      after the ACK that emptied its queue, or within 1 us of the frame ahead of
                      it on its port.
+``idle_time_``       the check of ``idle_time_start`` with the context pool's walker port held,
+``held``             first by captures armed again 0 to 4 us after each snapshot ends (idle time
+                     50 us), then by walks while ports 2 and 3 lose in-band link and return and
+                     twelve keys on ports 0 and 1 age (idle time 40 us), every loss migrating
+                     contexts. The upper bound adds the time held after the idle time ran out,
+                     taken from the pool. Every key must meet a hold between the start of its
+                     last request and its HALT, and every request must complete with status 0.
 ``held_port_``       the request mix at 1 M/s over 4,096 keys, retry limit 2, with a capture
 ``snapshot``         armed again 2 to 20 us after each snapshot ends for 2.1 ms. No port may
                      drop a frame (``FRAMES_DROPPED``) and every request must complete with
@@ -1030,8 +1037,12 @@ SDRAM setup and hold at a fall of CKE       the RTL before the SDRAM pins were p
 MDC phases (3.9)                            the RTL before MDC kept its high phase through a
                                             core reset, in ``core_reset_mdc`` and
                                             ``core_reset_counters``
-scenarios of 5.1 from ``bridge_read_stall`` the RTL of release 1.2, each failing on its own
-to ``sdram_reset_pins``                     fault (``runs/rtl_defects_1_2.md``)
+scenarios of 5.1 from                       the RTL of release 1.2, each failing on its own
+``bridge_read_stall`` to                    fault (``runs/rtl_defects_1_2.md``)
+``sdram_reset_pins``
+HALT after the idle time with the walker    the RTL of release 1.2 in ``idle_time_held``, 8 of
+port held (5.1)                             12 HALT frames early under snapshots and 5 of 12
+                                            under walks
 trace group cut after its header (4.4)      a copy whose upstream framer never discards the
                                             rest of a cut group
 ==========================================  =====================================================
