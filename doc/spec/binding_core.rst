@@ -276,17 +276,19 @@ table. The queue unit signals the retire that empties a queue, and the
 present microsecond is written into the seen table of that context. Each
 table has one writer, so neither waits. The scan judges a context one cycle
 after reading it, and reads it again if its queue emptied in that cycle. A context that is ACTIVE,
-not marked, with an empty queue and at least ``idle_time`` microseconds
+not marked, with an empty queue and more than ``idle_time`` microseconds
 since both times is sent as RELEASE with its context, generation, port,
 bucket, way, loss epoch and key, and the decision is repeated at commit. A
 context that is FAILED, not marked and with an empty queue is sent as RELEASE
 on every visit, without regard to the times, so a failed binding whose first
-release aborted is released again within one round of the scan. A
-context is therefore released between ``idle_time`` and ``idle_time`` plus
-about 6 us after its queue empties, plus the time the walker port is held
-by a walk or a snapshot. The seen table is filled once after reset, in the
-first N cycles. Times are 20 bits wide, so an activity time more than about
-one second old can wrap and delay a release by up to ``idle_time``.
+release aborted is released again within one round of the scan. The times
+count whole microseconds, so the comparison is strict, and a context is
+released between ``idle_time`` and ``idle_time`` plus about 7 us after its
+queue empties (one microsecond of the time count and one round of the scan),
+plus the time the walker port is held by a walk or a snapshot. The seen
+table is filled once after reset, in the first N cycles. Times are 20 bits
+wide, so an activity time more than about one second old can wrap and delay
+a release by up to ``idle_time``.
 
 7.2 Migration walk
 ------------------
@@ -375,8 +377,9 @@ SNAP_WAIT        waiting FIFO in order, with length and head from the bank words
 SNAP_END         then ``snapshot_done`` is pulsed and both holds are released
 ===============  ================================================================
 
-The snapshot takes about 2N cycles (560 at 280) plus one per free context and
-two per waiting bucket. No binding record is written between SNAP_BEGIN and SNAP_END.
+The snapshot takes one cycle per free context, N cycles each for the
+generations and the entries, N + 2 for the queue walk and two per waiting
+bucket, at most 4N + 2 cycles (1,122 at 280) while no bucket waits. No binding record is written between SNAP_BEGIN and SNAP_END.
 A ``snapshot_request`` that arrives before SNAP_BEGIN is written is served by
 the snapshot under way. One that arrives later is held, and a new snapshot
 starts two cycles after SNAP_END.

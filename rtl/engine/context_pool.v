@@ -488,11 +488,13 @@ module context_pool #(
     // Idle scan, judged one cycle after the read so the block RAM output
     // feeds only the two age subtractions before a register. A failed
     // context is released again without waiting for the idle time.
+    // Stamps count whole microseconds, so an age must exceed the idle time
+    // for a whole idle time to have passed since the stamped event.
 
     wire [TIME_BITS-1:0] idle_limit   = {{(TIME_BITS-16){1'b0}}, idle_time};
     wire                 scan_active  = ever_bound && walker_state == STATE_ACTIVE;
-    wire                 scan_expired = (judge_candidate && judge_activity_age >= idle_limit
-                                      && judge_seen_age >= idle_limit) || judge_failed;
+    wire                 scan_expired = (judge_candidate && judge_activity_age > idle_limit
+                                      && judge_seen_age > idle_limit) || judge_failed;
     wire                 scan_stall   = judge_valid && (judge_retry || (scan_expired && release_request));
 
     always @(posedge clock or negedge reset_n) begin
