@@ -672,7 +672,7 @@ Scenario             Traffic and checks
 ``robin``            on port 0, then one request of 64 bytes for key B. B's first DATA must
                      start within 72 us of its CONNECT_ACK, behind at most one request of A.
 ``idle_time_``       idle time 50 us, twelve keys with one request of 2,100 bytes each. Every
-``start``            HALT must start at least the idle time and at most the idle time plus 8 us
+``start``            HALT must start at least the idle time and at most the idle time plus 9 us
                      after the ACK that emptied its queue, or within 1 us of the frame ahead of
                      it on its port.
 ``idle_time_``       the check of ``idle_time_start`` with the context pool's walker port held,

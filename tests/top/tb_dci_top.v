@@ -6507,12 +6507,14 @@ module tb_dci_top;
     // Bounds: the queue empties only once that ACK has reached the port, and
     // no release comes before the queue has been empty for the idle time
     // (specification, section 4.6). The release follows within the idle time
-    // plus about 6 us, one scan round of N cycles (binding core specification,
-    // section 7.1), and 2 us more cover the receive path of the ACK and the
-    // path of the HALT to the pins. A HALT queued behind other jobs of its
-    // port follows the frame ahead of it within 1 us.
+    // plus about 7 us, one microsecond of the time count and one scan round
+    // of N cycles (binding core specification, section 7.1), and 2 us more
+    // cover the receive path of the ACK and the path of the HALT to the pins.
+    // A HALT queued behind other jobs of its port follows the frame ahead of
+    // it within 1 us.
     localparam IDLE_START_US   = 50;
     localparam IDLE_START_KEYS = 12;
+    localparam IDLE_LATE_US    = 9;
 
     task run_idle_time_start;
         integer    port;
@@ -6577,7 +6579,7 @@ module tb_dci_top;
                             wire_start[other] < wire_start[frame] && wire_end[other] > previous_end)
                             previous_end = wire_end[other];
                     end
-                    latest = emptied + (IDLE_START_US + 8) * 1000.0;
+                    latest = emptied + (IDLE_START_US + IDLE_LATE_US) * 1000.0;
                     if (previous_end + 1000.0 > latest)
                         latest = previous_end + 1000.0;
                     if (emptied < 0.0) begin
@@ -6593,9 +6595,9 @@ module tb_dci_top;
                         if (wire_start[frame] - emptied < IDLE_START_US * 1000.0)
                             early = early + 1;
                         if (wire_start[frame] > latest) begin
-                            $display("TEST FAILED: HALT of context %0d began %0.2f us after its queue emptied, later than the idle time of %0d us plus 8 us, at %t",
+                            $display("TEST FAILED: HALT of context %0d began %0.2f us after its queue emptied, later than the idle time of %0d us plus %0d us, at %t",
                                      wire_context[frame], (wire_start[frame] - emptied) / 1000.0, IDLE_START_US,
-                                     wire_start[frame]);
+                                     IDLE_LATE_US, wire_start[frame]);
                             failures = failures + 1;
                         end
                     end
@@ -6637,14 +6639,14 @@ module tb_dci_top;
     //
     // Bounds: no HALT may start before the idle time after the ACK that
     // emptied its queue (specification, section 4.6). The release follows
-    // within the idle time plus one scan round of N cycles, plus the time the
-    // walker port is held by a walk or a snapshot (binding core
-    // specification, section 7.1). A snapshot holds it while it reads the
-    // free list, the generations, the entries and the queues, about 1,110
-    // cycles (22 us) here (packet pipeline specification, section 5.6), and a
+    // within the idle time plus one microsecond of the time count and one
+    // scan round of N cycles, plus the time the walker port is held by a walk
+    // or a snapshot (binding core specification, section 7.1). A snapshot
+    // holds it while it reads the free list, the generations, the entries and
+    // the queues, about 1,110 cycles (22 us) here (binding core, section 9), and a
     // walk for one cycle per context and about three per migrated one, about
     // 6 us (binding core, section 7.2). The holds are taken from the pool
-    // itself, so each HALT must start within the idle time plus the 8 us of
+    // itself, so each HALT must start within the idle time plus the 9 us of
     // idle_time_start plus the time held after the idle time ran out, or
     // within 1 us of the frame ahead of it on its port. A retire waits for a
     // snapshot hold (specification, section 6.1), and a transport with a
@@ -6832,7 +6834,7 @@ module tb_dci_top;
                             served_held = served_held + time_overlap(walker_hold_begin[hold], walker_hold_end[hold],
                                                                      request_start, wire_start[frame]);
                         end
-                        latest = expiry + 8000.0 + held;
+                        latest = expiry + IDLE_LATE_US * 1000.0 + held;
                         if (previous_end + 1000.0 > latest)
                             latest = previous_end + 1000.0;
 
@@ -6847,9 +6849,10 @@ module tb_dci_top;
                             unheld = unheld + 1;
                         if (wire_start[frame] > latest) begin
                             late = late + 1;
-                            $display("TEST FAILED: HALT of context %0d began %0.2f us after its queue emptied, later than the idle time of %0d us plus 8 us plus %0.2f us of holds, at %t",
+                            $display("TEST FAILED: HALT of context %0d began %0.2f us after its queue emptied, later than the idle time of %0d us plus %0d us plus %0.2f us of holds, at %t",
                                      wire_context[frame], (wire_start[frame] - emptied) / 1000.0, idle_us,
-                                     (latest - expiry - 8000.0) / 1000.0, wire_start[frame]);
+                                     IDLE_LATE_US, (latest - expiry - IDLE_LATE_US * 1000.0) / 1000.0,
+                                     wire_start[frame]);
                             failures = failures + 1;
                         end
                     end
