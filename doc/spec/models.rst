@@ -227,10 +227,15 @@ C2    A request of two frames is sent. Frame 1 overtakes frame 0 and the      To
       NAK 0 it causes is duplicated, so the two NAKs exhaust the limit.       duplicates as shown. The next request for the key must complete with
       Frame 0 then arrives, the target expects 1, and every later request     status 0 on a new binding from sequence 0.
       on that binding is numbered from 2 and is NAKed until it fails.
-C3    A miss binds context c. CONNECTED arrives while its enqueue is still    Binding core unit test with idle time 0, queue command ready held low
-      held, the idle scan issues RELEASE, and the release commits with        for 10 cycles after a BIND and CONNECTED returned 2 cycles after the
-      queue count 0 and no hit in flight. The request lands on a HALTING      CONNECT command. ABORT reason 1 must be written and the request must
-      context.                                                                be enqueued on c.
+C3    A miss binds context c. CONNECTED arrives while its enqueue is still    ``tests/unit/binding_core_in_flight.f`` at idle time 0, with CONNECTED
+      held, the idle scan issues RELEASE, and the release commits with        1 or 2 cycles after CONNECT. In 128 rounds a BIND has its queue
+      queue count 0 and no hit in flight. The request lands on a HALTING      command held for 10 cycles, or up to a scan round and three ticks, and
+      context.                                                                its CONNECT must leave only after the queues take that command
+                                                                              (binding core, section 2.4), so CONNECTED never arrives while it is
+                                                                              held. In 128 more a HIT on an idle context with an empty queue is held
+                                                                              across a tick and a scan round and must write ABORT reason 1. Every
+                                                                              held request must be enqueued on its context while that context is
+                                                                              bound.
 C4    HALT_DONE for c is waiting to be issued as FREE when its port goes      Binding core unit test that delivers HALT_DONE for c while a lookup
       down, and the sequencer frees c first. c is bound again, connected      burst fills every slot, drops the port in the next cycle, and rebinds
       and released, and the waiting FREE then frees c with its new HALT       and releases c. Exactly one FREE record per halt is written, and c is
@@ -289,6 +294,15 @@ The unit test of C7 was seen to fail on a copy of the transport engine whose
 NAK decision ignores the armed flag. The request of the first case completes
 with status 2, and the binding of the second case fails 12 cycles after the
 NAK instead of on the retransmit time.
+
+The unit test of C3 was seen to fail on a copy of the hash pipeline whose
+RELEASE ignores the in-flight count. In its first HIT round the release
+commits while the queue command is held, and the request is then enqueued on
+a context that is no longer bound. On a copy whose CONNECT does not wait for
+the queue commands ahead of it, the BIND rounds fail the CONNECT check, and 8
+of the 29 that ran before the run stopped wrote ABORT reason 1, so rule B1 was
+met there. With the in-flight count also ignored, the second BIND round
+releases its context before the request is enqueued.
 
 A probe added to a copy of the transport model, claiming that no request
 completes with status 0, fails at once, so the data checks are not vacuous.

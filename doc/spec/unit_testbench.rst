@@ -7,7 +7,9 @@ Binding Unit Testbench
 
 ``binding_tb`` tests ``binding_core`` and ``request_queues`` joined as in the
 engine. The lookup, queue command, ``context_nonempty``, hold and snapshot
-ports pass directly between the two units. The testbench plays everything
+ports pass directly between the two units, except that a scenario can shut
+the queue command port (``queue_command_shut``), which holds valid low at the
+queues and ready low at the binding core. The testbench plays everything
 around them: the host side of the queues, four packet pipelines, the link
 monitor, the configuration registers, the 1 us tick, the cycle counter and
 the snapshot request of trace capture.
@@ -112,7 +114,7 @@ Every port is up and enabled from reset. The testbench waits for the four
 LINK records of the first rise before any traffic. A loss sets
 ``port_cause`` one cycle before ``port_up`` falls, and a return uses cause 4.
 ``tick`` is a one-cycle pulse every 50 cycles, which is 1 us at 50 MHz and is
-not shortened. ``idle_time`` is set by each scenario to 1 to 40 us.
+not shortened. ``idle_time`` is set by each scenario to 0 to 40 us.
 ``snapshot_request`` is a one-cycle pulse, and the next snapshot waits for
 ``snapshot_done``.
 
@@ -157,6 +159,10 @@ SNAP_BEGIN                                the live ports, bound counts or free c
                                           records
 Status                                    ``free_count`` or ``waiting_count`` differs from the records
                                           in each of the 64 cycles after a checkpoint
+Held request                              a RELEASE of its context commits before the queues take its
+                                          command, it is taken before its hold ends, it is enqueued
+                                          on a context other than its commit named or on one not bound
+                                          to its key, or the CONNECT of its BIND leaves first
 Migration                                 a context is still bound or HALTING on a lost port 19,600
                                           cycles after the loss, or the last MIGRATE or FREE of a loss
                                           comes more than 4,900 cycles after the port fell
@@ -212,6 +218,12 @@ Scenario        Manifest                         Seed    Traffic
                                                          ports down and one returning (R4)
 ``snapshot``    ``binding_core_snapshot.f``      16      four snapshots during collision traffic,
                                                          one with a port down and HALT answers held
+``in_flight``   ``binding_core_in_flight.f``     18      at idle time 0 and CONNECTED after 1 or 2
+                                                         cycles, 128 BINDs of new keys with the
+                                                         queue command held for 10 cycles (every
+                                                         fourth) or 10 to N + 159, then 128 HITs on
+                                                         idle contexts with empty queues held for
+                                                         N + 120 to 2N + 119 cycles (C3)
 ``random``      ``binding_core_random.f``        17      400 phases drawn from bursts, link losses,
                                                          losses with the pool empty, enable changes,
                                                          idle times, held keys, paused answers,
@@ -235,6 +247,8 @@ Scenario        Goal
                 its context, except the cycle of the check itself
 ``migrate``     at least one MIGRATE and one FREE with reason 2 occur
 ``snapshot``    four snapshots are written
+``in_flight``   every held HIT writes ABORT reason 1 for its context before the queues take its
+                command, and all 256 rounds run
 ``random``      two ports present HALT_DONE in one cycle
 ==============  ===============================================================================
 
@@ -278,6 +292,11 @@ change are not covered. The retry bound of the retry scenario is one tick,
 which would also be met by a retry engine driven by the tick alone. The
 idle probes aim at the idle expiry without knowing the scan position, so the
 coverage of the window around the release comes from the number of probes.
+The CONNECT of a BIND waits until the queues take its queue command
+(binding core, section 2.4), so the BIND rounds of ``in_flight`` never let
+CONNECTED arrive while the command is held, and the RTL never reaches rule
+B1 of the Murphi models for a BIND. Those rounds check that the window stays
+shut. On a copy whose CONNECT does not wait, they reach ABORT reason 1.
 The binding state that the testbench checks against is built from the records
 of the binding core itself, so a wrong record that is consistent with every
 command and queue operation is left to the model. Each manifest compiles the

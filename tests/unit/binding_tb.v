@@ -18,6 +18,7 @@ module binding_tb;
     localparam TARGETS       = 64;
     localparam WINDOW        = 16;
     localparam DRAIN_LIMIT   = 400000;
+    localparam HELD_ROUNDS   = 128;
 
     // Migration must end 98 us after the port falls, which leaves 2 us of
     // the 100 us bound for detection in the link monitor.
@@ -123,6 +124,8 @@ module binding_tb;
     wire [10:0]   queue_command_descriptor;
     wire [8:0]    queue_command_context;
     wire [8:0]    queue_command_old_context;
+    wire          queue_offer_valid;
+    wire          queue_offer_ready;
     wire [CONTEXTS-1:0] context_nonempty;
     wire                queue_emptied;
     wire [8:0]          queue_emptied_context;
@@ -165,6 +168,12 @@ module binding_tb;
     wire          queue_trace_valid;
     wire [107:0]  queue_trace_record;
 
+    // queue command port, shut by the in_flight scenario
+    reg           queue_command_shut = 1'b0;
+
+    assign queue_offer_valid   = queue_command_valid && !queue_command_shut;
+    assign queue_command_ready = queue_offer_ready && !queue_command_shut;
+
     // ------------------------------------------------------------------------
     // Units under test
     // ------------------------------------------------------------------------
@@ -188,8 +197,8 @@ module binding_tb;
         .lookup_ready                 (lookup_ready),
         .lookup_descriptor            (lookup_descriptor),
         .lookup_key                   (lookup_key),
-        .queue_command_valid          (queue_command_valid),
-        .queue_command_ready          (queue_command_ready),
+        .queue_command_valid          (queue_offer_valid),
+        .queue_command_ready          (queue_offer_ready),
         .queue_command_move           (queue_command_move),
         .queue_command_descriptor     (queue_command_descriptor),
         .queue_command_context        (queue_command_context),
@@ -474,6 +483,13 @@ module binding_tb;
     integer watch_release_cycle, watch_bind_cycle;
     integer lost_port_fall    [0:PORTS-1];
     integer migration_last    [0:PORTS-1];
+
+    // request whose queue command the in_flight scenario holds back
+    integer held_request, held_context, held_commit, held_taken, held_connect;
+    integer held_aborts, held_cycles, hold_left;
+    reg     held_bind, hold_armed;
+    integer held_binds, held_binds_short, held_binds_behind, held_binds_aborted;
+    integer held_hits, held_hit_aborts, held_longest;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -775,6 +791,13 @@ module binding_tb;
                         end
                         if (kind == KIND_BIND && key_index == watch_bind_key && field_retry)
                             watch_bind_cycle = stamp;
+                        if (request == held_request) begin
+                            held_context = field_context;
+                            held_commit  = stamp;
+                            held_bind    = kind == KIND_BIND;
+                            hold_armed   = 1'b0;
+                            hold_left    = held_cycles;
+                        end
                     end
                 end
 
@@ -809,6 +832,19 @@ module binding_tb;
                     if (context_key_index[field_context] >= 0
                         && key_value[context_key_index[field_context]] == field_key)
                         target = key_target[context_key_index[field_context]];
+
+                    // nothing may release the context of a held queue command
+                    if (held_context >= 0 && field_context == held_context
+                        && (held_taken < 0 || stamp <= held_taken)) begin
+                        if (kind == KIND_ABORT && payload[19:18] == 2'd1)
+                            held_aborts = held_aborts + 1;
+                        if (kind == KIND_RELEASE) begin
+                            $display("ERROR %0d: RELEASE of context %0d committed at %0d while the enqueue of request %0d, committed on it at %0d, was held",
+                                     cycle, field_context, stamp, held_request, held_commit);
+                            error_seen;
+                        end
+                    end
+
                     if (kind == KIND_RELEASE) begin
                         if (!context_bound[field_context] || key_value[context_key_index[field_context]] != field_key
                             || context_port[field_context] != field_port
@@ -1007,6 +1043,8 @@ module binding_tb;
 
     always @(posedge clock) begin
         if (reset_n) begin
+            if (hold_left > 0)
+                hold_left = hold_left - 1;
 
             // trace records of both units
             if (core_trace_valid) begin
@@ -1075,6 +1113,22 @@ module binding_tb;
                         request_flags[request][ENQUEUED]   = 1'b1;
                         request_context[request]           = queue_command_context;
                         enqueued_total = enqueued_total + 1;
+                        if (request == held_request) begin
+                            held_taken = cycle;
+                            if (held_commit < 0 || cycle - held_commit <= held_cycles) begin
+                                $display("ERROR %0d: held request %0d taken %0d cycles after its commit, held for %0d",
+                                         cycle, request, cycle - held_commit, held_cycles);
+                                error_seen;
+                            end
+                            if (held_context < 0 || queue_command_context != held_context
+                                || !context_bound[queue_command_context] || context_halting[queue_command_context]
+                                || context_key_index[queue_command_context] != key_index) begin
+                                $display("ERROR %0d: held request %0d enqueued on context %0d (bound %0d, halting %0d), its commit named context %0d",
+                                         cycle, request, queue_command_context, context_bound[queue_command_context],
+                                         context_halting[queue_command_context], held_context);
+                                error_seen;
+                            end
+                        end
                     end
                 end
                 match_queue_commands;
@@ -1095,6 +1149,15 @@ module binding_tb;
                         issued_binding[slot]    = port_command_binding;
                         issued_write[port_number] = issued_write[port_number] + 1;
                         match_port_commands(port_number);
+                        if (port_command_kind == COMMAND_CONNECT && held_bind && held_connect < 0
+                            && held_context >= 0 && port_command_context == held_context) begin
+                            held_connect = cycle;
+                            if (held_taken < 0) begin
+                                $display("ERROR %0d: CONNECT of context %0d left before the queues took the enqueue of its BIND",
+                                         cycle, held_context);
+                                error_seen;
+                            end
+                        end
                     end
                 end
             end
@@ -1232,6 +1295,10 @@ module binding_tb;
             end
             host_random = xorshift(host_random);
             completion_ready <= host_random % 100 >= completion_stall;
+
+            // The port stays shut from arming until held_cycles after the
+            // commit record, which comes in the cycle its command is pushed.
+            queue_command_shut <= hold_armed || hold_left > 0;
         end
     end
 
@@ -1877,6 +1944,110 @@ module binding_tb;
         end
     endtask
 
+    // queue commands held back while the idle scan visits their context
+    task hold_next_request;
+        input integer cycles;
+        begin
+            held_request = request_count;
+            held_context = -1;
+            held_commit  = -1;
+            held_taken   = -1;
+            held_connect = -1;
+            held_aborts  = 0;
+            held_bind    = 1'b0;
+            held_cycles  = cycles;
+            hold_armed   = 1'b1;
+            if (cycles > held_longest)
+                held_longest = cycles;
+        end
+    endtask
+
+    task wait_held_round;
+        integer round_start;
+        begin
+            round_start = cycle;
+            while ((held_taken < 0 || completed_total != request_count) && cycle - round_start < 20000)
+                step;
+            while (held_context >= 0 && context_bound[held_context] && cycle - round_start < 40000)
+                step;
+            if (held_taken < 0 || completed_total != request_count || held_context < 0
+                || context_bound[held_context]) begin
+                $display("ERROR %0d: held request %0d committed at %0d, taken at %0d, context %0d not released after %0d cycles",
+                         cycle, held_request, held_commit, held_taken, held_context, cycle - round_start);
+                error_count = error_count + 1;
+                stop_requested = 1'b1;
+            end
+        end
+    endtask
+
+    task run_in_flight;
+        integer key_number;
+        begin
+            command_stall = 0;
+            connect_delay = 2;
+            retire_delay  = 40;
+
+            // a miss held 10 cycles, or up to a scan round and three ticks
+            for (round = 0; round < HELD_ROUNDS; round = round + 1) begin
+                idle_time = 0;
+                spread_keys(1, key_number);
+                draw(value);
+                wait_cycles(value % (CONTEXTS + TICK_CYCLES));
+                draw(value);
+                hold_next_request(round % 4 == 0 ? 10 : 10 + value % (CONTEXTS + 3 * TICK_CYCLES));
+                post(key_number, 64);
+                ring;
+                wait_held_round;
+                if (!held_bind) begin
+                    $display("ERROR %0d: request %0d of a new key did not bind", cycle, held_request);
+                    error_count = error_count + 1;
+                end
+                held_binds = held_binds + 1;
+                if (held_cycles == 10)
+                    held_binds_short = held_binds_short + 1;
+                if (held_connect > held_taken)
+                    held_binds_behind = held_binds_behind + 1;
+                if (held_aborts != 0)
+                    held_binds_aborted = held_binds_aborted + 1;
+            end
+
+            // A hit on an idle, empty context, held across a tick and a whole
+            // scan round, so the scan must meet it. The idle time is long
+            // until the hit commits, so that the first request can empty the
+            // queue without a release.
+            for (round = 0; round < HELD_ROUNDS; round = round + 1) begin
+                idle_time = 40;
+                spread_keys(1, key_number);
+                post(key_number, 64);
+                ring;
+                wait_drained(DRAIN_LIMIT);
+                draw(value);
+                wait_cycles(value % (2 * TICK_CYCLES));
+                draw(value);
+                hold_next_request(CONTEXTS + 2 * TICK_CYCLES + 20 + value % CONTEXTS);
+                post(key_number, 64);
+                ring;
+                start = cycle;
+                while (held_commit < 0 && cycle - start < 20000)
+                    step;
+                idle_time = 0;
+                wait_held_round;
+                held_hits = held_hits + 1;
+                held_hit_aborts = held_hit_aborts + held_aborts;
+                if (held_bind || held_context < 0) begin
+                    $display("ERROR %0d: request %0d of a bound key did not hit", cycle, held_request);
+                    error_count = error_count + 1;
+                end else if (held_aborts == 0) begin
+                    $display("ERROR %0d: no ABORT reason 1 of context %0d while the enqueue of its HIT was held for %0d cycles",
+                             cycle, held_context, held_cycles);
+                    error_count = error_count + 1;
+                end
+            end
+            held_request = -1;
+            idle_time    = 4;
+        end
+    endtask
+
     // link losses with the pool full and the store full
     task run_migrate;
         integer halt_first, load_first, load_keys, losses, fall;
@@ -2224,6 +2395,16 @@ module binding_tb;
                 end
             end
 
+            if (scenario == "in_flight") begin
+                $display("held BIND %0d (%0d for 10 cycles, %0d with CONNECT after the enqueue, %0d with ABORT reason 1), held HIT %0d with %0d ABORT reason 1, longest hold %0d cycles",
+                         held_binds, held_binds_short, held_binds_behind, held_binds_aborted, held_hits,
+                         held_hit_aborts, held_longest);
+                if (held_binds != HELD_ROUNDS || held_hits != HELD_ROUNDS) begin
+                    $display("ERROR: %0d BIND and %0d HIT rounds of %0d each ran", held_binds, held_hits, HELD_ROUNDS);
+                    error_count = error_count + 1;
+                end
+            end
+
             $display("requests %0d posted %0d enqueued %0d sends %0d retired %0d (failed %0d) completed %0d",
                      request_count, posted_total, enqueued_total, sends_total, retired_total, failed_total,
                      completed_total);
@@ -2278,6 +2459,10 @@ module binding_tb;
         probe_targets = 0; probe_visits = 0; probe_latency = 0;
         watch_release_key = -1; watch_bind_key = -1;
         watch_release_cycle = -1; watch_bind_cycle = -1;
+        held_request = -1; held_context = -1; held_commit = -1; held_taken = -1; held_connect = -1;
+        held_aborts = 0; held_cycles = 0; hold_left = 0; held_bind = 1'b0; hold_armed = 1'b0;
+        held_binds = 0; held_binds_short = 0; held_binds_behind = 0; held_binds_aborted = 0;
+        held_hits = 0; held_hit_aborts = 0; held_longest = 0;
         post_stall = 0; completion_stall = 20;
         for (i = 0; i < 32; i = i + 1) record_count[i] = 0;
         for (i = 0; i < 8; i = i + 1)
@@ -2352,6 +2537,7 @@ module binding_tb;
         else if (scenario == "idle")      run_idle;
         else if (scenario == "migrate")   run_migrate;
         else if (scenario == "snapshot")  run_snapshot;
+        else if (scenario == "in_flight") run_in_flight;
         else if (scenario == "random")    run_mix(short_run ? 20 : 400, 1);
         else begin
             $display("ERROR: unknown scenario %0s", scenario);
