@@ -674,7 +674,10 @@ Scenario             Traffic and checks
 ``idle_time_``       idle time 50 us, twelve keys with one request of 2,100 bytes each. Every
 ``start``            HALT must start at least the idle time and at most the idle time plus 9 us
                      after the ACK that emptied its queue, or within 1 us of the frame ahead of
-                     it on its port.
+                     it on its port. Every RELEASE that the idle scan sends for an ACTIVE
+                     context is also checked at the engine, where it must leave the context
+                     pool at least the idle time, counted in core cycles at 50 to the
+                     microsecond, after the retire that emptied the queue.
 ``idle_time_``       the check of ``idle_time_start`` with the context pool's walker port held,
 ``held``             first by captures armed again 0 to 4 us after each snapshot ends (idle time
                      50 us), then by walks while ports 2 and 3 lose in-band link and return and
@@ -682,6 +685,9 @@ Scenario             Traffic and checks
                      contexts. The upper bound adds the time held after the idle time ran out,
                      taken from the pool. Every key must meet a hold between the start of its
                      last request and its HALT, and every request must complete with status 0.
+                     The releases are also checked at the engine as in ``idle_time_start``,
+                     and a context that a walk took for a binding with an empty queue is timed
+                     from the cycle it left the free list.
 ``held_port_``       the request mix at 1 M/s over 4,096 keys, retry limit 2, with a capture
 ``snapshot``         armed again 2 to 20 us after each snapshot ends for 2.1 ms. No port may
                      drop a frame (``FRAMES_DROPPED``) and every request must complete with
@@ -1058,6 +1064,12 @@ bridge stop in ``bridge_trace_read`` and    the RTL of release 1.2, which stops 
 HALT after the idle time with the walker    the RTL of release 1.2 in ``idle_time_held``, 8 of
 port held (5.1)                             12 HALT frames early under snapshots and 5 of 12
                                             under walks
+RELEASE after the idle time at the engine   the context pool of 2481058, before the strict
+(5.1)                                       idle comparison, 1 of 12 releases early in
+                                            ``idle_time_start`` (49.90 us) and 4 of 36 under
+                                            walks in ``idle_time_held`` (39.30 to 39.86 us),
+                                            while every HALT on the wire came after the idle
+                                            time
 trace group cut after its header (4.4)      a copy whose upstream framer never discards the
                                             rest of a cut group
 ==========================================  =====================================================

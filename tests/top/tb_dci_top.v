@@ -6498,6 +6498,121 @@ module tb_dci_top;
     endtask
 
     // ------------------------------------------------------------------------
+    // Idle release at the engine
+    // ------------------------------------------------------------------------
+    // The wire view of the idle scenarios hides the receive path of the ACK
+    // and the path of the HALT to the pins, up to about 1.24 us together, so
+    // every RELEASE that the idle scan sends for an ACTIVE context is also
+    // timed at the context pool from the retire that emptied its queue.
+    // A binding that a walk moved with an empty queue never empties its new
+    // context, which is then timed from the cycle it left the free list.
+    // A FAILED context is released without regard to the times and is not
+    // checked. Time is counted in core clock cycles (engine_cycle), 50 to a
+    // microsecond of the time count, so the check runs on the engine's own
+    // time base.
+    localparam RELEASE_CYCLES_PER_US = 50;
+    localparam RELEASE_CONTEXTS      = 512;
+
+    reg        release_watching;
+    integer    release_idle_us;
+    integer    releases_checked;
+    integer    releases_early;
+    integer    releases_unemptied;
+    integer    releases_from_bind;
+    integer    release_least_margin;
+    reg [31:0] emptied_cycle [0:RELEASE_CONTEXTS-1];
+    reg        emptied_known [0:RELEASE_CONTEXTS-1];
+    reg [31:0] bound_cycle   [0:RELEASE_CONTEXTS-1];
+    reg        bound_known   [0:RELEASE_CONTEXTS-1];
+
+    initial begin
+        release_watching = 1'b0;
+        release_idle_us  = 0;
+    end
+
+`ifndef NETLIST
+    always @(posedge dut.core_clock) begin : release_watch
+        integer context_number;
+        integer elapsed;
+        if (release_watching) begin
+            if (dut.engine.queues.queue_emptied) begin
+                context_number                = dut.engine.queues.queue_emptied_context;
+                emptied_cycle[context_number] = engine_cycle;
+                emptied_known[context_number] = 1'b1;
+            end
+
+            // BIND or MIGRATE taking the head of the free list
+            if (dut.engine.binding.pool.free_pop) begin
+                context_number              = dut.engine.binding.pool.free_head_context;
+                bound_cycle[context_number] = engine_cycle;
+                bound_known[context_number] = 1'b1;
+            end
+
+            // handshake out of the pool, state ACTIVE (2) in the released word
+            if (dut.engine.binding.pool.release_request && dut.engine.binding.pool.release_taken &&
+                dut.engine.binding.pool.release_request_word[2:0] == 3'd2) begin
+                context_number = dut.engine.binding.pool.release_request_context;
+                if (!emptied_known[context_number] && !bound_known[context_number]) begin
+                    $display("TEST FAILED: RELEASE of context %0d at %t follows no emptied queue", context_number,
+                             $realtime);
+                    releases_unemptied = releases_unemptied + 1;
+                end else begin
+                    if (emptied_known[context_number] &&
+                        (!bound_known[context_number] || emptied_cycle[context_number] >= bound_cycle[context_number]))
+                        elapsed = engine_cycle - emptied_cycle[context_number];
+                    else begin
+                        elapsed            = engine_cycle - bound_cycle[context_number];
+                        releases_from_bind = releases_from_bind + 1;
+                    end
+                    releases_checked = releases_checked + 1;
+                    if (elapsed - release_idle_us * RELEASE_CYCLES_PER_US < release_least_margin)
+                        release_least_margin = elapsed - release_idle_us * RELEASE_CYCLES_PER_US;
+                    if (elapsed < release_idle_us * RELEASE_CYCLES_PER_US) begin
+                        $display("TEST FAILED: RELEASE of context %0d sent %0.2f us (%0d core cycles) after its queue was last empty, before the idle time of %0d us, at %t",
+                                 context_number, elapsed * 1.0 / RELEASE_CYCLES_PER_US, elapsed, release_idle_us,
+                                 $realtime);
+                        releases_early = releases_early + 1;
+                    end
+                end
+            end
+        end
+    end
+`endif
+
+    task watch_releases(input integer idle_us);
+        integer context_number;
+        begin
+            for (context_number = 0; context_number < RELEASE_CONTEXTS; context_number = context_number + 1) begin
+                emptied_known[context_number] = 1'b0;
+                bound_known[context_number]   = 1'b0;
+            end
+            release_idle_us      = idle_us;
+            releases_checked     = 0;
+            releases_early       = 0;
+            releases_unemptied   = 0;
+            releases_from_bind   = 0;
+            release_least_margin = 32'h7FFF_FFFF;
+            release_watching     = 1'b1;
+        end
+    endtask
+
+    task check_releases(input [8*16-1:0] name);
+        begin
+            release_watching = 1'b0;
+`ifndef NETLIST
+            $display("engine releases of %0s: %0d checked against the idle time of %0d us (%0d timed from the bind of a context never filled), %0d early, least margin %0.2f us",
+                     name, releases_checked, release_idle_us, releases_from_bind, releases_early,
+                     release_least_margin * 1.0 / RELEASE_CYCLES_PER_US);
+            failures = failures + releases_early + releases_unemptied;
+            if (releases_checked == 0)
+                fail("no RELEASE of an ACTIVE context was checked at the engine");
+`else
+            $display("engine releases of %0s: not checked in a netlist run", name);
+`endif
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // idle_time_start
     // ------------------------------------------------------------------------
     // Twelve keys take one request of three DATA frames each, 3 to 40 us
@@ -6542,6 +6657,7 @@ module tb_dci_top;
             // one request per key, then every context back in the pool
             wire_frames   = 0;
             wire_watching = 1'b1;
+            watch_releases(IDLE_START_US);
             fork
                 watch_wire;
                 begin
@@ -6561,6 +6677,7 @@ module tb_dci_top;
                     wire_watching = 1'b0;
                 end
             join
+            check_releases("idle_time_start");
 
             // every HALT against the ACK that emptied its queue
             halts           = 0;
@@ -6917,6 +7034,7 @@ module tb_dci_top;
             walker_watching = 1'b1;
             started         = $realtime;
             captures        = 0;
+            watch_releases(HELD_SNAPSHOT_IDLE_US);
             fork
                 watch_wire;
                 begin
@@ -6945,6 +7063,7 @@ module tb_dci_top;
             join
             walker_watching = 1'b0;
             watched         = $realtime - started;
+            check_releases("snapshots");
             write_register(TRACE_CONTROL, TRACE_MASK);
             #100;
             $display("%0d captures armed while the keys aged", captures);
@@ -6965,6 +7084,7 @@ module tb_dci_top;
             held_losses     = 0;
             held_movers     = 0;
             held_returns    = 0;
+            watch_releases(HELD_WALK_IDLE_US);
             fork
                 watch_wire;
                 begin
@@ -7049,6 +7169,9 @@ module tb_dci_top;
                      completions_by_status[0] - completed_before);
             if (completions_by_status[0] - completed_before != posted - posted_before)
                 fail("not every request completed with status 0");
+
+            // releases of the moved bindings too, before the idle time changes
+            check_releases("walks");
             configure(10, 100, 3);
             check_idle(0);
 `else
