@@ -296,6 +296,7 @@ REPORTS = [
     r"last at\s+\d+",
     r"(receive reset of port \d|transmit reset|SDRAM reset|bridge reset|core reset|memory PLL lock loss)"
     r"( by [a-zA-Z_ ]+)? with \d+ requests out at\s+\d+",
+    r"\d+ completions lost in the bridge reset",
     r"TEST PASSED",
     r"- .*",
     r"\S+\.v:\d+: \$finish called at .*",
