@@ -94,8 +94,12 @@ against 67 MHz; the rest is in `runs/ooc_units_1_2_1.md`.
   on the mended RTL.
 - `bridge_read_stall` does not run the finding's cases of a trace read beside
   host memory writes and DMA, or of host stalls with TXE# high for 20 to
-  150 us, and its bridge model drives outputs 7.0 ns after CLK.
+  150 us, and its bridge model drives outputs 7.0 ns after CLK. These cases
+  run since in `bridge_trace_read` and `bridge_host_stall`
+  (`runs/defect_cases_1_2_2.md`).
 - `idle_time_start` does not hold the walker port with walks or snapshots.
+  `idle_time_held` does since, and its check at the context pool found the
+  mend of fault 4 releasing up to 1 us early (`runs/defect_cases_1_2_2.md`).
 - No capture is armed during a migration in `held_port_migration`, the case
   that can still fill the 256-frame FIFO.
 - In Verilator the core clock drifts against the SDRAM clock by tens of
