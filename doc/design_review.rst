@@ -191,7 +191,9 @@ plan was fixed. Each changed the specification.
      - high
      - A BIND's request and a migrated queue count as in flight until the
        queues take them.
-     - ``model/hash_pipeline.m``, ``tests/model/test_rules.py``
+     - ``model/hash_pipeline.m``, ``tests/model/test_rules.py``,
+       ``tests/unit/binding_core_in_flight.f`` (held BIND and HIT commands
+       at idle time 0)
    * - L2
      - A FREE left from a HALT_DONE and the port-loss FREE of the same halt
        free the context's next binding while its HALT is outstanding.
