@@ -125,14 +125,14 @@ Release 1.2.2 adds the strict idle comparison of the context pool, which a
 check at the pool showed was still needed, and the scenarios of the defect
 cases that release 1.2.1 left out (`runs/defect_cases_1_2_2.md`).
 The image's figures come from the release run, `make full` on a clean
-checkout of commit 049bb4c (`runs/release_1_2_2.md`), unless another run is
-named beside them. A first release run, on 09af1a5 with the same design,
+checkout of commit 8436999 (`runs/release_1_2_2.md`), unless another run is
+named beside them. A first release run, on 5367266 with the same design,
 constraints and flow, passed every step but the last, which writes the
 tables of the record and took a line of the netlist smoke test for an
-unparsed line; 049bb4c corrects that script, and the whole run was
+unparsed line; 8436999 corrects that script, and the whole run was
 repeated. Releases 1.2.1 (commit a2355d5), 1.2 (eac2289), 1.1 (c2ed45e) and
 1.0 (357bac3) are recorded in `runs/release_1_2_1.md`, `runs/release_1_2.md`,
-`runs/release_1_1.md` and `runs/release_1_0.md`. The commits after 049bb4c
+`runs/release_1_1.md` and `runs/release_1_0.md`. The commits after 8436999
 change documents and run records only.
 
 ### 4.1 Met
@@ -143,7 +143,7 @@ The requirements and the review findings are met as listed below.
 |---|---|---|
 | Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 52.40 to 64.16 MHz (target 50), transmit 174.61 to 186.01 (125), SDRAM 120.09 to 127.24 (100), bridge 133.85 to 148.06 (100), receive 160.72 to 200.64 (125) | release run, `flow/check_timing.py` |
 | Transmit clock margin of 10% on every seed | at least 39.7% over 125 MHz on every seed (174.61 MHz on seed 3), with the transmitter's two-slot word buffer and registered decodes; 2.7% at release 1.1 | release run, `runs/pnr_run4.md` |
-| Every seed finishes routing | router1 in 247 to 628 s on each seed | release run |
+| Every seed finishes routing | router1 in 240 to 607 s on each seed | release run |
 | Hold | every clock met on all four seeds, least slack 0.263 ns (SDRAM clock, seeds 1 and 2); the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
 | Clock crossings | 797 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, each held to its planned sources (the SDRAM resets from the parked-pin request included), every pair routed below 5.2 ns against 8 or 10 ns (5.11 ns at most) | release run, `flow/check_crossings.py`, `runs/crossings.md`, `runs/rtl_defects_1_2.md` |
 | I/O budgets | 20 margins, none negative, with seed 1's routed I/O figures: bridge input setup 0.267 ns, output setup 0.236 ns, output hold 0.509 ns, SDRAM read window 0.225 and 0.375 ns, RGMII receive 0.480 ns, RGMII transmit 0.466 ns; 66 of 95 figures from data sheets, the design, the tools or the routed netlist | release run, `flow/check_io_timing.py`, `doc/spec/io_timing.rst`, `runs/io_timing.md` |
@@ -179,7 +179,7 @@ The requirements and the review findings are met as listed below.
 | Responder rates | the frame core runs 860,702 DATA frames a second of 4 KB writes on one thread against 114,300, and the request mix at 1.74 to 1.80 M frames a second on each of three port threads against 1.0 M; on a veth pair 4 KB writes reach 221,663 frames a second | `make responder-rate`, `make responder-veth`, H5, `runs/responder_rates.md` |
 | Co-simulation | the real `dci_top` driven by the host library through the bridge pins and answered by the responder, six scenarios in CI: 2,000 requests over 320 targets with one doorbell and one capture followed to the end and replayed; a link loss; a core reset by the new bit with the same keys bound again; bridge resets cutting a load and a trace readback; dropped and delayed answers with the retransmit counters moved; two programs in turn | `make test-cosim`, H2, H3, H4, H6, `runs/cosim.md` |
 | Planted faults | 24 rows: 20 caught, among them hold, I/O budget, LPF, crossing, host library, protocol layer, responder core and core bit faults; rows 10 and 24 were missed at their first run (row 10 before the LUT RAM hold design, row 24 before the core bit's test) and are caught now, and both run in CI like live rows; 3 shown equivalent, and row 4, whose line is gone | `tests/mutants.tsv`, `make mutants`, `runs/hold_check.md`, `runs/planted_faults_1_2.md` |
-| Continuous integration | `.ci/run` on a clean checkout of 3042f03 with an empty HOME passed in 9 min 50 s: 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 69 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
+| Continuous integration | `.ci/run` on a clean checkout of 1cb3324 with an empty HOME passed in 9 min 50 s: 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 69 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
 
 ### 4.2 Sizes against the estimates
 

@@ -1,6 +1,6 @@
 # Release 1.2.2 run: make full from a clean checkout
 
-`make full` was run on a clean clone of commit 049bb4c with the project's
+`make full` was run on a clean clone of commit 8436999 with the project's
 virtual environment (nextpnr-ecp5 0.11, Yosys 0.69, Verilator 5.046, Icarus
 Verilog 13, Python 3.11). The image holds 280 contexts, the ten mends of
 `runs/rtl_defects_1_2.md` and the strict idle comparison of
@@ -10,17 +10,17 @@ the full-length Verilator scenarios, the four-state Icarus run, the netlist
 smoke test, the coverage run and the device use of each unit beside place
 and route, then checks timing, hold, crossings, the I/O budgets and the
 bitstreams, and writes the tables of this record. Every step passed, and the
-run took 43 min.
+run took 37 min.
 
 ```
 full: constraints, lint, I/O budgets and hold test designs passed
 full: synthesis passed
-full: synthesis done at 3 min
+full: synthesis done at 2 min
 full: place and route of seed 1 passed
 full: place and route of seed 2 passed
 full: place and route of seed 3 passed
 full: place and route of seed 4 passed
-full: place and route done at 19 min
+full: place and route done at 16 min
 full: timing on the committed seed and at least one other passed
 full: hold of seed 1 passed
 full: hold of seed 2 passed
@@ -38,18 +38,18 @@ full: clock crossings passed
 full: I/O budgets with routed figures passed
 full: placement picture passed
 full: full-length runs and four-state run passed
-full: simulation done at 20 min
+full: simulation done at 17 min
 full: netlist smoke test passed
 full: line coverage passed
 full: device use of each unit passed
 full: release record tables passed
-full: finished at 42 min
+full: finished at 37 min
 full: every step passed
 ```
 
 ## First run
 
-The first release run, on a clean clone of 09af1a5 (the same design,
+The first release run, on a clean clone of 5367266 (the same design,
 constraints and flow), passed every step but the last after 43 min:
 
 ```
@@ -60,7 +60,7 @@ full: release record tables FAILED
 The smoke scenario forgives completions that a bridge reset cuts from the
 response crossing and prints their count when there are any. No earlier
 release run had lost one, so `flow/release_tables.py` did not know the line.
-Commit 049bb4c reads it, and the whole run was repeated. Every figure of
+Commit 8436999 reads it, and the whole run was repeated. Every figure of
 the two runs is the same; only the run times differ.
 
 A run of `make full` on a clean clone of 692eb62 (release 1.2.1) on the same
@@ -79,7 +79,7 @@ is commit a2355d5 (`runs/release_1_2_1.md`).
 | Transmit clock, least | 157.33 MHz (seed 1) | 174.61 MHz (seed 3) |
 | SDRAM clock, least | 130.53 MHz (seed 2) | 120.09 MHz (seed 1) |
 | Bridge clock, least | 135.94 MHz (seed 4) | 133.85 MHz (seed 3) |
-| router1 time | 295 to 600 s, beside a CI run | 247 to 628 s |
+| router1 time | 295 to 600 s, beside a CI run | 240 to 607 s |
 | Least hold slack | 0.359 ns | 0.263 ns (SDRAM clock, seeds 1 and 2) |
 | Crossing inputs, reset synchronizers, worst pair delay | 797, 30, 5.17 ns | 797, 30, 5.11 ns |
 | Least I/O margin | 0.225 ns, SDRAM read hold | 0.225 ns, SDRAM read hold |
@@ -92,7 +92,7 @@ is commit a2355d5 (`runs/release_1_2_1.md`).
 | Worst link loss, one context holding 2,048 | 68.58 us | 68.58 us |
 | Line coverage | 97.5%, 25 scenarios (4,092 of 4,197 lines) | 97.5%, 28 scenarios (4,091 of 4,197 lines) |
 | Netlist smoke trace | 656 records replay | 654 records replay |
-| Run time | 34 min | 43 min |
+| Run time | 34 min | 37 min |
 
 The design differs from release 1.2.1 in one comparison of the context
 pool, yet the placement moved enough to change every clock. The core clock
@@ -202,20 +202,20 @@ Full-length runs (`build/pnr/simulation.log`, 14 passed, 0 failed), with the fig
 
 | Manifest | Result | Time | Figures |
 |---|---|---|---|
-| top_bucket_bursts | PASS | 278.2 s | 280 contexts; 1.001 M completions a second; 0.999 M completions a second during the bursts; bursts looked up at 49.5, 49.7, 49.7 and 23.4 M a second; bursts captured whole in 100.0, 100.0, 100.0 and 100.0% of their cycles; 4 traces replayed |
-| top_halt_storm | PASS | 22.4 s | 280 contexts; 280 contexts bound, 280 HALT frames, 280 RELEASE and 280 FREE records, pool refilled 435.9 us after it emptied; releases within 152.18 us against an idle time of 200 us; 1 trace replayed |
-| top_line_rate | PASS | 111.7 s | 280 contexts; payload 115.2, 116.2, 116.2 and 116.2 MB/s on ports 0, 1, 2 and 3 |
-| top_link_loss_all_ports | PASS | 75.9 s | 280 contexts; 4 losses, last move 135.74 to 136.10 us after the loss; port 0 back 87.88 us after the first loss, last move 48.22 us after it; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
-| top_link_loss_full | PASS | 184.6 s | 280 contexts; 4 losses, last move 12.66 to 13.36 us after the loss; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 4 captures, migration records lost 0; 4 traces replayed |
-| top_link_loss_long | PASS | 437.5 s | 280 contexts; 20 losses, LINK after at most 1.30 us, last move at most 10.88 us; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 20 captures, migration records lost 0; 20 traces replayed |
-| top_link_loss_sequence | PASS | 57.9 s | 280 contexts; 2 losses, last move 17.94 to 20.98 us after the loss; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
-| top_link_loss_snapshot | PASS | 54.0 s | 280 contexts; 1 loss, last move 27.14 to 27.14 us after the loss; loss 3.48 us into a 17.88 us snapshot, LINK 0.08 us after its end; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
-| top_link_loss_worst | PASS | 81.2 s | 280 contexts; 1 loss, last move 53.06 to 53.06 us after the loss; 280 contexts bound on port 0 with 2048 descriptors in use; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
-| top_link_loss_worst_context | PASS | 89.5 s | 280 contexts; 1 loss, last move 68.58 to 68.58 us after the loss; context 279 holding 2048 requests and 279 others holding 0 on port 0; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
-| top_request_rate | PASS | 102.1 s | 280 contexts; 0.999 M completions a second; burst of 1024 looked up in 1029 cycles, 49.8 M a second; drained 5165.0 us after the burst |
-| top_sdram_efficiency | PASS | 117.8 s | 280 contexts; payload 115.2, 116.2, 116.2 and 116.2 MB/s on ports 0, 1, 2 and 3; SDRAM A 97.9% data over busy cycles (need 62.5%), busy 59.2%, 231.7 MB/s; SDRAM B 97.9% data over busy cycles (need 62.5%), busy 59.2%, 231.7 MB/s; both SDRAMs 463.4 MB/s against 500 MB/s |
-| top_sdram_saturation | PASS | 103.0 s | 280 contexts; payload 115.2, 116.2, 115.7 and 115.7 MB/s on ports 0, 1, 2 and 3; SDRAM A 97.4% data over busy cycles (need 70.0%), busy 74.2%, 288.9 MB/s; SDRAM B 97.2% data over busy cycles (need 70.0%), busy 74.3%, 288.8 MB/s; both SDRAMs 577.7 MB/s against 560 MB/s; host reads 112.6 MB/s over the bridge |
-| top_four_state | PASS | 41.6 s | 280 contexts; 0 unknown control outputs |
+| top_bucket_bursts | PASS | 238.2 s | 280 contexts; 1.001 M completions a second; 0.999 M completions a second during the bursts; bursts looked up at 49.5, 49.7, 49.7 and 23.4 M a second; bursts captured whole in 100.0, 100.0, 100.0 and 100.0% of their cycles; 4 traces replayed |
+| top_halt_storm | PASS | 16.6 s | 280 contexts; 280 contexts bound, 280 HALT frames, 280 RELEASE and 280 FREE records, pool refilled 435.9 us after it emptied; releases within 152.18 us against an idle time of 200 us; 1 trace replayed |
+| top_line_rate | PASS | 94.7 s | 280 contexts; payload 115.2, 116.2, 116.2 and 116.2 MB/s on ports 0, 1, 2 and 3 |
+| top_link_loss_all_ports | PASS | 65.0 s | 280 contexts; 4 losses, last move 135.74 to 136.10 us after the loss; port 0 back 87.88 us after the first loss, last move 48.22 us after it; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
+| top_link_loss_full | PASS | 163.1 s | 280 contexts; 4 losses, last move 12.66 to 13.36 us after the loss; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 4 captures, migration records lost 0; 4 traces replayed |
+| top_link_loss_long | PASS | 374.7 s | 280 contexts; 20 losses, LINK after at most 1.30 us, last move at most 10.88 us; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 20 captures, migration records lost 0; 20 traces replayed |
+| top_link_loss_sequence | PASS | 49.5 s | 280 contexts; 2 losses, last move 17.94 to 20.98 us after the loss; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
+| top_link_loss_snapshot | PASS | 45.5 s | 280 contexts; 1 loss, last move 27.14 to 27.14 us after the loss; loss 3.48 us into a 17.88 us snapshot, LINK 0.08 us after its end; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
+| top_link_loss_worst | PASS | 73.4 s | 280 contexts; 1 loss, last move 53.06 to 53.06 us after the loss; 280 contexts bound on port 0 with 2048 descriptors in use; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
+| top_link_loss_worst_context | PASS | 84.1 s | 280 contexts; 1 loss, last move 68.58 to 68.58 us after the loss; context 279 holding 2048 requests and 279 others holding 0 on port 0; trace records lost by group: binding 0, queue 0, port 0, snapshot 0 in 1 capture, migration records lost 0; 1 trace replayed |
+| top_request_rate | PASS | 90.5 s | 280 contexts; 0.999 M completions a second; burst of 1024 looked up in 1029 cycles, 49.8 M a second; drained 5165.0 us after the burst |
+| top_sdram_efficiency | PASS | 99.5 s | 280 contexts; payload 115.2, 116.2, 116.2 and 116.2 MB/s on ports 0, 1, 2 and 3; SDRAM A 97.9% data over busy cycles (need 62.5%), busy 59.2%, 231.7 MB/s; SDRAM B 97.9% data over busy cycles (need 62.5%), busy 59.2%, 231.7 MB/s; both SDRAMs 463.4 MB/s against 500 MB/s |
+| top_sdram_saturation | PASS | 99.5 s | 280 contexts; payload 115.2, 116.2, 115.7 and 115.7 MB/s on ports 0, 1, 2 and 3; SDRAM A 97.4% data over busy cycles (need 70.0%), busy 74.2%, 288.9 MB/s; SDRAM B 97.2% data over busy cycles (need 70.0%), busy 74.3%, 288.8 MB/s; both SDRAMs 577.7 MB/s against 560 MB/s; host reads 112.6 MB/s over the bridge |
+| top_four_state | PASS | 39.4 s | 280 contexts; 0 unknown control outputs |
 
 Each burst is judged against ten million lookups a second.
 
@@ -292,18 +292,18 @@ The files below 100% are listed below.
 
 ## Netlist smoke test
 
-`make netlist-smoke` (synthesis 170 s, build and simulation 771 s), cell types CCU2C DCCA DELAYG DP16KD EHXPLLL IDDRX1F LUT4 ODDRX1F TRELLIS_DPR16X4 TRELLIS_FF TRELLIS_IO.
+`make netlist-smoke` (synthesis 135 s, build and simulation 699 s), cell types CCU2C DCCA DELAYG DP16KD EHXPLLL IDDRX1F LUT4 ODDRX1F TRELLIS_DPR16X4 TRELLIS_FF TRELLIS_IO.
 
 | Manifest | Result | Time |
 |---|---|---|
-| memory_shapes.f | PASS | 0.1 s |
+| memory_shapes.f | PASS | 0.0 s |
 | ddr_cells.f | PASS | 0.0 s |
 | ddr_cells_four_state.f | PASS | 0.0 s |
 | io_cell.f | PASS | 0.0 s |
 | io_cell_four_state.f | PASS | 0.0 s |
 | pll_cell.f | PASS | 0.0 s |
-| pll_cell_four_state.f | PASS | 0.2 s |
-| top_smoke_netlist.f | PASS | 103.5 s |
+| pll_cell_four_state.f | PASS | 0.1 s |
+| top_smoke_netlist.f | PASS | 109.5 s |
 
 After the transmit reset the first frame reached the PHYs 1.8 us after the 2 us window started.
 
