@@ -197,9 +197,9 @@ retry           8      resends since the last progress
 deadline        16     microsecond time at which the timer expires
 base            24     first sequence of the oldest request in flight
 acked           5      cumulative acknowledgement, as an offset from base (0 to 16)
-in_flight       3      requests sent at least once and not yet retired, 0 to 4
+in_flight       3      requests whose job has been placed and that are not yet retired, 0 to 4
 frames          8      frame count minus one of each request in flight, oldest at [1:0]
-resend          3      newest requests in flight that must be sent again
+resend          3      newest requests in flight that the resend is to send
 key             32     target key of the binding
 generation      8      generation of the binding
 binding         32     engine-wide binding number
@@ -283,7 +283,8 @@ HALT          resent    top sequence      0          yes   0                0   
 Every frame carries the context, generation and binding number of the
 binding. The first and last fragment flags mark fragments 0 and F-1 of a
 request of F fragments. The resent flag is set on a CONNECT or HALT with a non-zero retry
-count and on every fragment of a request sent again. A frame of L payload
+count and on every fragment of a request sent while ``resend`` covers it,
+which may be its first sending. A frame of L payload
 bytes is 46 + L bytes long. Its last word holds (46 + L) mod 4 bytes, and 0
 in ``transmit_bytes`` means 4. Header bytes 44 and 45 (the reserved field)
 are zero, so the payload starts in the low half of word 11. A TX_HEADER
@@ -351,8 +352,8 @@ outstanding. A NAK without progress and a timer expiry count one retry, and
 if the retry count already equals the retry limit the binding fails instead.
 A resend issues REWIND, sets resend to the number of requests in flight,
 clears armed, stops the timer and cancels the context's queued jobs. The
-scheduler then sends the requests again with their original sequence
-numbers.
+scheduler then sends those requests, oldest first, with their original
+sequence numbers.
 
 A NAK without progress while armed is clear is taken as acknowledgement
 only. It answers a frame sent before the resend began, or a copy of such a
