@@ -119,8 +119,9 @@ clock. It leaves the SDRAM domain running.
 -----------------------
 
 The reset control block of ``dci_top`` and the clock watchdogs, receive
-release counters, microsecond tick and PHY power-on timer of the link monitor
-run on ``core_clock`` and are reset only while the core PLL is unlocked. A
+release counters, microsecond tick, PHY power-on timer and MDIO frame
+engines of the link monitor run on ``core_clock`` and are reset only while
+the core PLL is unlocked. A
 core reset therefore changes no other domain's reset, no PHY reset pin and
 no watchdog window.
 
@@ -248,7 +249,8 @@ drops it. The receive domains keep running and drop the frames that arrive
 while the receive crossings are closed. The SDRAM domain keeps running and
 refreshing, so host memory keeps its contents, and a memory request in flight
 is finished or dropped as the memory specification states. The PHY reset
-pins do not change. After the release the link monitor takes every port down
+pins do not change, and an MDIO frame in progress runs to its end at the
+pins, its result discarded (shell specification, MDIO). After the release the link monitor takes every port down
 and brings each port up once MDIO confirms its link, as after configuration.
 
 **Transmit.** The transmit halves of the four MACs restart. A frame cut off

@@ -203,7 +203,7 @@ module trace_capture (
             end else begin
                 if (snapshot_request)
                     snapshot_requested <= 1'b1;
-                if (own_begin && accepting)
+                if (own_begin)
                     snapshot_own <= 1'b1;
             end
         end

@@ -197,6 +197,7 @@ module link_monitor #(
         for (index = 0; index < 2; index = index + 1) begin : side
             mdio_master #(.HALF_PERIOD(MDIO_HALF_PERIOD)) master (
                 .clock              (clock),
+                .control_reset_n    (control_reset_n),
                 .reset_n            (reset_n),
                 .start              (side_start[index]),
                 .write              (side_write[index]),

@@ -5,6 +5,7 @@ module mdio_master #(
     parameter HALF_PERIOD = 11
 ) (
     input  wire        clock,
+    input  wire        control_reset_n,
     input  wire        reset_n,
 
     input  wire        start,
@@ -25,13 +26,12 @@ module mdio_master #(
     // ------------------------------------------------------------------------
     // MDC
     // ------------------------------------------------------------------------
-    // MDC runs all the time. Output bits change with its falling edge and
-    // input bits are taken at its rising edge, 440 ns after the PHY launched
-    // them against a 300 ns worst case.
+    // MDC runs all the time, through a core reset too. Output bits change
+    // with its falling edge and input bits are taken at its rising edge,
+    // 440 ns after the PHY launched them against a 300 ns worst case.
     // MDC takes no asynchronous clear, which would cut a high phase below
-    // its 160 ns least. A core reset ends the high phase in progress after
-    // its full HALF_PERIOD cycles and holds MDC low, and the phase restarts
-    // with the reset, so MDC first rises HALF_PERIOD cycles after it.
+    // its 160 ns least. A loss of core PLL lock ends the high phase in
+    // progress after its full HALF_PERIOD cycles and holds MDC low.
     reg [4:0] phase;
     reg [4:0] high_count;
     initial mdio_clock = 1'b0;
@@ -40,8 +40,8 @@ module mdio_master #(
     wire falling = (phase == HALF_PERIOD * 2 - 1);
     wire rising  = (phase == HALF_PERIOD - 1);
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
+    always @(posedge clock or negedge control_reset_n) begin
+        if (!control_reset_n)
             phase <= 5'd0;
         else
             phase <= falling ? 5'd0 : phase + 1'b1;
@@ -49,7 +49,7 @@ module mdio_master #(
 
     always @(posedge clock) begin
         high_count <= mdio_clock ? high_count + 1'b1 : 5'd0;
-        if (!reset_n)
+        if (!control_reset_n)
             mdio_clock <= mdio_clock && high_count < HALF_PERIOD - 1;
         else if (falling)
             mdio_clock <= 1'b0;
@@ -62,8 +62,8 @@ module mdio_master #(
     // ------------------------------------------------------------------------
     reg [1:0] input_sync;
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
+    always @(posedge clock or negedge control_reset_n) begin
+        if (!control_reset_n)
             input_sync <= 2'b11;
         else
             input_sync <= {input_sync[0], mdio_in};
@@ -74,6 +74,9 @@ module mdio_master #(
     // ------------------------------------------------------------------------
     // 32 preamble bits, start 01, opcode, PHY and register address,
     // turnaround and 16 data bits. A read releases the line after bit 45.
+    // A PHY cannot be told to drop a frame, so a frame runs to its end
+    // through a core reset, and only a loss of core PLL lock, which also
+    // resets the PHYs, clears it.
     reg        active;
     reg        queued;
     reg        reading;
@@ -82,20 +85,17 @@ module mdio_master #(
 
     assign busy = queued || active;
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always @(posedge clock or negedge control_reset_n) begin
+        if (!control_reset_n) begin
             queued             <= 1'b0;
             active             <= 1'b0;
             reading            <= 1'b0;
             bit_count          <= 7'd0;
             shift              <= 64'd0;
-            done               <= 1'b0;
             read_data          <= 16'd0;
             mdio_out           <= 1'b1;
             mdio_output_enable <= 1'b0;
         end else begin
-            done <= 1'b0;
-
             if (start && !busy) begin
                 queued  <= 1'b1;
                 reading <= !write;
@@ -121,12 +121,27 @@ module mdio_master #(
                     active             <= 1'b0;
                     mdio_output_enable <= 1'b0;
                     mdio_out           <= 1'b1;
-                    done               <= 1'b1;
                 end
             end
 
             if (rising && active && reading && bit_count >= 7'd48)
                 read_data <= {read_data[14:0], input_sync[1]};
+        end
+    end
+
+    // Done
+    // A frame that a core reset met ends without done, so the side's
+    // control, itself reset, never takes its result.
+    reg stale;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stale <= 1'b1;
+            done  <= 1'b0;
+        end else begin
+            if (start && !busy)
+                stale <= 1'b0;
+            done <= falling && active && bit_count == 7'd63 && !stale;
         end
     end
 

@@ -262,9 +262,8 @@ module rgmii_transmit (
                     crc   <= {8'hFF, crc[31:8]};
                     count <= count + 1'b1;
                     if (count == 4'd3) begin
-                        state             <= IDLE;
-                        count             <= GAP_BYTES - 1'b1;
-                        frame_sent_toggle <= ~frame_sent_toggle;
+                        state <= IDLE;
+                        count <= GAP_BYTES - 1'b1;
                     end
                 end
 
@@ -303,6 +302,25 @@ module rgmii_transmit (
             output_error  <= next_error;
         end
     end
+
+    // Sent count
+    // A frame counts once its last FCS byte has left the pins, four edges
+    // after the output register took it: the data cells take the byte at
+    // the first, drive it from the third and hold it until the fourth. A
+    // reset in between clears the byte at the pins and the frame's count.
+    wire       last_byte = (state == FCS) && (count == 4'd3);
+    reg  [3:0] sent_stage;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
+            sent_stage <= 4'd0;
+        else
+            sent_stage <= {sent_stage[2:0], last_byte};
+    end
+
+    always @(posedge clock)
+        if (sent_stage[3])
+            frame_sent_toggle <= ~frame_sent_toggle;
 
     // The data cells are cleared with the transmit reset, because a pair
     // they took before the reset reached the output register would leave
