@@ -434,8 +434,8 @@ by the core reset. ``frames_sent`` counts a frame once the last byte of its
 FCS has left TXD, four transmit clock edges after the output register took
 that byte (5.6), so a transmit reset that clears the byte at the pins leaves
 the frame uncounted. The count crosses as a toggle from the transmit domain
-that keeps its value through a transmit reset. The receive counters count last words as they leave the receive FIFO.
-An error word written by the core end for a cut frame is not counted.
+that keeps its value through a transmit reset. The receive counters count
+last words as they leave the receive FIFO. An error word written by the core end for a cut frame is not counted.
 
 5.9 Timing
 ----------
@@ -558,15 +558,18 @@ turnaround and 16 data bits, 64 bits or 28.16 µs in all. Output bits change
 with the falling edge of MDC, and input bits are taken at the rising edge,
 440 ns after the PHY launched them against its 300 ns maximum.
 
-A PHY has no way to drop a frame once it has seen the start bits, so MDC and
-the frame run on through a core reset. A frame in progress, or taken from
-the side's control but not yet begun, reaches the PHY whole, a write with the
-data and register that were written and a read with MDIO released until the
-frame's end. Its result is discarded, and the side's first frame after the
-reset begins when it ends, up to 28.16 µs later. Only the loss of core PLL
-lock clears the MDIO master, while the PHYs are held in reset (6.6). MDC has
-no asynchronous clear, so even then a high phase runs its full 220 ns before
-MDC is held low, and no phase is shorter than 220 ns.
+MDC has no asynchronous clear. A core reset lets a high phase run its full
+220 ns and then holds MDC low, and MDC first rises 11 cycles after the reset
+ends, so no phase is shorter than 220 ns.
+
+A PHY has no way to drop a frame once it has seen the start bits, so a core
+reset does not end a frame. The frame steps on every fall of MDC, pauses
+with MDC through the reset and runs on after it, so a frame in progress, or
+taken from the side's control but not yet begun, reaches the PHY whole: a
+write with the register and data that were written, and a read with MDIO
+released until the frame's end. Its result is discarded, and the side's
+first frame after the reset begins when it ends. Only the loss of core PLL
+lock clears the frame, while the PHYs are held in reset (6.6).
 
 Each side serves its two PHYs in turn with one read per turn. In a port's turn
 the PHY's interrupt status register is read if the interrupt pin is active

@@ -26,12 +26,13 @@ module mdio_master #(
     // ------------------------------------------------------------------------
     // MDC
     // ------------------------------------------------------------------------
-    // MDC runs all the time, through a core reset too. Output bits change
-    // with its falling edge and input bits are taken at its rising edge,
-    // 440 ns after the PHY launched them against a 300 ns worst case.
+    // MDC runs all the time. Output bits change with its falling edge and
+    // input bits are taken at its rising edge, 440 ns after the PHY launched
+    // them against a 300 ns worst case.
     // MDC takes no asynchronous clear, which would cut a high phase below
-    // its 160 ns least. A loss of core PLL lock ends the high phase in
-    // progress after its full HALF_PERIOD cycles and holds MDC low.
+    // its 160 ns least. A core reset ends the high phase in progress after
+    // its full HALF_PERIOD cycles and holds MDC low, and the phase restarts
+    // with the reset, so MDC first rises HALF_PERIOD cycles after it.
     reg [4:0] phase;
     reg [4:0] high_count;
     initial mdio_clock = 1'b0;
@@ -40,8 +41,11 @@ module mdio_master #(
     wire falling = (phase == HALF_PERIOD * 2 - 1);
     wire rising  = (phase == HALF_PERIOD - 1);
 
-    always @(posedge clock or negedge control_reset_n) begin
-        if (!control_reset_n)
+    // every fall of MDC, the reset's too
+    wire mdc_fall = mdio_clock && (reset_n ? falling : high_count >= HALF_PERIOD - 1);
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n)
             phase <= 5'd0;
         else
             phase <= falling ? 5'd0 : phase + 1'b1;
@@ -49,7 +53,7 @@ module mdio_master #(
 
     always @(posedge clock) begin
         high_count <= mdio_clock ? high_count + 1'b1 : 5'd0;
-        if (!control_reset_n)
+        if (!reset_n)
             mdio_clock <= mdio_clock && high_count < HALF_PERIOD - 1;
         else if (falling)
             mdio_clock <= 1'b0;
@@ -74,9 +78,10 @@ module mdio_master #(
     // ------------------------------------------------------------------------
     // 32 preamble bits, start 01, opcode, PHY and register address,
     // turnaround and 16 data bits. A read releases the line after bit 45.
-    // A PHY cannot be told to drop a frame, so a frame runs to its end
-    // through a core reset, and only a loss of core PLL lock, which also
-    // resets the PHYs, clears it.
+    // A PHY cannot be told to drop a frame, so a frame steps on every fall
+    // of MDC, pauses with MDC through a core reset and runs on to its end
+    // after it. Only a loss of core PLL lock, which also resets the PHYs,
+    // clears it.
     reg        active;
     reg        queued;
     reg        reading;
@@ -104,7 +109,7 @@ module mdio_master #(
                             write ? 2'b10 : 2'b11, write ? write_data : 16'hFFFF};
             end
 
-            if (falling) begin
+            if (mdc_fall) begin
                 if (queued) begin
                     queued    <= 1'b0;
                     active    <= 1'b1;
@@ -141,7 +146,7 @@ module mdio_master #(
         end else begin
             if (start && !busy)
                 stale <= 1'b0;
-            done <= falling && active && bit_count == 7'd63 && !stale;
+            done <= mdc_fall && active && bit_count == 7'd63 && !stale;
         end
     end
 
