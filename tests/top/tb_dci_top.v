@@ -7955,6 +7955,323 @@ module tb_dci_top;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // disarm_snapshot
+    // ------------------------------------------------------------------------
+`ifndef NETLIST
+    // Latest capture as the trace unit's ports show it: its arm and disarm
+    // cycles, the records that trace capture 3.1 and 3.3 say it keeps, and
+    // the SNAP_BEGIN and SNAP_END of the snapshot that it requested.
+    integer    disarm_age;
+    integer    disarm_kept;
+    integer    disarm_snapshot_kept;
+    reg [31:0] disarm_arm_cycle;
+    reg [31:0] disarm_fall_cycle;
+    reg [31:0] disarm_request_cycle;
+    reg [31:0] disarm_begin_cycle;
+    reg [31:0] disarm_end_cycle;
+    reg        disarm_arm_previous;
+    reg        disarm_window;
+    reg        disarm_triggered;
+    reg        disarm_fallen;
+    reg        disarm_requested;
+    reg        disarm_begun;
+    reg        disarm_ended;
+    reg        disarm_last_clear;
+    integer    disarm_limit;
+
+    initial begin
+        disarm_age           = 0;
+        disarm_kept          = 0;
+        disarm_snapshot_kept = 0;
+        disarm_arm_cycle     = 32'd0;
+        disarm_fall_cycle    = 32'd0;
+        disarm_request_cycle = 32'd0;
+        disarm_begin_cycle   = 32'd0;
+        disarm_end_cycle     = 32'd0;
+        disarm_arm_previous  = 1'b0;
+        disarm_window        = 1'b0;
+        disarm_triggered     = 1'b0;
+        disarm_fallen        = 1'b0;
+        disarm_requested     = 1'b0;
+        disarm_begun         = 1'b0;
+        disarm_ended         = 1'b0;
+        disarm_last_clear    = 1'b0;
+        disarm_limit         = 16;
+    end
+
+    always @(posedge dut.core_clock) begin : disarm_probe
+        integer    source;
+        reg        armed;
+        reg        valid;
+        reg [4:0]  kind;
+        reg [31:0] cycle;
+        cycle = dut.engine.cycle;
+        armed = dut.engine.capture_arm === 1'b1;
+
+        // arm in cycle a, trigger on arm in cycle a + 2
+        if (armed && !disarm_arm_previous) begin
+            disarm_arm_cycle     = cycle;
+            disarm_age           = 0;
+            disarm_kept          = 0;
+            disarm_snapshot_kept = 0;
+            disarm_window        = 1'b0;
+            disarm_triggered     = 1'b0;
+            disarm_fallen        = 1'b0;
+            disarm_requested     = 1'b0;
+            disarm_begun         = 1'b0;
+            disarm_ended         = 1'b0;
+        end else
+            disarm_age = disarm_age + 1;
+        if (!armed && disarm_arm_previous) begin
+            disarm_fallen     = 1'b1;
+            disarm_fall_cycle = cycle;
+        end
+        if (armed && disarm_age == 2 && !disarm_fallen) begin
+            disarm_triggered = 1'b1;
+            disarm_window    = 1'b1;
+            disarm_kept      = 1;
+        end
+
+        // own snapshot, from the first SNAP_BEGIN two cycles after the trigger
+        if (dut.engine.snapshot_request === 1'b1) begin
+            disarm_requested     = 1'b1;
+            disarm_request_cycle = cycle;
+            disarm_begun         = 1'b0;
+            disarm_ended         = 1'b0;
+        end
+        kind = dut.engine.binding_trace_record[107:103];
+        if (dut.engine.binding_trace_valid === 1'b1 && disarm_requested) begin
+            if (!disarm_begun && kind == 5'h10 && cycle != disarm_request_cycle) begin
+                disarm_begun       = 1'b1;
+                disarm_begin_cycle = cycle;
+            end else if (disarm_begun && !disarm_ended && kind == 5'h16) begin
+                disarm_ended     = 1'b1;
+                disarm_end_cycle = cycle;
+            end
+        end
+
+        // records kept from the trigger up to the cycle the arm bit falls
+        if (disarm_window) begin
+            for (source = 0; source < 7; source = source + 1) begin
+                case (source)
+                    0: begin
+                        valid = dut.engine.binding_trace_valid === 1'b1;
+                        kind  = dut.engine.binding_trace_record[107:103];
+                    end
+                    1: begin
+                        valid = dut.engine.queue_trace_valid === 1'b1;
+                        kind  = dut.engine.queue_trace_record[107:103];
+                    end
+                    2: begin
+                        valid = dut.engine.host_trace_valid === 1'b1;
+                        kind  = dut.engine.host_trace_record[107:103];
+                    end
+                    default: begin
+                        valid = dut.engine.port_trace_valid[source - 3] === 1'b1;
+                        kind  = dut.engine.port_trace_record[108 * (source - 3) + 103 +: 5];
+                    end
+                endcase
+                if (valid && kind >= 5'h10 && kind <= 5'h16) begin
+                    if (disarm_begun) begin
+                        disarm_kept          = disarm_kept + 1;
+                        disarm_snapshot_kept = disarm_snapshot_kept + 1;
+                    end
+                end else if (valid && kind != 5'h0D && kind != 5'h0E)
+                    disarm_kept = disarm_kept + 1;
+            end
+            if (disarm_fallen)
+                disarm_window = 1'b0;
+        end
+        disarm_arm_previous = armed;
+    end
+`endif
+
+    // A capture with trigger source 0 and classes 0x0F is cleared 0, 1 or 2
+    // no-operation words after its arm, one command stream, so it is
+    // disarmed before or just after the binding core begins the snapshot
+    // that it requested. Bit 18 of TRACE_STATUS must have fallen 30 us later,
+    // once that snapshot has presented its SNAP_END (trace capture 3.1). The
+    // trials run light and heavy loads, a burst into a full bucket just ahead
+    // of the arm, and a snapshot already under way, whose end the new request
+    // must wait for. A normal capture afterwards must still snapshot and
+    // replay.
+    task run_disarm_snapshot;
+        integer     trial;
+        integer     port;
+        integer     first;
+        integer     record;
+        integer     begins;
+        integer     ends;
+        integer     late;
+        integer     cleared;
+        reg [31:0]  status;
+        reg         trials_done;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(10, 50, 2);
+            add_targets(48);
+            add_bucket_targets(8, 10'h2AA);
+            load_host_memory(16384);
+
+            // replies held 20 us so contexts keep their queues
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 20000.0;
+            late        = 0;
+            cleared     = 0;
+            trials_done = 1'b0;
+            fork
+                while (!trials_done)
+                    traffic(8, 0, 48, 64, 512, disarm_limit);
+                begin
+                    sleep_us(40);
+                    for (trial = 0; trial < 12; trial = trial + 1) begin
+                        disarm_limit = trial < 3 ? 16 : 192;
+                        if (trial == 3)
+                            sleep_us(40);
+                        disarm_trial(trial, trial % 3, trial >= 6 && trial < 9, trial >= 9);
+                        if (disarm_begun && $signed(disarm_begin_cycle - disarm_fall_cycle) > 0)
+                            late = late + 1;
+                        if (disarm_last_clear)
+                            cleared = cleared + 1;
+                        sleep_us(10);
+                    end
+                    $display("disarmed captures: %0d of 12 with the requested snapshot begun after the disarm, bit 18 clear after the requested SNAP_END in %0d of 12",
+                             late, cleared);
+                    if (late == 0)
+                        fail("no disarm landed before the requested snapshot began");
+
+                    // normal capture under the same load
+                    first = trace_count;
+                    arm_trace;
+                    wait_snapshot_end(status);
+                    sleep_us(40);
+                    read_trace(trace_file, first);
+                    begins = 0;
+                    ends   = 0;
+                    for (record = first; record < trace_count; record = record + 1) begin
+                        if (trace_records[record][107:103] == 5'h10)
+                            begins = begins + 1;
+                        if (trace_records[record][107:103] == 5'h16 && begins == 1)
+                            ends = ends + 1;
+                    end
+                    $display("capture after the disarms: %0d records, %0d SNAP_BEGIN, %0d SNAP_END after it",
+                             trace_count - first, begins, ends);
+                    if (trace_count == first || trace_records[first][107:103] != 5'h1F)
+                        fail("capture after the disarms does not begin with TRIGGER");
+                    if (begins != 1 || ends != 1)
+                        fail("capture after the disarms does not hold one SNAP_BEGIN followed by one SNAP_END");
+                    trials_done = 1'b1;
+                end
+            join
+            drain(2000);
+            if (completions_by_status[1] + completions_by_status[2] != 0)
+                fail("requests completed with a non-zero status");
+            check_idle(0);
+`else
+            fail("the disarm snapshot scenario needs the RTL");
+`endif
+        end
+    endtask
+
+`ifndef NETLIST
+    // With burst set, 16 requests to the keys of one full bucket lead the
+    // arm in the same command stream. With under_way set, another capture is
+    // armed 40 words ahead and cleared, so its snapshot is usually running
+    // when the new capture requests one, and the requested snapshot can end
+    // more than 30 us after the disarm. TRACE_STATUS is then read again 60 us
+    // after the disarm.
+    task automatic disarm_trial(input integer trial, input integer words, input burst, input under_way);
+        integer    word;
+        integer    late_read;
+        integer    first;
+        integer    record;
+        integer    snapshot_records;
+        reg [31:0] early;
+        reg [31:0] status;
+        reg [31:0] written;
+        reg [31:0] lost;
+        reg        ended_before;
+        reg        ended_after;
+        realtime   disarmed;
+        begin
+            if (burst) begin
+                for (word = 0; word < 16; word = word + 1)
+                    post_random(48, 8, 64, 256);
+                doorbell;
+            end
+            if (under_way) begin
+                write_register(TRACE_CONTROL, TRACE_MASK | 32'd1);
+                for (word = 0; word < 40; word = word + 1)
+                    send(32'd0);
+                write_register(TRACE_CONTROL, TRACE_MASK);
+            end
+            write_register(TRACE_CONTROL, TRACE_MASK | 32'd1);
+            for (word = 0; word < words; word = word + 1)
+                send(32'd0);
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            disarmed = $realtime;
+
+            // A read whose answer arrives before SNAP_END was sampled inside
+            // the snapshot, and one sent after SNAP_END was sampled after it.
+            // A read that straddles SNAP_END is not judged.
+            read_register(TRACE_STATUS, early);
+            if (!disarm_ended && disarm_triggered && (!early[16] || !early[18]))
+                fail("TRACE_STATUS bits 16 and 18 not both set before the requested SNAP_END");
+            status       = early;
+            ended_before = 1'b0;
+            for (late_read = 1; late_read <= (under_way ? 2 : 1); late_read = late_read + 1) begin
+                while ($realtime - disarmed < 30000.0 * late_read)
+                    #100;
+                ended_before = disarm_ended;
+                read_register(TRACE_STATUS, status);
+                ended_after = disarm_ended;
+                $display("disarm trial %0d: TRACE_STATUS %h %0d us after the disarm, requested SNAP_END %0s",
+                         trial, status, 30 * late_read, ended_before ? "presented" : ended_after ? "presented during the read" : "not yet presented");
+                if (!ended_after && disarm_triggered && !status[18])
+                    fail("TRACE_STATUS bit 18 clear before the requested SNAP_END");
+                if (ended_before && status[18])
+                    $display("TEST FAILED: TRACE_STATUS %h keeps bit 18 set %0d us after the disarm, %0d cycles after the SNAP_END of the requested snapshot, at %t",
+                             status, 30 * late_read, dut.engine.cycle - disarm_end_cycle, $realtime);
+                if (ended_before && status[18])
+                    failures = failures + 1;
+            end
+            disarm_last_clear = ended_before && !status[18];
+            read_register(TRACE_WRITTEN, written);
+            read_register(TRACE_LOST, lost);
+            first = trace_count;
+            trace_read_rest(first);
+            snapshot_records = 0;
+            for (record = first; record < trace_count; record = record + 1)
+                if (trace_records[record][107:103] >= 5'h10 && trace_records[record][107:103] <= 5'h16)
+                    snapshot_records = snapshot_records + 1;
+
+            $display("disarm trial %0d: %0d words, %0s%0sarm bit high for %0d cycles, SNAP_BEGIN %0d and SNAP_END %0d cycles after the disarm, status %h behind the disarm, %0d records (%0d snapshot) read against %0d (%0d) kept, %0d written, %0d lost",
+                     trial, words, burst ? "bucket burst, " : "", under_way ? "snapshot under way, " : "",
+                     disarm_fall_cycle - disarm_arm_cycle, $signed(disarm_begin_cycle - disarm_fall_cycle),
+                     $signed(disarm_end_cycle - disarm_fall_cycle), early, trace_count - first, snapshot_records,
+                     disarm_kept, disarm_snapshot_kept, written, lost);
+
+            // snapshot of this capture seen at the binding core
+            if (!disarm_triggered)
+                fail("capture disarmed before its trigger on arm");
+            if (!ended_before)
+                fail("requested snapshot not ended before the last TRACE_STATUS read");
+
+            // other TRACE_STATUS fields and the records
+            if (status[16] != disarm_triggered || status[17])
+                fail("TRACE_STATUS triggered or full bit wrong after the disarm");
+            if (status[12:0] != disarm_kept || written != disarm_kept || lost != 0)
+                fail("TRACE_STATUS, TRACE_WRITTEN or TRACE_LOST differ from the records the capture keeps");
+            if (trace_count - first != disarm_kept || snapshot_records != disarm_snapshot_kept)
+                fail("records read back differ from the records the capture keeps");
+            if (trace_count == first || trace_records[first][107:103] != 5'h1F)
+                fail("disarmed capture does not begin with TRIGGER");
+        end
+    endtask
+`endif
+
 `ifndef NETLIST
     // Time from a core clock edge to the next SDRAM clock edge at the pins,
     // 0 to 10 ns. The PLL models follow the oscillator only to their delay
@@ -8073,6 +8390,7 @@ module tb_dci_top;
             "rearm_snapshot": run_rearm_snapshot;
             "rearm_trace_read": run_rearm_trace_read;
             "sdram_reset_pins": run_sdram_reset_pins;
+            "disarm_snapshot": run_disarm_snapshot;
             default:           fail("unknown scenario");
         endcase
         finish;
