@@ -8027,6 +8027,401 @@ module tb_dci_top;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // transmit_reset_fcs
+    // ------------------------------------------------------------------------
+    // Transmit reset pulses are placed against the end of a frame's FCS at
+    // the pins, and the rise of every port's MAC FRAMES_SENT must equal the
+    // frames that left its pins whole.
+
+    // Pin monitor
+    // TXD and TX_CTL are taken at both TXC edges, as the PHY takes them. A
+    // frame is whole with a right preamble, SFD and FCS residue, no TX_ER,
+    // and every nibble still on the pins 1.8 ns after its TXC edge, just
+    // before the next transmit clock edge. The last rule catches a reset that
+    // clears the last nibble after TXC has taken it but before it has left.
+    reg [3:0]  pins_low          [0:3];
+    reg        pins_enable       [0:3];
+    reg        pins_in_frame     [0:3];
+    reg        pins_bad          [0:3];
+    reg        pins_torn         [0:3];
+    reg [31:0] pins_crc          [0:3];
+    reg [7:0]  pins_type         [0:3];
+    reg [15:0] pins_fragment     [0:3];
+    integer    pins_bytes        [0:3];
+    integer    pins_expected     [0:3];
+    realtime   pins_rise         [0:3];
+    realtime   pins_start        [0:3];
+    realtime   pins_fall         [0:3];
+    integer    pins_whole        [0:3];
+    integer    pins_cut          [0:3];
+    integer    pins_cut_in_fcs   [0:3];
+    integer    pins_torn_frames  [0:3];
+    integer    pins_ended        [0:3];
+    integer    pins_wire_bytes   [0:3];
+    integer    pins_mispredicted [0:3];
+    reg        pins_last_whole   [0:3];
+    integer    pins_last_bytes   [0:3];
+
+    initial begin : pins_clear
+        integer port;
+        for (port = 0; port < 4; port = port + 1) begin
+            pins_low[port]          = 4'd0;
+            pins_enable[port]       = 1'b0;
+            pins_in_frame[port]     = 1'b0;
+            pins_bad[port]          = 1'b0;
+            pins_torn[port]         = 1'b0;
+            pins_crc[port]          = 32'hFFFF_FFFF;
+            pins_type[port]         = 8'd0;
+            pins_fragment[port]     = 16'd0;
+            pins_bytes[port]        = 0;
+            pins_expected[port]     = 0;
+            pins_rise[port]         = 0.0;
+            pins_start[port]        = 0.0;
+            pins_fall[port]         = 0.0;
+            pins_whole[port]        = 0;
+            pins_cut[port]          = 0;
+            pins_cut_in_fcs[port]   = 0;
+            pins_torn_frames[port]  = 0;
+            pins_ended[port]        = 0;
+            pins_wire_bytes[port]   = 0;
+            pins_mispredicted[port] = 0;
+            pins_last_whole[port]   = 1'b0;
+            pins_last_bytes[port]   = 0;
+        end
+    end
+
+    function [31:0] pins_crc_next(input [31:0] crc, input [7:0] value);
+        integer    bit_index;
+        reg [31:0] next;
+        begin
+            next = crc ^ {24'd0, value};
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                next = next[0] ? (next >> 1) ^ 32'hEDB8_8320 : next >> 1;
+            pins_crc_next = next;
+        end
+    endfunction
+
+    // The length of a frame on the wire follows from the fragment length of
+    // its transport header (wire bytes 36 and 37): preamble, 14 + 32 bytes of
+    // headers and the payload padded to 60, and the FCS.
+    task pins_take(input integer port, input enable, input control, input [7:0] value);
+        reg whole;
+        begin
+            if (enable) begin
+                if (!pins_in_frame[port]) begin
+                    pins_in_frame[port] = 1'b1;
+                    pins_start[port]    = pins_rise[port];
+                    pins_bytes[port]    = 0;
+                    pins_expected[port] = 0;
+                    pins_bad[port]      = 1'b0;
+                    pins_torn[port]     = 1'b0;
+                    pins_crc[port]      = 32'hFFFF_FFFF;
+                end
+                if (!control)
+                    pins_bad[port] = 1'b1;
+                if ((pins_bytes[port] < 7 && value != 8'h55) || (pins_bytes[port] == 7 && value != 8'hD5))
+                    pins_bad[port] = 1'b1;
+                if (pins_bytes[port] >= 8)
+                    pins_crc[port] = pins_crc_next(pins_crc[port], value);
+                if (pins_bytes[port] == 22)
+                    pins_type[port] = value;
+                if (pins_bytes[port] == 36)
+                    pins_fragment[port][15:8] = value;
+                if (pins_bytes[port] == 37) begin
+                    pins_fragment[port][7:0] = value;
+                    pins_expected[port] = 8 + ((46 + pins_fragment[port] < 60) ? 60 : 46 + pins_fragment[port]) + 4;
+                end
+                pins_bytes[port] = pins_bytes[port] + 1;
+            end else if (pins_in_frame[port]) begin
+                pins_in_frame[port] = 1'b0;
+                whole = !pins_bad[port] && !pins_torn[port] && pins_bytes[port] >= 72 &&
+                        pins_crc[port] == 32'hDEBB_20E3;
+                if (whole) begin
+                    pins_whole[port] = pins_whole[port] + 1;
+                    if ((pins_type[port] == 8'h02 && pins_bytes[port] != pins_expected[port]) ||
+                        pins_fall[port] - pins_start[port] < 8.0 * pins_bytes[port] - 0.5 ||
+                        pins_fall[port] - pins_start[port] > 8.0 * pins_bytes[port] + 0.5)
+                        pins_mispredicted[port] = pins_mispredicted[port] + 1;
+                end else begin
+                    pins_cut[port] = pins_cut[port] + 1;
+                    if (pins_expected[port] != 0 && pins_bytes[port] > pins_expected[port] - 4)
+                        pins_cut_in_fcs[port] = pins_cut_in_fcs[port] + 1;
+                    if (pins_torn[port])
+                        pins_torn_frames[port] = pins_torn_frames[port] + 1;
+                end
+                pins_last_whole[port] = whole;
+                pins_last_bytes[port] = pins_bytes[port];
+                pins_ended[port]      = pins_ended[port] + 1;
+                pins_wire_bytes[port] = pins_wire_bytes[port] + pins_bytes[port] + 12;
+            end
+        end
+    endtask
+
+    genvar pins_port;
+    generate
+        for (pins_port = 0; pins_port < 4; pins_port = pins_port + 1) begin : fcs_pins
+            always @(posedge rgmii_tx_control[pins_port])
+                if (!pins_in_frame[pins_port])
+                    pins_rise[pins_port] = $realtime;
+
+            always @(negedge rgmii_tx_control[pins_port])
+                pins_fall[pins_port] = $realtime;
+
+            always @(posedge rgmii_tx_clock[pins_port]) begin
+                pins_low[pins_port]    = rgmii_tx_data[4*pins_port+3:4*pins_port];
+                pins_enable[pins_port] = rgmii_tx_control[pins_port] === 1'b1;
+            end
+
+            always @(negedge rgmii_tx_clock[pins_port])
+                pins_take(pins_port, pins_enable[pins_port], rgmii_tx_control[pins_port] === 1'b1,
+                          {rgmii_tx_data[4*pins_port+3:4*pins_port], pins_low[pins_port]});
+
+            always @(rgmii_tx_clock[pins_port]) begin : hold
+                reg [4:0] taken;
+                taken = {rgmii_tx_control[pins_port], rgmii_tx_data[4*pins_port+3:4*pins_port]};
+                #1.8;
+                if (taken[4] === 1'b1 && {rgmii_tx_control[pins_port], rgmii_tx_data[4*pins_port+3:4*pins_port]} !== taken)
+                    pins_torn[pins_port] = 1'b1;
+            end
+        end
+    endgenerate
+
+`ifndef NETLIST
+    // Transmit reset assertions, taken where the MACs see them
+    realtime fcs_reset_time;
+    integer  fcs_resets;
+
+    initial begin
+        fcs_reset_time = 0.0;
+        fcs_resets     = 0;
+    end
+
+    always @(negedge dut.tx_reset_n) begin
+        fcs_reset_time = $realtime;
+        fcs_resets     = fcs_resets + 1;
+    end
+
+    localparam      FCS_SWEEPS      = 2;
+    localparam      FCS_AIMS        = 11;
+    localparam real FCS_AIM_FIRST   = -44.0;
+    localparam real FCS_AIM_STEP    = 8.0;
+    localparam real FCS_AFTER_LIMIT = 32.0;
+
+    // Time from the bridge clock edge that carries the DOMAIN_RESET write to
+    // the transmit reset, from the last pulse
+    realtime fcs_latency;
+    realtime fcs_latency_least;
+    realtime fcs_latency_most;
+    integer  fcs_cuts_in_fcs;
+    integer  fcs_after_end;
+
+    // One transmit reset pulse. A placed pulse picks a data frame on the
+    // pins whose FCS ends late enough and sends the write so that the reset
+    // lands aim ns from the end of that FCS. Posting is held, so the write
+    // meets an idle command path.
+    task automatic fcs_pulse(input integer number, input placed, input real aim, output realtime asserted);
+        integer  port;
+        integer  candidate;
+        integer  serial;
+        integer  frame_bytes;
+        integer  resets_before;
+        realtime fcs_end;
+        realtime candidate_end;
+        realtime send_time;
+        realtime write_edge;
+        realtime started;
+        real     landed;
+        begin
+            traffic_hold = 1'b1;
+            sleep_us(1);
+            wait_commands_taken;
+
+            // data frame to cut
+            port        = -1;
+            fcs_end     = 0.0;
+            serial      = 0;
+            frame_bytes = 0;
+            started     = $realtime;
+            while (placed && port < 0 && $realtime - started < 50000.0) begin
+                #4;
+                for (candidate = 0; candidate < 4; candidate = candidate + 1) begin
+                    candidate_end = pins_start[candidate] + 8.0 * pins_expected[candidate];
+                    if (port < 0 && pins_in_frame[candidate] && pins_expected[candidate] != 0 &&
+                        pins_type[candidate] == 8'h02 && candidate_end - $realtime > fcs_latency + 200.0) begin
+                        port        = candidate;
+                        fcs_end     = candidate_end;
+                        serial      = pins_ended[candidate];
+                        frame_bytes = pins_expected[candidate];
+                    end
+                end
+            end
+            if (placed && port < 0)
+                fail("no data frame on the pins to place a transmit reset in");
+
+            if (port >= 0) begin
+                send_time = fcs_end + aim - fcs_latency - 5.0;
+                /* verilator lint_off ZERODLY */
+                #(send_time - $realtime);
+                /* verilator lint_on ZERODLY */
+            end
+            @(posedge usb_clock);
+            write_edge    = $realtime;
+            resets_before = fcs_resets;
+            phy.transmit_resetting = 1'b1;
+            write_register(DOMAIN_RESET, 32'h1);
+            while (fcs_resets == resets_before && $realtime - write_edge < 5000.0)
+                #10;
+            if (fcs_resets == resets_before) begin
+                fail("DOMAIN_RESET write gave no transmit reset within 5 us");
+                asserted = $realtime;
+            end else begin
+                asserted    = fcs_reset_time;
+                fcs_latency = asserted - write_edge;
+                if (number == 0 || fcs_latency < fcs_latency_least)
+                    fcs_latency_least = fcs_latency;
+                if (number == 0 || fcs_latency > fcs_latency_most)
+                    fcs_latency_most = fcs_latency;
+            end
+
+            // outcome of the chosen frame at the pins
+            if (port >= 0) begin
+                started = $realtime;
+                while (pins_ended[port] == serial && $realtime - started < 200.0)
+                    #4;
+                landed = asserted - fcs_end;
+                if (pins_ended[port] != serial + 1)
+                    $display("  pulse %0d, aim %0.0f ns: port %0d frame of %0d bytes not identified at the pins after the reset, %0.1f ns from its FCS end",
+                             number, aim, port, frame_bytes, landed);
+                else if (!pins_last_whole[port] && pins_last_bytes[port] > frame_bytes - 4) begin
+                    fcs_cuts_in_fcs = fcs_cuts_in_fcs + 1;
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins cut the frame inside its FCS after %0d of %0d bytes",
+                             number, aim, port, landed, pins_last_bytes[port], frame_bytes);
+                end else if (pins_last_whole[port] && landed >= 0.0 && landed <= FCS_AFTER_LIMIT) begin
+                    fcs_after_end = fcs_after_end + 1;
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins carried the frame whole, %0d bytes",
+                             number, aim, port, landed, pins_last_bytes[port]);
+                end else if (pins_last_whole[port])
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins carried the frame whole, %0d bytes, outside the %0.0f ns after it",
+                             number, aim, port, landed, pins_last_bytes[port], FCS_AFTER_LIMIT);
+                else
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins cut the frame before its FCS after %0d of %0d bytes",
+                             number, aim, port, landed, pins_last_bytes[port], frame_bytes);
+            end else
+                $display("  pulse %0d, unplaced: write at %0.3f us, transmit reset %0.1f ns after its bridge edge",
+                         number, write_edge / 1000.0, fcs_latency);
+
+            sleep_us(3);
+            phy.transmit_resetting = 1'b0;
+            traffic_hold = 1'b0;
+        end
+    endtask
+`endif
+
+    task run_transmit_reset_fcs;
+        integer    port;
+        integer    pulse;
+        integer    gap;
+        integer    whole_before [0:3];
+        integer    cut_before   [0:3];
+        integer    phy_before   [0:3];
+        integer    abort_before [0:3];
+        integer    wire_before  [0:3];
+        reg [31:0] sent_before  [0:3];
+        reg [31:0] sent_after;
+        realtime   asserted;
+        realtime   previous;
+        realtime   gap_least;
+        realtime   gap_most;
+        realtime   pulses_start;
+        reg        pulses_done;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(10, 60, 8);
+            add_targets(32);
+            load_host_memory(PAYLOAD_BYTES);
+
+            // counts before the traffic
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(MAC_COUNTERS + 4 * port, sent_before[port]);
+                whole_before[port] = pins_whole[port];
+                cut_before[port]   = pins_cut[port];
+                phy_before[port]   = phy.frames_in[port];
+                abort_before[port] = phy.frames_aborted[port];
+            end
+
+            fcs_latency       = 0.0;
+            fcs_latency_least = 0.0;
+            fcs_latency_most  = 0.0;
+            fcs_cuts_in_fcs   = 0;
+            fcs_after_end     = 0;
+            gap_least         = 0.0;
+            gap_most          = 0.0;
+            previous          = 0.0;
+            pulses_done       = 1'b0;
+            fork
+                while (!pulses_done) begin
+                    traffic(4, 0, target_count, 4096, 4096, 48);
+                    traffic(4, 0, target_count, 2000, 2000, 48);
+                    traffic(4, 0, target_count, 300, 300, 48);
+                end
+                begin
+                    sleep_us(40);
+                    pulses_start = $realtime;
+                    for (port = 0; port < 4; port = port + 1)
+                        wire_before[port] = pins_wire_bytes[port];
+                    for (pulse = 0; pulse <= FCS_SWEEPS * FCS_AIMS; pulse = pulse + 1) begin
+                        if (pulse > 0) begin
+                            random(40, gap);
+                            sleep_us(18 + gap);
+                        end
+                        fcs_pulse(pulse, pulse > 0, FCS_AIM_FIRST + FCS_AIM_STEP * ((pulse + FCS_AIMS - 1) % FCS_AIMS),
+                                  asserted);
+                        if (pulse == 1 || (pulse > 1 && asserted - previous < gap_least))
+                            gap_least = asserted - previous;
+                        if (pulse > 0 && asserted - previous > gap_most)
+                            gap_most = asserted - previous;
+                        previous = asserted;
+                    end
+                    pulses_done = 1'b1;
+                    $display("pins busy over the %0.0f us of pulses, ports 0 to 3: %0.1f%%, %0.1f%%, %0.1f%%, %0.1f%%",
+                             ($realtime - pulses_start) / 1000.0,
+                             800.0 * (pins_wire_bytes[0] - wire_before[0]) / ($realtime - pulses_start),
+                             800.0 * (pins_wire_bytes[1] - wire_before[1]) / ($realtime - pulses_start),
+                             800.0 * (pins_wire_bytes[2] - wire_before[2]) / ($realtime - pulses_start),
+                             800.0 * (pins_wire_bytes[3] - wire_before[3]) / ($realtime - pulses_start));
+                end
+            join
+            drain(3000);
+            check_idle(0);
+
+            $display("%0d transmit reset pulses %0.1f to %0.1f us apart, write to reset %0.1f to %0.1f ns, %0d cut a frame inside its FCS at the pins, %0d landed within %0.0f ns after an FCS end",
+                     FCS_SWEEPS * FCS_AIMS + 1, gap_least / 1000.0, gap_most / 1000.0, fcs_latency_least,
+                     fcs_latency_most, fcs_cuts_in_fcs, fcs_after_end, FCS_AFTER_LIMIT);
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(MAC_COUNTERS + 4 * port, sent_after);
+                $display("port %0d: MAC FRAMES_SENT rose by %0d, pins %0d whole and %0d cut (%0d inside the FCS, %0d with a nibble cleared under TXC), PHY model %0d whole and %0d aborted",
+                         port, sent_after - sent_before[port], pins_whole[port] - whole_before[port],
+                         pins_cut[port] - cut_before[port], pins_cut_in_fcs[port], pins_torn_frames[port],
+                         phy.frames_in[port] - phy_before[port], phy.frames_aborted[port] - abort_before[port]);
+                if (sent_after - sent_before[port] != pins_whole[port] - whole_before[port])
+                    fail("MAC FRAMES_SENT rise differs from the frames that left the pins whole");
+                if (pins_mispredicted[port] != 0)
+                    fail("a whole frame on the pins ended away from the length its header gives");
+            end
+            if (gap_least < 20000.0 || gap_most > 90000.0)
+                fail("transmit reset pulses outside 20 to 90 us apart");
+            if (fcs_cuts_in_fcs == 0)
+                fail("no transmit reset cut a frame inside its FCS at the pins");
+            if (fcs_after_end == 0)
+                fail("no transmit reset landed just after a frame's FCS had left the pins");
+`else
+            fail("the transmit reset FCS scenario needs the RTL");
+`endif
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "smoke";
@@ -8073,6 +8468,7 @@ module tb_dci_top;
             "rearm_snapshot": run_rearm_snapshot;
             "rearm_trace_read": run_rearm_trace_read;
             "sdram_reset_pins": run_sdram_reset_pins;
+            "transmit_reset_fcs": run_transmit_reset_fcs;
             default:           fail("unknown scenario");
         endcase
         finish;
