@@ -1278,8 +1278,9 @@ module phy_target_model #(
                     if (bit_count >= 2)
                         write_value = {write_value[14:0], mdio_data[port / 2] === 1'b1};
                     if (bit_count == 17) begin
-                        writing = 1'b0;
-                        ones    = 0;
+                        writing   = 1'b0;
+                        bit_count = -1;
+                        ones      = 0;
                         if (header[9:5] == port % 2 && !phy_in_reset[port])
                             phy_register_write(port, header[4:0], write_value);
                     end

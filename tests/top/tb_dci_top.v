@@ -8739,6 +8739,459 @@ module tb_dci_top;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // core_reset_mdio
+    // ------------------------------------------------------------------------
+`ifndef NETLIST
+    // MDIO frames at the pins
+    // Each side's frames are decoded as a PHY takes them. After 32 preamble
+    // ones a start bit 0 opens a frame, and its 31 further bits are counted
+    // on MDC whatever the station does meanwhile. A bit is read at the rising
+    // edge of MDC with the level from before any change in that time step,
+    // because such a change breaks the hold time and is reported apart.
+    // Frames and station drive are judged only in the scenario below.
+    localparam real MDIO_HOLD = 10.0;
+
+    reg        mdio_watched;
+    reg        mdio_write_expected;
+    reg [4:0]  mdio_expected_phy;
+    reg [4:0]  mdio_expected_register;
+    reg [15:0] mdio_expected_data;
+    reg [4:0]  mdio_host_register;
+    integer    mdio_writes_taken;
+    integer    mdio_bad_frames;
+    integer    mdio_hold_faults;
+    integer    mdio_release_faults;
+    reg [4:0]  mdio_taken_phy;
+    reg [4:0]  mdio_taken_register;
+    reg [1:0]  mdio_taken_turnaround;
+    reg [15:0] mdio_taken_data;
+
+    initial begin
+        mdio_watched           = 1'b0;
+        mdio_write_expected    = 1'b0;
+        mdio_expected_phy      = 5'd0;
+        mdio_expected_register = 5'd0;
+        mdio_expected_data     = 16'd0;
+        mdio_host_register     = 5'd1;
+        mdio_writes_taken      = 0;
+        mdio_bad_frames        = 0;
+        mdio_hold_faults       = 0;
+        mdio_release_faults    = 0;
+        mdio_taken_phy         = 5'd0;
+        mdio_taken_register    = 5'd0;
+        mdio_taken_turnaround  = 2'd0;
+        mdio_taken_data        = 16'd0;
+    end
+
+    genvar mdio_side;
+    generate
+        for (mdio_side = 0; mdio_side < 2; mdio_side = mdio_side + 1) begin : mdio_watch
+            reg             level;
+            reg             level_before;
+            realtime        level_time;
+            realtime        rise_time;
+            realtime        change_time;
+            reg [1:0]       drive;
+            integer         ones;
+            integer         position;
+            reg [30:0]      bits;
+            integer         opcodes;
+            integer         frames;
+            reg [1:0]       opcode;
+            reg [4:0]       phy_address;
+            reg [4:0]       register_address;
+            reg             open_next;
+            reg             close_next;
+            reg             releasing;
+            integer         cut_position;
+            realtime        cut_since_rise;
+            reg [8*120-1:0] message;
+
+            initial begin
+                level            = 1'b1;
+                level_before     = 1'b1;
+                level_time       = -1.0;
+                rise_time        = -1.0;
+                change_time      = -1.0;
+                drive            = 2'b00;
+                ones             = 0;
+                position         = -1;
+                bits             = 31'd0;
+                opcodes          = 0;
+                frames           = 0;
+                opcode           = 2'b00;
+                phy_address      = 5'd0;
+                register_address = 5'd0;
+                open_next        = 1'b0;
+                close_next       = 1'b0;
+                releasing        = 1'b0;
+                cut_position     = -1;
+                cut_since_rise   = 0.0;
+            end
+
+            always @(mdio_data[mdio_side]) begin
+                level_before = level;
+                level        = mdio_data[mdio_side];
+                level_time   = $realtime;
+            end
+
+            // frame bits
+            always @(posedge mdio_clock[mdio_side]) begin : take_bit
+                reg value;
+
+                rise_time = $realtime;
+                if (mdio_watched && change_time == $realtime) begin
+                    mdio_hold_faults = mdio_hold_faults + 1;
+                    $sformat(message, "%0s MDIO driven by the station changed at an MDC rise, frame bit %0d",
+                             mdio_side ? "right" : "left", position);
+                    fail(message);
+                end
+
+                value = level_time == $realtime ? level_before : level;
+                if (position < 0) begin
+                    if (value === 1'b1)
+                        ones = ones + 1;
+                    else begin
+                        if (ones >= 32) begin
+                            position = 32;
+                            bits     = 31'd0;
+                        end
+                        ones = 0;
+                    end
+                end else begin
+                    position = position + 1;
+                    bits     = {bits[29:0], value === 1'b1};
+                    if (position == 35) begin
+                        opcode  = bits[1:0];
+                        opcodes = opcodes + 1;
+                        if (bits[2:0] != 3'b101 && bits[2:0] != 3'b110) begin
+                            if (mdio_watched) begin
+                                mdio_bad_frames = mdio_bad_frames + 1;
+                                $sformat(message, "%0s MDIO frame with start and opcode 0%b",
+                                         mdio_side ? "right" : "left", bits[2:0]);
+                                fail(message);
+                            end
+                            position = -1;
+                        end
+                    end
+                    if (position == 45) begin
+                        phy_address      = bits[9:5];
+                        register_address = bits[4:0];
+                    end
+                    if (position == 46 && opcode == 2'b10)
+                        open_next = 1'b1;
+                    if (position == 63) begin
+                        frames   = frames + 1;
+                        position = -1;
+                        if (opcode == 2'b10)
+                            close_next = 1'b1;
+                        if (mdio_watched) begin
+                            if (opcode == 2'b01) begin
+                                if (mdio_side == 0) begin
+                                    mdio_taken_phy        = bits[27:23];
+                                    mdio_taken_register   = bits[22:18];
+                                    mdio_taken_turnaround = bits[17:16];
+                                    mdio_taken_data       = bits[15:0];
+                                end
+                                if (mdio_side == 0 && mdio_write_expected && bits[27:23] == mdio_expected_phy &&
+                                    bits[22:18] == mdio_expected_register && bits[17:16] == 2'b10 &&
+                                    bits[15:0] == mdio_expected_data)
+                                    mdio_writes_taken = mdio_writes_taken + 1;
+                                else begin
+                                    mdio_bad_frames = mdio_bad_frames + 1;
+                                    $sformat(message, "%0s PHY took a write of PHY %0d register %0d data %h turnaround %b",
+                                             mdio_side ? "right" : "left", bits[27:23], bits[22:18], bits[15:0],
+                                             bits[17:16]);
+                                    fail(message);
+                                end
+                            end else if (bits[16]) begin
+                                mdio_bad_frames = mdio_bad_frames + 1;
+                                $sformat(message, "%0s read of PHY %0d register %0d not answered, turnaround %b data %h",
+                                         mdio_side ? "right" : "left", bits[27:23], bits[22:18], bits[17:16], bits[15:0]);
+                                fail(message);
+                            end else if (bits[27:23] > 5'd1 ||
+                                         (bits[22:18] != 5'd1 && bits[22:18] != 5'd19 &&
+                                          (mdio_side != 0 || bits[22:18] != mdio_host_register))) begin
+                                mdio_bad_frames = mdio_bad_frames + 1;
+                                $sformat(message, "%0s PHY took a read of PHY %0d register %0d",
+                                         mdio_side ? "right" : "left", bits[27:23], bits[22:18]);
+                                fail(message);
+                            end
+                        end
+                    end
+                end
+            end
+
+            // The station leaves MDIO to the PHY from the second turnaround
+            // bit of a read to the frame's end, from one MDC fall to another.
+            always @(negedge mdio_clock[mdio_side]) begin
+                #0.005;
+                if (open_next)
+                    releasing = 1'b1;
+                else if (close_next)
+                    releasing = 1'b0;
+                open_next  = 1'b0;
+                close_next = 1'b0;
+            end
+
+            always @(posedge dut.core_clock) begin
+                #0.01;
+                if (mdio_watched && releasing && dut.mdio_output_enable[mdio_side] === 1'b1) begin
+                    mdio_release_faults = mdio_release_faults + 1;
+                    if (mdio_release_faults <= 4) begin
+                        $sformat(message, "%0s MDIO driven by the station in frame bit %0d of a read",
+                                 mdio_side ? "right" : "left", position);
+                        fail(message);
+                    end else
+                        failures = failures + 1;
+                end
+            end
+
+            // station drive against the MDC rise
+            always @(dut.mdio_output_enable[mdio_side] or dut.mdio_out[mdio_side]) begin : station_change
+                reg [1:0] now_drive;
+
+                now_drive = dut.mdio_output_enable[mdio_side] === 1'b1 ? {1'b1, dut.mdio_out[mdio_side]} : 2'b00;
+                if (now_drive != drive && $realtime > 0.0) begin
+                    change_time = $realtime;
+                    if (mdio_watched && rise_time >= 0.0 && $realtime - rise_time < MDIO_HOLD) begin
+                        mdio_hold_faults = mdio_hold_faults + 1;
+                        $sformat(message, "%0s MDIO driven by the station changed %0.1f ns after an MDC rise, frame bit %0d",
+                                 mdio_side ? "right" : "left", $realtime - rise_time, position);
+                        fail(message);
+                    end
+                end
+                drive = now_drive;
+            end
+
+            always @(negedge dut.core_reset_n) begin
+                cut_position   = position;
+                cut_since_rise = $realtime - rise_time;
+            end
+        end
+    endgenerate
+
+    // One core reset cut into a left side frame. The frame is a host write
+    // (kind 0), a host read (kind 1) or a BMSR poll of the link monitor
+    // (kind 2), and the core bit is written a number of 460 ns steps after
+    // the rising MDC edge that took its opcode (write) or register (read).
+    // A PHY ID register read by the host then shows the side serving again.
+    localparam MDIO_LEFT = 16'h0104;
+
+    integer mdio_rise_cycle_resets;
+    integer mdio_first_write_bit;
+    integer mdio_last_write_bit;
+
+    task automatic mdio_cut(input integer kind, input integer trial, input integer steps, input integer phy,
+                            input [4:0] register, input [15:0] data);
+        integer         frames_mark;
+        integer         taken_before;
+        integer         bad_before;
+        integer         hold_before;
+        integer         release_before;
+        integer         falls;
+        integer         falls_a;
+        integer         falls_b;
+        integer         phy_changes;
+        integer         rises;
+        integer         cycle;
+        integer         cut_bit;
+        integer         recovery_phy;
+        reg [4:0]       recovery_register;
+        reg [15:0]      recovery_value;
+        reg [31:0]      value;
+        reg             found;
+        realtime        reset_time;
+        realtime        up_time;
+        reg [8*120-1:0] message;
+        begin
+            expect_register(MDIO_LEFT, 32'h8000_0000, 32'd0);
+            taken_before   = mdio_writes_taken;
+            bad_before     = mdio_bad_frames;
+            hold_before    = mdio_hold_faults;
+            release_before = mdio_release_faults;
+            mdio_host_register = register;
+
+            // command and trigger
+            if (kind == 0) begin
+                mdio_expected_phy      = phy;
+                mdio_expected_register = register;
+                mdio_expected_data     = data;
+                mdio_write_expected    = 1'b1;
+                write_register(MDIO_LEFT, {1'b1, 5'd0, phy[4:0], register, data});
+            end else if (kind == 1)
+                write_register(MDIO_LEFT, {6'd0, phy[4:0], register, 16'd0});
+            found = 1'b0;
+            rises = 0;
+            while (!found && rises < 400) begin
+                @(posedge mdio_clock[0]);
+                #0.02;
+                rises = rises + 1;
+                if (kind == 0)
+                    found = mdio_watch[0].position == 35 && mdio_watch[0].opcode == 2'b01;
+                else
+                    found = mdio_watch[0].position == 45 && mdio_watch[0].opcode == 2'b10 &&
+                            mdio_watch[0].phy_address == phy && mdio_watch[0].register_address == register;
+            end
+            if (!found)
+                fail("the frame to cut never reached the left MDIO pins");
+            frames_mark = mdio_watch[0].frames;
+            /* verilator lint_off ZERODLY */
+            #(steps * 460.0);
+            /* verilator lint_on ZERODLY */
+
+            // core reset with reads waiting in its first cycle
+            falls       = usb_reset_falls;
+            falls_a     = cke_falls_a;
+            falls_b     = cke_falls_b;
+            phy_changes = phy_reset_changes;
+            usb_reset_allowed = 1'b1;
+            mark_probe(CORE_DOMAIN);
+            core_bit_write(20);
+            reset_time = core_reset_fall;
+            wait_chip_reset(falls, 5);
+            usb_reset_allowed = 1'b0;
+            core_reads_after("after a core reset in an MDIO frame");
+            check_probe(CORE_DOMAIN, "core");
+            if (cke_falls_a != falls_a || cke_falls_b != falls_b)
+                fail("CKE fell in a core reset");
+            if (phy_reset_changes != phy_changes)
+                fail("a PHY reset pin changed in a core reset");
+            cycle = $rtoi(mdio_watch[0].cut_since_rise / core_period + 0.5) % 22;
+            if (cycle == 0)
+                mdio_rise_cycle_resets = mdio_rise_cycle_resets + 1;
+            cut_bit = mdio_watch[0].cut_position + 1;
+            if (mdio_watch[0].cut_position < 0)
+                fail("the core reset missed the MDIO frame to cut");
+            else if (kind == 0) begin
+                if (mdio_first_write_bit < 0 || cut_bit < mdio_first_write_bit)
+                    mdio_first_write_bit = cut_bit;
+                if (cut_bit > mdio_last_write_bit)
+                    mdio_last_write_bit = cut_bit;
+            end
+
+            // end of the cut frame, its result never reported
+            rises = 0;
+            while (mdio_watch[0].frames == frames_mark && rises < 100) begin
+                @(posedge mdio_clock[0]);
+                rises = rises + 1;
+            end
+            if (mdio_watch[0].frames == frames_mark)
+                fail("the cut MDIO frame never ended at the left pins");
+            #1000;
+            expect_register(MDIO_LEFT, 32'hC000_0000, 32'd0);
+
+            // the side serves the host again
+            recovery_phy      = (phy + 1) % 2;
+            recovery_register = trial % 2 ? 5'd3 : 5'd2;
+            recovery_value    = trial % 2 ? 16'h0CC2 : 16'h0141;
+            mdio_host_register = recovery_register;
+            write_register(MDIO_LEFT, {6'd0, recovery_phy[4:0], recovery_register, 16'd0});
+            value = 32'd0;
+            rises = 0;
+            while (!value[30] && rises < 100) begin
+                sleep_us(2);
+                rises = rises + 1;
+                read_register(MDIO_LEFT, value);
+            end
+            if (!value[30] || value[15:0] != recovery_value) begin
+                $sformat(message, "host read of PHY %0d register %0d after the reset gave %h, done %b, expected %h",
+                         recovery_phy, recovery_register, value[15:0], value[30], recovery_value);
+                fail(message);
+            end
+
+            // every port up again
+            value = 32'd0;
+            while (value[3:0] != 4'hF && $realtime - reset_time < 300000.0) begin
+                read_register(LINK_STATE, value);
+                if (value[3:0] != 4'hF)
+                    sleep_us(1);
+            end
+            up_time = $realtime;
+            if (value[3:0] != 4'hF)
+                fail("ports not up 300 us after a core reset in an MDIO frame");
+
+            // what the PHY took
+            if (kind == 0 && mdio_writes_taken - taken_before != 1) begin
+                $sformat(message, "the PHY took %0d whole copies of the host write of PHY %0d register %0d data %h",
+                         mdio_writes_taken - taken_before, phy, register, data);
+                fail(message);
+            end
+            mdio_write_expected = 1'b0;
+            if (kind == 0)
+                $display("  write %2d: PHY %0d register %0d data %h, reset in bit %0d, %3.0f ns after MDC rose (cycle %2d); PHY took PHY %0d register %0d data %h turnaround %b, %0d copies; %0d other frames, %0d hold, %0d release faults; ports up %0.1f us after",
+                         trial, phy, register, data, cut_bit, mdio_watch[0].cut_since_rise, cycle,
+                         mdio_taken_phy, mdio_taken_register, mdio_taken_data, mdio_taken_turnaround,
+                         mdio_writes_taken - taken_before, mdio_bad_frames - bad_before,
+                         mdio_hold_faults - hold_before, mdio_release_faults - release_before,
+                         (up_time - reset_time) / 1000.0);
+            else
+                $display("  read  %2d: %0s of PHY %0d register %0d, reset in bit %0d, %3.0f ns after MDC rose (cycle %2d); %0d bad frames, %0d hold, %0d release faults; ports up %0.1f us after",
+                         trial, kind == 1 ? "host read" : "BMSR poll", phy, register, cut_bit,
+                         mdio_watch[0].cut_since_rise, cycle, mdio_bad_frames - bad_before,
+                         mdio_hold_faults - hold_before, mdio_release_faults - release_before,
+                         (up_time - reset_time) / 1000.0);
+        end
+    endtask
+`endif
+
+    // A core reset walked through host MDIO writes, from the PHY address to
+    // the last data bit and across the MDC period in 20 ns steps, then
+    // through host reads and BMSR polls from the turnaround to the end.
+    // The scenario takes no trace stamps, so it turns the engine cycle check
+    // off, because MDC that runs on through a core reset cannot mark the
+    // end of that reset.
+    localparam MDIO_WRITE_CUTS = 26;
+
+    task run_core_reset_mdio;
+        integer    trial;
+        reg [4:0]  register;
+        reg [15:0] data;
+        begin
+`ifndef NETLIST
+            mdio_watched           = 1'b1;
+            mdio_rise_cycle_resets = 0;
+            mdio_first_write_bit   = -1;
+            mdio_last_write_bit    = -1;
+            power_up;
+
+            // writes
+            for (trial = 0; trial < MDIO_WRITE_CUTS; trial = trial + 1) begin
+                case (trial % 7)
+                    0: register = 5'd16;
+                    1: register = 5'd17;
+                    2: register = 5'd18;
+                    3: register = 5'd20;
+                    4: register = 5'd21;
+                    5: register = 5'd22;
+                    default: register = 5'd23;
+                endcase
+                data = trial % 3 == 0 ? 16'h0000 : 16'hA500 | {trial[6:0], 1'b0};
+                mdio_cut(0, trial, trial, trial % 2, register, data);
+            end
+
+            // reads, from the turnaround on
+            mdio_cut(1, 0, 0, 0, 5'd2, 16'd0);
+            mdio_cut(2, 1, 3, 1, 5'd1, 16'd0);
+            mdio_cut(1, 2, 6, 1, 5'd3, 16'd0);
+            mdio_cut(2, 3, 9, 0, 5'd1, 16'd0);
+            mdio_cut(1, 4, 12, 0, 5'd3, 16'd0);
+            mdio_cut(2, 5, 15, 1, 5'd1, 16'd0);
+
+            $display("MDIO: %0d write cuts from frame bit %0d to %0d, %0d whole host writes taken, %0d other frames, %0d hold faults, %0d release faults, %0d resets in the core cycle of an MDC rise",
+                     MDIO_WRITE_CUTS, mdio_first_write_bit, mdio_last_write_bit, mdio_writes_taken, mdio_bad_frames,
+                     mdio_hold_faults, mdio_release_faults, mdio_rise_cycle_resets);
+            if (mdio_rise_cycle_resets == 0)
+                fail("no core reset met the core cycle of an MDC rise");
+            if (mdio_first_write_bit < 0 || mdio_first_write_bit > 36 || mdio_last_write_bit < 63)
+                fail("the write cuts did not cover the PHY address to the last data bit");
+`else
+            fail("the core reset MDIO scenario needs the RTL");
+`endif
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "smoke";
@@ -8787,6 +9240,7 @@ module tb_dci_top;
             "sdram_reset_pins": run_sdram_reset_pins;
             "disarm_snapshot": run_disarm_snapshot;
             "transmit_reset_fcs": run_transmit_reset_fcs;
+            "core_reset_mdio": run_core_reset_mdio;
             default:           fail("unknown scenario");
         endcase
         finish;
