@@ -715,6 +715,30 @@ Scenario             Traffic and checks
                      core clock by short memory PLL losses so that at least three pulses fall
                      in the input window. The SDRAM model's setup and hold check of 2.2 applies
                      and the 64 KB of host memory are read back.
+``core_reset_``      26 host writes of ``MDIO_LEFT`` to PHY 0 or 1, registers 16 to 23, each cut
+``mdio``             by the core bit of ``DOMAIN_RESET`` k x 460 ns after the PHY took its
+                     opcode, k = 0 to 25, and three host reads and three BMSR polls cut in their
+                     turnaround and data. A clause 22 decoder on each side takes every frame at
+                     the pins as a PHY does. Each write must reach its PHY once and exactly as
+                     written, no other write may reach any PHY, the station must not drive MDIO
+                     from the second turnaround bit of a read to its end and must not change its
+                     drive within 10 ns of an MDC rise, and after each reset a host read of a PHY
+                     ID register must be answered and every port must come up. The scenario
+                     needs the RTL.
+``disarm_``          a loaded engine with a full bucket, and twelve captures armed with trigger
+``snapshot``         source 0 and disarmed 0 to 2 words later, three of them while an earlier
+                     capture's snapshot runs. ``TRACE_STATUS`` bit 18 must be set while the
+                     requested snapshot runs and clear once its SNAP_END has been presented, and
+                     the record counts must match the records kept before the disarm. A capture
+                     armed afterwards is replayed, and every request must complete with status
+                     0. The scenario needs the RTL.
+``transmit_reset_``  four ports carry requests of 4,096, 2,000 and 300 bytes while 23 pulses of
+``fcs``              ``DOMAIN_RESET`` bit 0 arrive 26 to 68 us apart, 22 of them placed from
+                     44 ns before to 36 ns after the end of a DATA frame's FCS on the pins. A
+                     monitor decodes TXD and TX_CTL on every port. The rise of each MAC
+                     ``FRAMES_SENT`` must equal the frames that left its pins whole, at least
+                     one pulse must cut a frame inside its FCS and one must land just after an
+                     FCS, and every request must complete. The scenario needs the RTL.
 ``four_state``       Icarus, 24 requests over 8 keys with the unknown-output check of 3.4.
 ===================  ==============================================================================
 
@@ -1072,6 +1096,15 @@ RELEASE after the idle time at the engine   the context pool of 2481058, before 
                                             time
 trace group cut after its header (4.4)      a copy whose upstream framer never discards the
                                             rest of a cut group
+MDIO frames cut by a core reset, in          the RTL of release 1.2.2: 0 of 26 writes taken as
+``core_reset_mdio``                         written, 38 other frames, 4 drive changes at an MDC
+                                            rise and 8,954 cycles driven in a read's data
+``TRACE_STATUS`` bit 18, in                 the RTL of release 1.2.2, bit 18 set 254 to 815
+``disarm_snapshot``                         cycles after the requested SNAP_END in 10 of 12
+                                            trials
+MAC ``FRAMES_SENT`` against the pins, in    the RTL of release 1.2.2, 3 frames too many on
+``transmit_reset_fcs``                      each of ports 0 and 1, one for each frame cut
+                                            inside its FCS
 ==========================================  =====================================================
 
 8 Limits
