@@ -5,6 +5,7 @@ module mdio_master #(
     parameter HALF_PERIOD = 11
 ) (
     input  wire        clock,
+    input  wire        control_reset_n,
     input  wire        reset_n,
 
     input  wire        start,
@@ -40,6 +41,9 @@ module mdio_master #(
     wire falling = (phase == HALF_PERIOD * 2 - 1);
     wire rising  = (phase == HALF_PERIOD - 1);
 
+    // every fall of MDC, the reset's too
+    wire mdc_fall = mdio_clock && (reset_n ? falling : high_count >= HALF_PERIOD - 1);
+
     always @(posedge clock or negedge reset_n) begin
         if (!reset_n)
             phase <= 5'd0;
@@ -62,8 +66,8 @@ module mdio_master #(
     // ------------------------------------------------------------------------
     reg [1:0] input_sync;
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
+    always @(posedge clock or negedge control_reset_n) begin
+        if (!control_reset_n)
             input_sync <= 2'b11;
         else
             input_sync <= {input_sync[0], mdio_in};
@@ -74,6 +78,10 @@ module mdio_master #(
     // ------------------------------------------------------------------------
     // 32 preamble bits, start 01, opcode, PHY and register address,
     // turnaround and 16 data bits. A read releases the line after bit 45.
+    // A PHY cannot be told to drop a frame, so a frame steps on every fall
+    // of MDC, pauses with MDC through a core reset and runs on to its end
+    // after it. Only a loss of core PLL lock, which also resets the PHYs,
+    // clears it.
     reg        active;
     reg        queued;
     reg        reading;
@@ -82,20 +90,17 @@ module mdio_master #(
 
     assign busy = queued || active;
 
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
+    always @(posedge clock or negedge control_reset_n) begin
+        if (!control_reset_n) begin
             queued             <= 1'b0;
             active             <= 1'b0;
             reading            <= 1'b0;
             bit_count          <= 7'd0;
             shift              <= 64'd0;
-            done               <= 1'b0;
             read_data          <= 16'd0;
             mdio_out           <= 1'b1;
             mdio_output_enable <= 1'b0;
         end else begin
-            done <= 1'b0;
-
             if (start && !busy) begin
                 queued  <= 1'b1;
                 reading <= !write;
@@ -104,7 +109,7 @@ module mdio_master #(
                             write ? 2'b10 : 2'b11, write ? write_data : 16'hFFFF};
             end
 
-            if (falling) begin
+            if (mdc_fall) begin
                 if (queued) begin
                     queued    <= 1'b0;
                     active    <= 1'b1;
@@ -121,12 +126,27 @@ module mdio_master #(
                     active             <= 1'b0;
                     mdio_output_enable <= 1'b0;
                     mdio_out           <= 1'b1;
-                    done               <= 1'b1;
                 end
             end
 
             if (rising && active && reading && bit_count >= 7'd48)
                 read_data <= {read_data[14:0], input_sync[1]};
+        end
+    end
+
+    // Done
+    // A frame that a core reset met ends without done, so the side's
+    // control, itself reset, never takes its result.
+    reg stale;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stale <= 1'b1;
+            done  <= 1'b0;
+        end else begin
+            if (start && !busy)
+                stale <= 1'b0;
+            done <= mdc_fall && active && bit_count == 7'd63 && !stale;
         end
     end
 

@@ -7955,6 +7955,323 @@ module tb_dci_top;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // disarm_snapshot
+    // ------------------------------------------------------------------------
+`ifndef NETLIST
+    // Latest capture as the trace unit's ports show it: its arm and disarm
+    // cycles, the records that trace capture 3.1 and 3.3 say it keeps, and
+    // the SNAP_BEGIN and SNAP_END of the snapshot that it requested.
+    integer    disarm_age;
+    integer    disarm_kept;
+    integer    disarm_snapshot_kept;
+    reg [31:0] disarm_arm_cycle;
+    reg [31:0] disarm_fall_cycle;
+    reg [31:0] disarm_request_cycle;
+    reg [31:0] disarm_begin_cycle;
+    reg [31:0] disarm_end_cycle;
+    reg        disarm_arm_previous;
+    reg        disarm_window;
+    reg        disarm_triggered;
+    reg        disarm_fallen;
+    reg        disarm_requested;
+    reg        disarm_begun;
+    reg        disarm_ended;
+    reg        disarm_last_clear;
+    integer    disarm_limit;
+
+    initial begin
+        disarm_age           = 0;
+        disarm_kept          = 0;
+        disarm_snapshot_kept = 0;
+        disarm_arm_cycle     = 32'd0;
+        disarm_fall_cycle    = 32'd0;
+        disarm_request_cycle = 32'd0;
+        disarm_begin_cycle   = 32'd0;
+        disarm_end_cycle     = 32'd0;
+        disarm_arm_previous  = 1'b0;
+        disarm_window        = 1'b0;
+        disarm_triggered     = 1'b0;
+        disarm_fallen        = 1'b0;
+        disarm_requested     = 1'b0;
+        disarm_begun         = 1'b0;
+        disarm_ended         = 1'b0;
+        disarm_last_clear    = 1'b0;
+        disarm_limit         = 16;
+    end
+
+    always @(posedge dut.core_clock) begin : disarm_probe
+        integer    source;
+        reg        armed;
+        reg        valid;
+        reg [4:0]  kind;
+        reg [31:0] cycle;
+        cycle = dut.engine.cycle;
+        armed = dut.engine.capture_arm === 1'b1;
+
+        // arm in cycle a, trigger on arm in cycle a + 2
+        if (armed && !disarm_arm_previous) begin
+            disarm_arm_cycle     = cycle;
+            disarm_age           = 0;
+            disarm_kept          = 0;
+            disarm_snapshot_kept = 0;
+            disarm_window        = 1'b0;
+            disarm_triggered     = 1'b0;
+            disarm_fallen        = 1'b0;
+            disarm_requested     = 1'b0;
+            disarm_begun         = 1'b0;
+            disarm_ended         = 1'b0;
+        end else
+            disarm_age = disarm_age + 1;
+        if (!armed && disarm_arm_previous) begin
+            disarm_fallen     = 1'b1;
+            disarm_fall_cycle = cycle;
+        end
+        if (armed && disarm_age == 2 && !disarm_fallen) begin
+            disarm_triggered = 1'b1;
+            disarm_window    = 1'b1;
+            disarm_kept      = 1;
+        end
+
+        // own snapshot, from the first SNAP_BEGIN two cycles after the trigger
+        if (dut.engine.snapshot_request === 1'b1) begin
+            disarm_requested     = 1'b1;
+            disarm_request_cycle = cycle;
+            disarm_begun         = 1'b0;
+            disarm_ended         = 1'b0;
+        end
+        kind = dut.engine.binding_trace_record[107:103];
+        if (dut.engine.binding_trace_valid === 1'b1 && disarm_requested) begin
+            if (!disarm_begun && kind == 5'h10 && cycle != disarm_request_cycle) begin
+                disarm_begun       = 1'b1;
+                disarm_begin_cycle = cycle;
+            end else if (disarm_begun && !disarm_ended && kind == 5'h16) begin
+                disarm_ended     = 1'b1;
+                disarm_end_cycle = cycle;
+            end
+        end
+
+        // records kept from the trigger up to the cycle the arm bit falls
+        if (disarm_window) begin
+            for (source = 0; source < 7; source = source + 1) begin
+                case (source)
+                    0: begin
+                        valid = dut.engine.binding_trace_valid === 1'b1;
+                        kind  = dut.engine.binding_trace_record[107:103];
+                    end
+                    1: begin
+                        valid = dut.engine.queue_trace_valid === 1'b1;
+                        kind  = dut.engine.queue_trace_record[107:103];
+                    end
+                    2: begin
+                        valid = dut.engine.host_trace_valid === 1'b1;
+                        kind  = dut.engine.host_trace_record[107:103];
+                    end
+                    default: begin
+                        valid = dut.engine.port_trace_valid[source - 3] === 1'b1;
+                        kind  = dut.engine.port_trace_record[108 * (source - 3) + 103 +: 5];
+                    end
+                endcase
+                if (valid && kind >= 5'h10 && kind <= 5'h16) begin
+                    if (disarm_begun) begin
+                        disarm_kept          = disarm_kept + 1;
+                        disarm_snapshot_kept = disarm_snapshot_kept + 1;
+                    end
+                end else if (valid && kind != 5'h0D && kind != 5'h0E)
+                    disarm_kept = disarm_kept + 1;
+            end
+            if (disarm_fallen)
+                disarm_window = 1'b0;
+        end
+        disarm_arm_previous = armed;
+    end
+`endif
+
+    // A capture with trigger source 0 and classes 0x0F is cleared 0, 1 or 2
+    // no-operation words after its arm, one command stream, so it is
+    // disarmed before or just after the binding core begins the snapshot
+    // that it requested. Bit 18 of TRACE_STATUS must have fallen 30 us later,
+    // once that snapshot has presented its SNAP_END (trace capture 3.1). The
+    // trials run light and heavy loads, a burst into a full bucket just ahead
+    // of the arm, and a snapshot already under way, whose end the new request
+    // must wait for. A normal capture afterwards must still snapshot and
+    // replay.
+    task run_disarm_snapshot;
+        integer     trial;
+        integer     port;
+        integer     first;
+        integer     record;
+        integer     begins;
+        integer     ends;
+        integer     late;
+        integer     cleared;
+        reg [31:0]  status;
+        reg         trials_done;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(10, 50, 2);
+            add_targets(48);
+            add_bucket_targets(8, 10'h2AA);
+            load_host_memory(16384);
+
+            // replies held 20 us so contexts keep their queues
+            for (port = 0; port < 4; port = port + 1)
+                phy.ack_delay[port] = 20000.0;
+            late        = 0;
+            cleared     = 0;
+            trials_done = 1'b0;
+            fork
+                while (!trials_done)
+                    traffic(8, 0, 48, 64, 512, disarm_limit);
+                begin
+                    sleep_us(40);
+                    for (trial = 0; trial < 12; trial = trial + 1) begin
+                        disarm_limit = trial < 3 ? 16 : 192;
+                        if (trial == 3)
+                            sleep_us(40);
+                        disarm_trial(trial, trial % 3, trial >= 6 && trial < 9, trial >= 9);
+                        if (disarm_begun && $signed(disarm_begin_cycle - disarm_fall_cycle) > 0)
+                            late = late + 1;
+                        if (disarm_last_clear)
+                            cleared = cleared + 1;
+                        sleep_us(10);
+                    end
+                    $display("disarmed captures: %0d of 12 with the requested snapshot begun after the disarm, bit 18 clear after the requested SNAP_END in %0d of 12",
+                             late, cleared);
+                    if (late == 0)
+                        fail("no disarm landed before the requested snapshot began");
+
+                    // normal capture under the same load
+                    first = trace_count;
+                    arm_trace;
+                    wait_snapshot_end(status);
+                    sleep_us(40);
+                    read_trace(trace_file, first);
+                    begins = 0;
+                    ends   = 0;
+                    for (record = first; record < trace_count; record = record + 1) begin
+                        if (trace_records[record][107:103] == 5'h10)
+                            begins = begins + 1;
+                        if (trace_records[record][107:103] == 5'h16 && begins == 1)
+                            ends = ends + 1;
+                    end
+                    $display("capture after the disarms: %0d records, %0d SNAP_BEGIN, %0d SNAP_END after it",
+                             trace_count - first, begins, ends);
+                    if (trace_count == first || trace_records[first][107:103] != 5'h1F)
+                        fail("capture after the disarms does not begin with TRIGGER");
+                    if (begins != 1 || ends != 1)
+                        fail("capture after the disarms does not hold one SNAP_BEGIN followed by one SNAP_END");
+                    trials_done = 1'b1;
+                end
+            join
+            drain(2000);
+            if (completions_by_status[1] + completions_by_status[2] != 0)
+                fail("requests completed with a non-zero status");
+            check_idle(0);
+`else
+            fail("the disarm snapshot scenario needs the RTL");
+`endif
+        end
+    endtask
+
+`ifndef NETLIST
+    // With burst set, 16 requests to the keys of one full bucket lead the
+    // arm in the same command stream. With under_way set, another capture is
+    // armed 40 words ahead and cleared, so its snapshot is usually running
+    // when the new capture requests one, and the requested snapshot can end
+    // more than 30 us after the disarm. TRACE_STATUS is then read again 60 us
+    // after the disarm.
+    task automatic disarm_trial(input integer trial, input integer words, input burst, input under_way);
+        integer    word;
+        integer    late_read;
+        integer    first;
+        integer    record;
+        integer    snapshot_records;
+        reg [31:0] early;
+        reg [31:0] status;
+        reg [31:0] written;
+        reg [31:0] lost;
+        reg        ended_before;
+        reg        ended_after;
+        realtime   disarmed;
+        begin
+            if (burst) begin
+                for (word = 0; word < 16; word = word + 1)
+                    post_random(48, 8, 64, 256);
+                doorbell;
+            end
+            if (under_way) begin
+                write_register(TRACE_CONTROL, TRACE_MASK | 32'd1);
+                for (word = 0; word < 40; word = word + 1)
+                    send(32'd0);
+                write_register(TRACE_CONTROL, TRACE_MASK);
+            end
+            write_register(TRACE_CONTROL, TRACE_MASK | 32'd1);
+            for (word = 0; word < words; word = word + 1)
+                send(32'd0);
+            write_register(TRACE_CONTROL, TRACE_MASK);
+            disarmed = $realtime;
+
+            // A read whose answer arrives before SNAP_END was sampled inside
+            // the snapshot, and one sent after SNAP_END was sampled after it.
+            // A read that straddles SNAP_END is not judged.
+            read_register(TRACE_STATUS, early);
+            if (!disarm_ended && disarm_triggered && (!early[16] || !early[18]))
+                fail("TRACE_STATUS bits 16 and 18 not both set before the requested SNAP_END");
+            status       = early;
+            ended_before = 1'b0;
+            for (late_read = 1; late_read <= (under_way ? 2 : 1); late_read = late_read + 1) begin
+                while ($realtime - disarmed < 30000.0 * late_read)
+                    #100;
+                ended_before = disarm_ended;
+                read_register(TRACE_STATUS, status);
+                ended_after = disarm_ended;
+                $display("disarm trial %0d: TRACE_STATUS %h %0d us after the disarm, requested SNAP_END %0s",
+                         trial, status, 30 * late_read, ended_before ? "presented" : ended_after ? "presented during the read" : "not yet presented");
+                if (!ended_after && disarm_triggered && !status[18])
+                    fail("TRACE_STATUS bit 18 clear before the requested SNAP_END");
+                if (ended_before && status[18])
+                    $display("TEST FAILED: TRACE_STATUS %h keeps bit 18 set %0d us after the disarm, %0d cycles after the SNAP_END of the requested snapshot, at %t",
+                             status, 30 * late_read, dut.engine.cycle - disarm_end_cycle, $realtime);
+                if (ended_before && status[18])
+                    failures = failures + 1;
+            end
+            disarm_last_clear = ended_before && !status[18];
+            read_register(TRACE_WRITTEN, written);
+            read_register(TRACE_LOST, lost);
+            first = trace_count;
+            trace_read_rest(first);
+            snapshot_records = 0;
+            for (record = first; record < trace_count; record = record + 1)
+                if (trace_records[record][107:103] >= 5'h10 && trace_records[record][107:103] <= 5'h16)
+                    snapshot_records = snapshot_records + 1;
+
+            $display("disarm trial %0d: %0d words, %0s%0sarm bit high for %0d cycles, SNAP_BEGIN %0d and SNAP_END %0d cycles after the disarm, status %h behind the disarm, %0d records (%0d snapshot) read against %0d (%0d) kept, %0d written, %0d lost",
+                     trial, words, burst ? "bucket burst, " : "", under_way ? "snapshot under way, " : "",
+                     disarm_fall_cycle - disarm_arm_cycle, $signed(disarm_begin_cycle - disarm_fall_cycle),
+                     $signed(disarm_end_cycle - disarm_fall_cycle), early, trace_count - first, snapshot_records,
+                     disarm_kept, disarm_snapshot_kept, written, lost);
+
+            // snapshot of this capture seen at the binding core
+            if (!disarm_triggered)
+                fail("capture disarmed before its trigger on arm");
+            if (!ended_before)
+                fail("requested snapshot not ended before the last TRACE_STATUS read");
+
+            // other TRACE_STATUS fields and the records
+            if (status[16] != disarm_triggered || status[17])
+                fail("TRACE_STATUS triggered or full bit wrong after the disarm");
+            if (status[12:0] != disarm_kept || written != disarm_kept || lost != 0)
+                fail("TRACE_STATUS, TRACE_WRITTEN or TRACE_LOST differ from the records the capture keeps");
+            if (trace_count - first != disarm_kept || snapshot_records != disarm_snapshot_kept)
+                fail("records read back differ from the records the capture keeps");
+            if (trace_count == first || trace_records[first][107:103] != 5'h1F)
+                fail("disarmed capture does not begin with TRIGGER");
+        end
+    endtask
+`endif
+
 `ifndef NETLIST
     // Time from a core clock edge to the next SDRAM clock edge at the pins,
     // 0 to 10 ns. The PLL models follow the oscillator only to their delay
@@ -8027,6 +8344,854 @@ module tb_dci_top;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // transmit_reset_fcs
+    // ------------------------------------------------------------------------
+    // Transmit reset pulses are placed against the end of a frame's FCS at
+    // the pins, and the rise of every port's MAC FRAMES_SENT must equal the
+    // frames that left its pins whole.
+
+    // Pin monitor
+    // TXD and TX_CTL are taken at both TXC edges, as the PHY takes them. A
+    // frame is whole with a right preamble, SFD and FCS residue, no TX_ER,
+    // and every nibble still on the pins 1.8 ns after its TXC edge, just
+    // before the next transmit clock edge. The last rule catches a reset that
+    // clears the last nibble after TXC has taken it but before it has left.
+    reg [3:0]  pins_low          [0:3];
+    reg        pins_enable       [0:3];
+    reg        pins_in_frame     [0:3];
+    reg        pins_bad          [0:3];
+    reg        pins_torn         [0:3];
+    reg [31:0] pins_crc          [0:3];
+    reg [7:0]  pins_type         [0:3];
+    reg [15:0] pins_fragment     [0:3];
+    integer    pins_bytes        [0:3];
+    integer    pins_expected     [0:3];
+    realtime   pins_rise         [0:3];
+    realtime   pins_start        [0:3];
+    realtime   pins_fall         [0:3];
+    integer    pins_whole        [0:3];
+    integer    pins_cut          [0:3];
+    integer    pins_cut_in_fcs   [0:3];
+    integer    pins_torn_frames  [0:3];
+    integer    pins_ended        [0:3];
+    integer    pins_wire_bytes   [0:3];
+    integer    pins_mispredicted [0:3];
+    reg        pins_last_whole   [0:3];
+    integer    pins_last_bytes   [0:3];
+
+    initial begin : pins_clear
+        integer port;
+        for (port = 0; port < 4; port = port + 1) begin
+            pins_low[port]          = 4'd0;
+            pins_enable[port]       = 1'b0;
+            pins_in_frame[port]     = 1'b0;
+            pins_bad[port]          = 1'b0;
+            pins_torn[port]         = 1'b0;
+            pins_crc[port]          = 32'hFFFF_FFFF;
+            pins_type[port]         = 8'd0;
+            pins_fragment[port]     = 16'd0;
+            pins_bytes[port]        = 0;
+            pins_expected[port]     = 0;
+            pins_rise[port]         = 0.0;
+            pins_start[port]        = 0.0;
+            pins_fall[port]         = 0.0;
+            pins_whole[port]        = 0;
+            pins_cut[port]          = 0;
+            pins_cut_in_fcs[port]   = 0;
+            pins_torn_frames[port]  = 0;
+            pins_ended[port]        = 0;
+            pins_wire_bytes[port]   = 0;
+            pins_mispredicted[port] = 0;
+            pins_last_whole[port]   = 1'b0;
+            pins_last_bytes[port]   = 0;
+        end
+    end
+
+    function [31:0] pins_crc_next(input [31:0] crc, input [7:0] value);
+        integer    bit_index;
+        reg [31:0] next;
+        begin
+            next = crc ^ {24'd0, value};
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                next = next[0] ? (next >> 1) ^ 32'hEDB8_8320 : next >> 1;
+            pins_crc_next = next;
+        end
+    endfunction
+
+    // The length of a frame on the wire follows from the fragment length of
+    // its transport header (wire bytes 36 and 37): preamble, 14 + 32 bytes of
+    // headers and the payload padded to 60, and the FCS.
+    task pins_take(input integer port, input enable, input control, input [7:0] value);
+        reg whole;
+        begin
+            if (enable) begin
+                if (!pins_in_frame[port]) begin
+                    pins_in_frame[port] = 1'b1;
+                    pins_start[port]    = pins_rise[port];
+                    pins_bytes[port]    = 0;
+                    pins_expected[port] = 0;
+                    pins_bad[port]      = 1'b0;
+                    pins_torn[port]     = 1'b0;
+                    pins_crc[port]      = 32'hFFFF_FFFF;
+                end
+                if (!control)
+                    pins_bad[port] = 1'b1;
+                if ((pins_bytes[port] < 7 && value != 8'h55) || (pins_bytes[port] == 7 && value != 8'hD5))
+                    pins_bad[port] = 1'b1;
+                if (pins_bytes[port] >= 8)
+                    pins_crc[port] = pins_crc_next(pins_crc[port], value);
+                if (pins_bytes[port] == 22)
+                    pins_type[port] = value;
+                if (pins_bytes[port] == 36)
+                    pins_fragment[port][15:8] = value;
+                if (pins_bytes[port] == 37) begin
+                    pins_fragment[port][7:0] = value;
+                    pins_expected[port] = 8 + ((46 + pins_fragment[port] < 60) ? 60 : 46 + pins_fragment[port]) + 4;
+                end
+                pins_bytes[port] = pins_bytes[port] + 1;
+            end else if (pins_in_frame[port]) begin
+                pins_in_frame[port] = 1'b0;
+                whole = !pins_bad[port] && !pins_torn[port] && pins_bytes[port] >= 72 &&
+                        pins_crc[port] == 32'hDEBB_20E3;
+                if (whole) begin
+                    pins_whole[port] = pins_whole[port] + 1;
+                    if ((pins_type[port] == 8'h02 && pins_bytes[port] != pins_expected[port]) ||
+                        pins_fall[port] - pins_start[port] < 8.0 * pins_bytes[port] - 0.5 ||
+                        pins_fall[port] - pins_start[port] > 8.0 * pins_bytes[port] + 0.5)
+                        pins_mispredicted[port] = pins_mispredicted[port] + 1;
+                end else begin
+                    pins_cut[port] = pins_cut[port] + 1;
+                    if (pins_expected[port] != 0 && pins_bytes[port] > pins_expected[port] - 4)
+                        pins_cut_in_fcs[port] = pins_cut_in_fcs[port] + 1;
+                    if (pins_torn[port])
+                        pins_torn_frames[port] = pins_torn_frames[port] + 1;
+                end
+                pins_last_whole[port] = whole;
+                pins_last_bytes[port] = pins_bytes[port];
+                pins_ended[port]      = pins_ended[port] + 1;
+                pins_wire_bytes[port] = pins_wire_bytes[port] + pins_bytes[port] + 12;
+            end
+        end
+    endtask
+
+    genvar pins_port;
+    generate
+        for (pins_port = 0; pins_port < 4; pins_port = pins_port + 1) begin : fcs_pins
+            always @(posedge rgmii_tx_control[pins_port])
+                if (!pins_in_frame[pins_port])
+                    pins_rise[pins_port] = $realtime;
+
+            always @(negedge rgmii_tx_control[pins_port])
+                pins_fall[pins_port] = $realtime;
+
+            always @(posedge rgmii_tx_clock[pins_port]) begin
+                pins_low[pins_port]    = rgmii_tx_data[4*pins_port+3:4*pins_port];
+                pins_enable[pins_port] = rgmii_tx_control[pins_port] === 1'b1;
+            end
+
+            always @(negedge rgmii_tx_clock[pins_port])
+                pins_take(pins_port, pins_enable[pins_port], rgmii_tx_control[pins_port] === 1'b1,
+                          {rgmii_tx_data[4*pins_port+3:4*pins_port], pins_low[pins_port]});
+
+            always @(rgmii_tx_clock[pins_port]) begin : hold
+                reg [4:0] taken;
+                taken = {rgmii_tx_control[pins_port], rgmii_tx_data[4*pins_port+3:4*pins_port]};
+                #1.8;
+                if (taken[4] === 1'b1 && {rgmii_tx_control[pins_port], rgmii_tx_data[4*pins_port+3:4*pins_port]} !== taken)
+                    pins_torn[pins_port] = 1'b1;
+            end
+        end
+    endgenerate
+
+`ifndef NETLIST
+    // Transmit reset assertions, taken where the MACs see them
+    realtime fcs_reset_time;
+    integer  fcs_resets;
+
+    initial begin
+        fcs_reset_time = 0.0;
+        fcs_resets     = 0;
+    end
+
+    always @(negedge dut.tx_reset_n) begin
+        fcs_reset_time = $realtime;
+        fcs_resets     = fcs_resets + 1;
+    end
+
+    localparam      FCS_SWEEPS      = 2;
+    localparam      FCS_AIMS        = 11;
+    localparam real FCS_AIM_FIRST   = -44.0;
+    localparam real FCS_AIM_STEP    = 8.0;
+    localparam real FCS_AFTER_LIMIT = 32.0;
+
+    // Time from the bridge clock edge that carries the DOMAIN_RESET write to
+    // the transmit reset, from the last pulse
+    realtime fcs_latency;
+    realtime fcs_latency_least;
+    realtime fcs_latency_most;
+    integer  fcs_cuts_in_fcs;
+    integer  fcs_after_end;
+
+    // One transmit reset pulse. A placed pulse picks a data frame on the
+    // pins whose FCS ends late enough and sends the write so that the reset
+    // lands aim ns from the end of that FCS. Posting is held, so the write
+    // meets an idle command path.
+    task automatic fcs_pulse(input integer number, input placed, input real aim, output realtime asserted);
+        integer  port;
+        integer  candidate;
+        integer  serial;
+        integer  frame_bytes;
+        integer  resets_before;
+        realtime fcs_end;
+        realtime candidate_end;
+        realtime send_time;
+        realtime write_edge;
+        realtime started;
+        real     landed;
+        begin
+            traffic_hold = 1'b1;
+            sleep_us(1);
+            wait_commands_taken;
+
+            // data frame to cut
+            port        = -1;
+            fcs_end     = 0.0;
+            serial      = 0;
+            frame_bytes = 0;
+            started     = $realtime;
+            while (placed && port < 0 && $realtime - started < 50000.0) begin
+                #4;
+                for (candidate = 0; candidate < 4; candidate = candidate + 1) begin
+                    candidate_end = pins_start[candidate] + 8.0 * pins_expected[candidate];
+                    if (port < 0 && pins_in_frame[candidate] && pins_expected[candidate] != 0 &&
+                        pins_type[candidate] == 8'h02 && candidate_end - $realtime > fcs_latency + 200.0) begin
+                        port        = candidate;
+                        fcs_end     = candidate_end;
+                        serial      = pins_ended[candidate];
+                        frame_bytes = pins_expected[candidate];
+                    end
+                end
+            end
+            if (placed && port < 0)
+                fail("no data frame on the pins to place a transmit reset in");
+
+            if (port >= 0) begin
+                send_time = fcs_end + aim - fcs_latency - 5.0;
+                /* verilator lint_off ZERODLY */
+                #(send_time - $realtime);
+                /* verilator lint_on ZERODLY */
+            end
+            @(posedge usb_clock);
+            write_edge    = $realtime;
+            resets_before = fcs_resets;
+            phy.transmit_resetting = 1'b1;
+            write_register(DOMAIN_RESET, 32'h1);
+            while (fcs_resets == resets_before && $realtime - write_edge < 5000.0)
+                #10;
+            if (fcs_resets == resets_before) begin
+                fail("DOMAIN_RESET write gave no transmit reset within 5 us");
+                asserted = $realtime;
+            end else begin
+                asserted    = fcs_reset_time;
+                fcs_latency = asserted - write_edge;
+                if (number == 0 || fcs_latency < fcs_latency_least)
+                    fcs_latency_least = fcs_latency;
+                if (number == 0 || fcs_latency > fcs_latency_most)
+                    fcs_latency_most = fcs_latency;
+            end
+
+            // outcome of the chosen frame at the pins
+            if (port >= 0) begin
+                started = $realtime;
+                while (pins_ended[port] == serial && $realtime - started < 200.0)
+                    #4;
+                landed = asserted - fcs_end;
+                if (pins_ended[port] != serial + 1)
+                    $display("  pulse %0d, aim %0.0f ns: port %0d frame of %0d bytes not identified at the pins after the reset, %0.1f ns from its FCS end",
+                             number, aim, port, frame_bytes, landed);
+                else if (!pins_last_whole[port] && pins_last_bytes[port] > frame_bytes - 4) begin
+                    fcs_cuts_in_fcs = fcs_cuts_in_fcs + 1;
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins cut the frame inside its FCS after %0d of %0d bytes",
+                             number, aim, port, landed, pins_last_bytes[port], frame_bytes);
+                end else if (pins_last_whole[port] && landed >= 0.0 && landed <= FCS_AFTER_LIMIT) begin
+                    fcs_after_end = fcs_after_end + 1;
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins carried the frame whole, %0d bytes",
+                             number, aim, port, landed, pins_last_bytes[port]);
+                end else if (pins_last_whole[port])
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins carried the frame whole, %0d bytes, outside the %0.0f ns after it",
+                             number, aim, port, landed, pins_last_bytes[port], FCS_AFTER_LIMIT);
+                else
+                    $display("  pulse %0d, aim %0.0f ns: port %0d, %0.1f ns from the FCS end, pins cut the frame before its FCS after %0d of %0d bytes",
+                             number, aim, port, landed, pins_last_bytes[port], frame_bytes);
+            end else
+                $display("  pulse %0d, unplaced: write at %0.3f us, transmit reset %0.1f ns after its bridge edge",
+                         number, write_edge / 1000.0, fcs_latency);
+
+            sleep_us(3);
+            phy.transmit_resetting = 1'b0;
+            traffic_hold = 1'b0;
+        end
+    endtask
+`endif
+
+    task run_transmit_reset_fcs;
+        integer    port;
+        integer    pulse;
+        integer    gap;
+        integer    whole_before [0:3];
+        integer    cut_before   [0:3];
+        integer    phy_before   [0:3];
+        integer    abort_before [0:3];
+        integer    wire_before  [0:3];
+        reg [31:0] sent_before  [0:3];
+        reg [31:0] sent_after;
+        realtime   asserted;
+        realtime   previous;
+        realtime   gap_least;
+        realtime   gap_most;
+        realtime   pulses_start;
+        reg        pulses_done;
+        begin
+`ifndef NETLIST
+            power_up;
+            configure(10, 60, 8);
+            add_targets(32);
+            load_host_memory(PAYLOAD_BYTES);
+
+            // counts before the traffic
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(MAC_COUNTERS + 4 * port, sent_before[port]);
+                whole_before[port] = pins_whole[port];
+                cut_before[port]   = pins_cut[port];
+                phy_before[port]   = phy.frames_in[port];
+                abort_before[port] = phy.frames_aborted[port];
+            end
+
+            fcs_latency       = 0.0;
+            fcs_latency_least = 0.0;
+            fcs_latency_most  = 0.0;
+            fcs_cuts_in_fcs   = 0;
+            fcs_after_end     = 0;
+            gap_least         = 0.0;
+            gap_most          = 0.0;
+            previous          = 0.0;
+            pulses_done       = 1'b0;
+            fork
+                while (!pulses_done) begin
+                    traffic(4, 0, target_count, 4096, 4096, 48);
+                    traffic(4, 0, target_count, 2000, 2000, 48);
+                    traffic(4, 0, target_count, 300, 300, 48);
+                end
+                begin
+                    sleep_us(40);
+                    pulses_start = $realtime;
+                    for (port = 0; port < 4; port = port + 1)
+                        wire_before[port] = pins_wire_bytes[port];
+                    for (pulse = 0; pulse <= FCS_SWEEPS * FCS_AIMS; pulse = pulse + 1) begin
+                        if (pulse > 0) begin
+                            random(40, gap);
+                            sleep_us(18 + gap);
+                        end
+                        fcs_pulse(pulse, pulse > 0, FCS_AIM_FIRST + FCS_AIM_STEP * ((pulse + FCS_AIMS - 1) % FCS_AIMS),
+                                  asserted);
+                        if (pulse == 1 || (pulse > 1 && asserted - previous < gap_least))
+                            gap_least = asserted - previous;
+                        if (pulse > 0 && asserted - previous > gap_most)
+                            gap_most = asserted - previous;
+                        previous = asserted;
+                    end
+                    pulses_done = 1'b1;
+                    $display("pins busy over the %0.0f us of pulses, ports 0 to 3: %0.1f%%, %0.1f%%, %0.1f%%, %0.1f%%",
+                             ($realtime - pulses_start) / 1000.0,
+                             800.0 * (pins_wire_bytes[0] - wire_before[0]) / ($realtime - pulses_start),
+                             800.0 * (pins_wire_bytes[1] - wire_before[1]) / ($realtime - pulses_start),
+                             800.0 * (pins_wire_bytes[2] - wire_before[2]) / ($realtime - pulses_start),
+                             800.0 * (pins_wire_bytes[3] - wire_before[3]) / ($realtime - pulses_start));
+                end
+            join
+            drain(3000);
+            check_idle(0);
+
+            $display("%0d transmit reset pulses %0.1f to %0.1f us apart, write to reset %0.1f to %0.1f ns, %0d cut a frame inside its FCS at the pins, %0d landed within %0.0f ns after an FCS end",
+                     FCS_SWEEPS * FCS_AIMS + 1, gap_least / 1000.0, gap_most / 1000.0, fcs_latency_least,
+                     fcs_latency_most, fcs_cuts_in_fcs, fcs_after_end, FCS_AFTER_LIMIT);
+            for (port = 0; port < 4; port = port + 1) begin
+                read_register(MAC_COUNTERS + 4 * port, sent_after);
+                $display("port %0d: MAC FRAMES_SENT rose by %0d, pins %0d whole and %0d cut (%0d inside the FCS, %0d with a nibble cleared under TXC), PHY model %0d whole and %0d aborted",
+                         port, sent_after - sent_before[port], pins_whole[port] - whole_before[port],
+                         pins_cut[port] - cut_before[port], pins_cut_in_fcs[port], pins_torn_frames[port],
+                         phy.frames_in[port] - phy_before[port], phy.frames_aborted[port] - abort_before[port]);
+                if (sent_after - sent_before[port] != pins_whole[port] - whole_before[port])
+                    fail("MAC FRAMES_SENT rise differs from the frames that left the pins whole");
+                if (pins_mispredicted[port] != 0)
+                    fail("a whole frame on the pins ended away from the length its header gives");
+            end
+            if (gap_least < 20000.0 || gap_most > 90000.0)
+                fail("transmit reset pulses outside 20 to 90 us apart");
+            if (fcs_cuts_in_fcs == 0)
+                fail("no transmit reset cut a frame inside its FCS at the pins");
+            if (fcs_after_end == 0)
+                fail("no transmit reset landed just after a frame's FCS had left the pins");
+`else
+            fail("the transmit reset FCS scenario needs the RTL");
+`endif
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // core_reset_mdio
+    // ------------------------------------------------------------------------
+`ifndef NETLIST
+    // MDIO frames at the pins
+    // Each side's frames are decoded as a PHY takes them. After 32 preamble
+    // ones a start bit 0 opens a frame, and its 31 further bits are counted
+    // on MDC whatever the station does meanwhile. A bit is read at the rising
+    // edge of MDC with the level from before any change in that time step,
+    // because such a change breaks the hold time and is reported apart.
+    // Frames and station drive are judged only in the scenario below.
+    localparam real MDIO_HOLD = 10.0;
+
+    reg        mdio_watched;
+    reg        mdio_write_expected;
+    reg [4:0]  mdio_expected_phy;
+    reg [4:0]  mdio_expected_register;
+    reg [15:0] mdio_expected_data;
+    reg [4:0]  mdio_host_register;
+    integer    mdio_writes_taken;
+    integer    mdio_bad_frames;
+    integer    mdio_hold_faults;
+    integer    mdio_release_faults;
+    reg [4:0]  mdio_taken_phy;
+    reg [4:0]  mdio_taken_register;
+    reg [1:0]  mdio_taken_turnaround;
+    reg [15:0] mdio_taken_data;
+
+    initial begin
+        mdio_watched           = 1'b0;
+        mdio_write_expected    = 1'b0;
+        mdio_expected_phy      = 5'd0;
+        mdio_expected_register = 5'd0;
+        mdio_expected_data     = 16'd0;
+        mdio_host_register     = 5'd1;
+        mdio_writes_taken      = 0;
+        mdio_bad_frames        = 0;
+        mdio_hold_faults       = 0;
+        mdio_release_faults    = 0;
+        mdio_taken_phy         = 5'd0;
+        mdio_taken_register    = 5'd0;
+        mdio_taken_turnaround  = 2'd0;
+        mdio_taken_data        = 16'd0;
+    end
+
+    genvar mdio_side;
+    generate
+        for (mdio_side = 0; mdio_side < 2; mdio_side = mdio_side + 1) begin : mdio_watch
+            reg             level;
+            reg             level_before;
+            realtime        level_time;
+            realtime        rise_time;
+            realtime        change_time;
+            reg [1:0]       drive;
+            integer         ones;
+            integer         position;
+            reg [30:0]      bits;
+            integer         opcodes;
+            integer         frames;
+            reg [1:0]       opcode;
+            reg [4:0]       phy_address;
+            reg [4:0]       register_address;
+            reg             open_next;
+            reg             close_next;
+            reg             releasing;
+            integer         cut_position;
+            realtime        cut_since_rise;
+            reg [8*120-1:0] message;
+
+            initial begin
+                level            = 1'b1;
+                level_before     = 1'b1;
+                level_time       = -1.0;
+                rise_time        = -1.0;
+                change_time      = -1.0;
+                drive            = 2'b00;
+                ones             = 0;
+                position         = -1;
+                bits             = 31'd0;
+                opcodes          = 0;
+                frames           = 0;
+                opcode           = 2'b00;
+                phy_address      = 5'd0;
+                register_address = 5'd0;
+                open_next        = 1'b0;
+                close_next       = 1'b0;
+                releasing        = 1'b0;
+                cut_position     = -1;
+                cut_since_rise   = 0.0;
+            end
+
+            always @(mdio_data[mdio_side]) begin
+                level_before = level;
+                level        = mdio_data[mdio_side];
+                level_time   = $realtime;
+            end
+
+            // frame bits
+            always @(posedge mdio_clock[mdio_side]) begin : take_bit
+                reg value;
+
+                rise_time = $realtime;
+                if (mdio_watched && change_time == $realtime) begin
+                    mdio_hold_faults = mdio_hold_faults + 1;
+                    $sformat(message, "%0s MDIO driven by the station changed at an MDC rise, frame bit %0d",
+                             mdio_side ? "right" : "left", position);
+                    fail(message);
+                end
+
+                value = level_time == $realtime ? level_before : level;
+                if (position < 0) begin
+                    if (value === 1'b1)
+                        ones = ones + 1;
+                    else begin
+                        if (ones >= 32) begin
+                            position = 32;
+                            bits     = 31'd0;
+                        end
+                        ones = 0;
+                    end
+                end else begin
+                    position = position + 1;
+                    bits     = {bits[29:0], value === 1'b1};
+                    if (position == 35) begin
+                        opcode  = bits[1:0];
+                        opcodes = opcodes + 1;
+                        if (bits[2:0] != 3'b101 && bits[2:0] != 3'b110) begin
+                            if (mdio_watched) begin
+                                mdio_bad_frames = mdio_bad_frames + 1;
+                                $sformat(message, "%0s MDIO frame with start and opcode 0%b",
+                                         mdio_side ? "right" : "left", bits[2:0]);
+                                fail(message);
+                            end
+                            position = -1;
+                        end
+                    end
+                    if (position == 45) begin
+                        phy_address      = bits[9:5];
+                        register_address = bits[4:0];
+                    end
+                    if (position == 46 && opcode == 2'b10)
+                        open_next = 1'b1;
+                    if (position == 63) begin
+                        frames   = frames + 1;
+                        position = -1;
+                        if (opcode == 2'b10)
+                            close_next = 1'b1;
+                        if (mdio_watched) begin
+                            if (opcode == 2'b01) begin
+                                if (mdio_side == 0) begin
+                                    mdio_taken_phy        = bits[27:23];
+                                    mdio_taken_register   = bits[22:18];
+                                    mdio_taken_turnaround = bits[17:16];
+                                    mdio_taken_data       = bits[15:0];
+                                end
+                                if (mdio_side == 0 && mdio_write_expected && bits[27:23] == mdio_expected_phy &&
+                                    bits[22:18] == mdio_expected_register && bits[17:16] == 2'b10 &&
+                                    bits[15:0] == mdio_expected_data)
+                                    mdio_writes_taken = mdio_writes_taken + 1;
+                                else begin
+                                    mdio_bad_frames = mdio_bad_frames + 1;
+                                    $sformat(message, "%0s PHY took a write of PHY %0d register %0d data %h turnaround %b",
+                                             mdio_side ? "right" : "left", bits[27:23], bits[22:18], bits[15:0],
+                                             bits[17:16]);
+                                    fail(message);
+                                end
+                            end else if (bits[16]) begin
+                                mdio_bad_frames = mdio_bad_frames + 1;
+                                $sformat(message, "%0s read of PHY %0d register %0d not answered, turnaround %b data %h",
+                                         mdio_side ? "right" : "left", bits[27:23], bits[22:18], bits[17:16], bits[15:0]);
+                                fail(message);
+                            end else if (bits[27:23] > 5'd1 ||
+                                         (bits[22:18] != 5'd1 && bits[22:18] != 5'd19 &&
+                                          (mdio_side != 0 || bits[22:18] != mdio_host_register))) begin
+                                mdio_bad_frames = mdio_bad_frames + 1;
+                                $sformat(message, "%0s PHY took a read of PHY %0d register %0d",
+                                         mdio_side ? "right" : "left", bits[27:23], bits[22:18]);
+                                fail(message);
+                            end
+                        end
+                    end
+                end
+            end
+
+            // The station leaves MDIO to the PHY from the second turnaround
+            // bit of a read to the frame's end, from one MDC fall to another.
+            always @(negedge mdio_clock[mdio_side]) begin
+                #0.005;
+                if (open_next)
+                    releasing = 1'b1;
+                else if (close_next)
+                    releasing = 1'b0;
+                open_next  = 1'b0;
+                close_next = 1'b0;
+            end
+
+            always @(posedge dut.core_clock) begin
+                #0.01;
+                if (mdio_watched && releasing && dut.mdio_output_enable[mdio_side] === 1'b1) begin
+                    mdio_release_faults = mdio_release_faults + 1;
+                    if (mdio_release_faults <= 4) begin
+                        $sformat(message, "%0s MDIO driven by the station in frame bit %0d of a read",
+                                 mdio_side ? "right" : "left", position);
+                        fail(message);
+                    end else
+                        failures = failures + 1;
+                end
+            end
+
+            // station drive against the MDC rise
+            always @(dut.mdio_output_enable[mdio_side] or dut.mdio_out[mdio_side]) begin : station_change
+                reg [1:0] now_drive;
+
+                now_drive = dut.mdio_output_enable[mdio_side] === 1'b1 ? {1'b1, dut.mdio_out[mdio_side]} : 2'b00;
+                if (now_drive != drive && $realtime > 0.0) begin
+                    change_time = $realtime;
+                    if (mdio_watched && rise_time >= 0.0 && $realtime - rise_time < MDIO_HOLD) begin
+                        mdio_hold_faults = mdio_hold_faults + 1;
+                        $sformat(message, "%0s MDIO driven by the station changed %0.1f ns after an MDC rise, frame bit %0d",
+                                 mdio_side ? "right" : "left", $realtime - rise_time, position);
+                        fail(message);
+                    end
+                end
+                drive = now_drive;
+            end
+
+            always @(negedge dut.core_reset_n) begin
+                cut_position   = position;
+                cut_since_rise = $realtime - rise_time;
+            end
+        end
+    endgenerate
+
+    // One core reset cut into a left side frame. The frame is a host write
+    // (kind 0), a host read (kind 1) or a BMSR poll of the link monitor
+    // (kind 2), and the core bit is written a number of 460 ns steps after
+    // the rising MDC edge that took its opcode (write) or register (read).
+    // A PHY ID register read by the host then shows the side serving again.
+    localparam MDIO_LEFT = 16'h0104;
+
+    integer mdio_rise_cycle_resets;
+    integer mdio_first_write_bit;
+    integer mdio_last_write_bit;
+
+    task automatic mdio_cut(input integer kind, input integer trial, input integer steps, input integer phy,
+                            input [4:0] register, input [15:0] data);
+        integer         frames_mark;
+        integer         taken_before;
+        integer         bad_before;
+        integer         hold_before;
+        integer         release_before;
+        integer         falls;
+        integer         falls_a;
+        integer         falls_b;
+        integer         phy_changes;
+        integer         rises;
+        integer         cycle;
+        integer         cut_bit;
+        integer         recovery_phy;
+        reg [4:0]       recovery_register;
+        reg [15:0]      recovery_value;
+        reg [31:0]      value;
+        reg             found;
+        realtime        reset_time;
+        realtime        up_time;
+        reg [8*120-1:0] message;
+        begin
+            expect_register(MDIO_LEFT, 32'h8000_0000, 32'd0);
+            taken_before   = mdio_writes_taken;
+            bad_before     = mdio_bad_frames;
+            hold_before    = mdio_hold_faults;
+            release_before = mdio_release_faults;
+            mdio_host_register = register;
+
+            // command and trigger
+            if (kind == 0) begin
+                mdio_expected_phy      = phy;
+                mdio_expected_register = register;
+                mdio_expected_data     = data;
+                mdio_write_expected    = 1'b1;
+                write_register(MDIO_LEFT, {1'b1, 5'd0, phy[4:0], register, data});
+            end else if (kind == 1)
+                write_register(MDIO_LEFT, {6'd0, phy[4:0], register, 16'd0});
+            found = 1'b0;
+            rises = 0;
+            while (!found && rises < 400) begin
+                @(posedge mdio_clock[0]);
+                #0.02;
+                rises = rises + 1;
+                if (kind == 0)
+                    found = mdio_watch[0].position == 35 && mdio_watch[0].opcode == 2'b01;
+                else
+                    found = mdio_watch[0].position == 45 && mdio_watch[0].opcode == 2'b10 &&
+                            mdio_watch[0].phy_address == phy && mdio_watch[0].register_address == register;
+            end
+            if (!found)
+                fail("the frame to cut never reached the left MDIO pins");
+            frames_mark = mdio_watch[0].frames;
+            /* verilator lint_off ZERODLY */
+            #(steps * 460.0);
+            /* verilator lint_on ZERODLY */
+
+            // core reset with reads waiting in its first cycle
+            falls       = usb_reset_falls;
+            falls_a     = cke_falls_a;
+            falls_b     = cke_falls_b;
+            phy_changes = phy_reset_changes;
+            usb_reset_allowed = 1'b1;
+            mark_probe(CORE_DOMAIN);
+            core_bit_write(20);
+            reset_time = core_reset_fall;
+            wait_chip_reset(falls, 5);
+            usb_reset_allowed = 1'b0;
+            core_reads_after("after a core reset in an MDIO frame");
+            check_probe(CORE_DOMAIN, "core");
+            if (cke_falls_a != falls_a || cke_falls_b != falls_b)
+                fail("CKE fell in a core reset");
+            if (phy_reset_changes != phy_changes)
+                fail("a PHY reset pin changed in a core reset");
+            cycle = $rtoi(mdio_watch[0].cut_since_rise / core_period + 0.5) % 22;
+            if (cycle == 0)
+                mdio_rise_cycle_resets = mdio_rise_cycle_resets + 1;
+            cut_bit = mdio_watch[0].cut_position + 1;
+            if (mdio_watch[0].cut_position < 0)
+                fail("the core reset missed the MDIO frame to cut");
+            else if (kind == 0) begin
+                if (mdio_first_write_bit < 0 || cut_bit < mdio_first_write_bit)
+                    mdio_first_write_bit = cut_bit;
+                if (cut_bit > mdio_last_write_bit)
+                    mdio_last_write_bit = cut_bit;
+            end
+
+            // end of the cut frame, its result never reported
+            rises = 0;
+            while (mdio_watch[0].frames == frames_mark && rises < 100) begin
+                @(posedge mdio_clock[0]);
+                rises = rises + 1;
+            end
+            if (mdio_watch[0].frames == frames_mark)
+                fail("the cut MDIO frame never ended at the left pins");
+            #1000;
+            expect_register(MDIO_LEFT, 32'hC000_0000, 32'd0);
+
+            // the side serves the host again
+            recovery_phy      = (phy + 1) % 2;
+            recovery_register = trial % 2 ? 5'd3 : 5'd2;
+            recovery_value    = trial % 2 ? 16'h0CC2 : 16'h0141;
+            mdio_host_register = recovery_register;
+            write_register(MDIO_LEFT, {6'd0, recovery_phy[4:0], recovery_register, 16'd0});
+            value = 32'd0;
+            rises = 0;
+            while (!value[30] && rises < 100) begin
+                sleep_us(2);
+                rises = rises + 1;
+                read_register(MDIO_LEFT, value);
+            end
+            if (!value[30] || value[15:0] != recovery_value) begin
+                $sformat(message, "host read of PHY %0d register %0d after the reset gave %h, done %b, expected %h",
+                         recovery_phy, recovery_register, value[15:0], value[30], recovery_value);
+                fail(message);
+            end
+
+            // every port up again
+            value = 32'd0;
+            while (value[3:0] != 4'hF && $realtime - reset_time < 300000.0) begin
+                read_register(LINK_STATE, value);
+                if (value[3:0] != 4'hF)
+                    sleep_us(1);
+            end
+            up_time = $realtime;
+            if (value[3:0] != 4'hF)
+                fail("ports not up 300 us after a core reset in an MDIO frame");
+
+            // what the PHY took
+            if (kind == 0 && mdio_writes_taken - taken_before != 1) begin
+                $sformat(message, "the PHY took %0d whole copies of the host write of PHY %0d register %0d data %h",
+                         mdio_writes_taken - taken_before, phy, register, data);
+                fail(message);
+            end
+            mdio_write_expected = 1'b0;
+            if (kind == 0)
+                $display("  write %2d: PHY %0d register %0d data %h, reset in bit %0d, %3.0f ns after MDC rose (cycle %2d); PHY took PHY %0d register %0d data %h turnaround %b, %0d copies; %0d other frames, %0d hold, %0d release faults; ports up %0.1f us after",
+                         trial, phy, register, data, cut_bit, mdio_watch[0].cut_since_rise, cycle,
+                         mdio_taken_phy, mdio_taken_register, mdio_taken_data, mdio_taken_turnaround,
+                         mdio_writes_taken - taken_before, mdio_bad_frames - bad_before,
+                         mdio_hold_faults - hold_before, mdio_release_faults - release_before,
+                         (up_time - reset_time) / 1000.0);
+            else
+                $display("  read  %2d: %0s of PHY %0d register %0d, reset in bit %0d, %3.0f ns after MDC rose (cycle %2d); %0d bad frames, %0d hold, %0d release faults; ports up %0.1f us after",
+                         trial, kind == 1 ? "host read" : "BMSR poll", phy, register, cut_bit,
+                         mdio_watch[0].cut_since_rise, cycle, mdio_bad_frames - bad_before,
+                         mdio_hold_faults - hold_before, mdio_release_faults - release_before,
+                         (up_time - reset_time) / 1000.0);
+        end
+    endtask
+`endif
+
+    // A core reset walked through host MDIO writes, from the PHY address to
+    // the last data bit and across the MDC period in 20 ns steps, then
+    // through host reads and BMSR polls from the turnaround to the end.
+    // The scenario takes no trace stamps, so it turns the engine cycle check
+    // off, because MDC that runs on through a core reset cannot mark the
+    // end of that reset.
+    localparam MDIO_WRITE_CUTS = 26;
+
+    task run_core_reset_mdio;
+        integer    trial;
+        reg [4:0]  register;
+        reg [15:0] data;
+        begin
+`ifndef NETLIST
+            mdio_watched           = 1'b1;
+            mdio_rise_cycle_resets = 0;
+            mdio_first_write_bit   = -1;
+            mdio_last_write_bit    = -1;
+            power_up;
+
+            // writes
+            for (trial = 0; trial < MDIO_WRITE_CUTS; trial = trial + 1) begin
+                case (trial % 7)
+                    0: register = 5'd16;
+                    1: register = 5'd17;
+                    2: register = 5'd18;
+                    3: register = 5'd20;
+                    4: register = 5'd21;
+                    5: register = 5'd22;
+                    default: register = 5'd23;
+                endcase
+                data = trial % 3 == 0 ? 16'h0000 : 16'hA500 | {trial[6:0], 1'b0};
+                mdio_cut(0, trial, trial, trial % 2, register, data);
+            end
+
+            // reads, from the turnaround on
+            mdio_cut(1, 0, 0, 0, 5'd2, 16'd0);
+            mdio_cut(2, 1, 3, 1, 5'd1, 16'd0);
+            mdio_cut(1, 2, 6, 1, 5'd3, 16'd0);
+            mdio_cut(2, 3, 9, 0, 5'd1, 16'd0);
+            mdio_cut(1, 4, 12, 0, 5'd3, 16'd0);
+            mdio_cut(2, 5, 15, 1, 5'd1, 16'd0);
+
+            $display("MDIO: %0d write cuts from frame bit %0d to %0d, %0d whole host writes taken, %0d other frames, %0d hold faults, %0d release faults, %0d resets in the core cycle of an MDC rise",
+                     MDIO_WRITE_CUTS, mdio_first_write_bit, mdio_last_write_bit, mdio_writes_taken, mdio_bad_frames,
+                     mdio_hold_faults, mdio_release_faults, mdio_rise_cycle_resets);
+            if (mdio_rise_cycle_resets == 0)
+                fail("no core reset met the core cycle of an MDC rise");
+            if (mdio_first_write_bit < 0 || mdio_first_write_bit > 36 || mdio_last_write_bit < 63)
+                fail("the write cuts did not cover the PHY address to the last data bit");
+`else
+            fail("the core reset MDIO scenario needs the RTL");
+`endif
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "smoke";
@@ -8073,6 +9238,9 @@ module tb_dci_top;
             "rearm_snapshot": run_rearm_snapshot;
             "rearm_trace_read": run_rearm_trace_read;
             "sdram_reset_pins": run_sdram_reset_pins;
+            "disarm_snapshot": run_disarm_snapshot;
+            "transmit_reset_fcs": run_transmit_reset_fcs;
+            "core_reset_mdio": run_core_reset_mdio;
             default:           fail("unknown scenario");
         endcase
         finish;
