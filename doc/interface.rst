@@ -310,7 +310,9 @@ one SDRAM device            a refresh that falls due is issued within 12 cycles 
                             off by requests; a request it interrupts reopens its row afterwards
                             (memory specification, refresh)
 MDIO bus of one side        the two PHYs of a side are read in turn, one read a turn; a host MDIO
-                            command waits only for the read in progress (shell specification, MDIO)
+                            command waits only for the read in progress, or after a core reset for
+                            the frame that the reset met, which runs to its end at the PHY (shell
+                            specification, MDIO)
 trace readback              a readback returns exactly the records asked for from the read pointer,
                             a record asked for when none is unread reads as kind 0 and leaves the
                             read pointer in place, and a new arm resets the read pointer; a record

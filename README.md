@@ -65,7 +65,7 @@ full-length Verilator runs, the four-state Icarus run, the netlist smoke
 test, the line coverage and the device use of each unit at both context
 counts. It ends by writing the tables of the release record from the
 reports (`flow/release_tables.py`). `make netlist-smoke`, `make coverage` and
-`make unit-sizes` run those steps alone. A release run takes about 45
+`make unit-sizes` run those steps alone. A release run takes 40 to 60
 minutes on 15 cores. `make ooc-units` places and routes every unit alone at
 a third above its clocks, and `make cosim-full` runs the full-length
 co-simulation scenarios (about 9 minutes).
@@ -118,21 +118,20 @@ Python 3.11 with pytest.
 
 ## 4 Status
 
-This is release 1.2.2. Its image holds 280 contexts, and it mends ten faults
+This is release 1.2.3. Its image holds 280 contexts. It mends ten faults
 of the release 1.2 RTL, each with a top-level scenario that fails on the
-release 1.2 RTL and passes on the mended one (`runs/rtl_defects_1_2.md`).
-Release 1.2.2 adds the strict idle comparison of the context pool, which a
-check at the pool showed was still needed, and the scenarios of the defect
-cases that release 1.2.1 left out (`runs/defect_cases_1_2_2.md`).
+release 1.2 RTL and passes on the mended one (`runs/rtl_defects_1_2.md`,
+`runs/defect_cases_1_2_2.md`), and three faults of the release 1.2.2 RTL in
+the same way: an MDIO frame cut by a core reset, `TRACE_STATUS` bit 18 left
+set after a capture disarmed before its snapshot, and a frame counted by the
+MAC before its FCS left the pins (`runs/defect_cases_1_2_3.md`).
 The image's figures come from the release run, `make full` on a clean
-checkout of commit 8436999 (`runs/release_1_2_2.md`), unless another run is
-named beside them. A first release run, on 5367266 with the same design,
-constraints and flow, passed every step but the last, which writes the
-tables of the record and took a line of the netlist smoke test for an
-unparsed line; 8436999 corrects that script, and the whole run was
-repeated. Releases 1.2.1 (commit a2355d5), 1.2 (eac2289), 1.1 (c2ed45e) and
-1.0 (357bac3) are recorded in `runs/release_1_2_1.md`, `runs/release_1_2.md`,
-`runs/release_1_1.md` and `runs/release_1_0.md`. The commits after 8436999
+checkout of commit 783c23f (`runs/release_1_2_3.md`), unless another run is
+named beside them. The release was laid out afresh, with no ECO, so no ECO
+script or patch exists. Releases 1.2.2 (commit 8436999), 1.2.1 (a2355d5),
+1.2 (eac2289), 1.1 (c2ed45e) and 1.0 (357bac3) are recorded in
+`runs/release_1_2_2.md`, `runs/release_1_2_1.md`, `runs/release_1_2.md`,
+`runs/release_1_1.md` and `runs/release_1_0.md`. The commits after 783c23f
 change documents and run records only.
 
 ### 4.1 Met
@@ -141,17 +140,17 @@ The requirements and the review findings are met as listed below.
 
 | Item | Figure | Source |
 |---|---|---|
-| Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 52.40 to 64.16 MHz (target 50), transmit 174.61 to 186.01 (125), SDRAM 120.09 to 127.24 (100), bridge 133.85 to 148.06 (100), receive 160.72 to 200.64 (125) | release run, `flow/check_timing.py` |
-| Transmit clock margin of 10% on every seed | at least 39.7% over 125 MHz on every seed (174.61 MHz on seed 3), with the transmitter's two-slot word buffer and registered decodes; 2.7% at release 1.1 | release run, `runs/pnr_run4.md` |
-| Every seed finishes routing | router1 in 240 to 607 s on each seed | release run |
-| Hold | every clock met on all four seeds, least slack 0.263 ns (SDRAM clock, seeds 1 and 2); the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
-| Clock crossings | 797 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, each held to its planned sources (the SDRAM resets from the parked-pin request included), every pair routed below 5.2 ns against 8 or 10 ns (5.11 ns at most) | release run, `flow/check_crossings.py`, `runs/crossings.md`, `runs/rtl_defects_1_2.md` |
+| Whole design placed and routed on four seeds | every clock met on seeds 1 to 4: core 55.12 to 62.12 MHz (target 50), transmit 155.57 to 181.92 (125), SDRAM 116.71 to 126.55 (100), bridge 145.24 to 161.37 (100), receive 155.76 to 196.66 (125) | release run, `flow/check_timing.py` |
+| Transmit clock margin of 10% on every seed | at least 24.5% over 125 MHz on every seed (155.57 MHz on seed 4), with the transmitter's two-slot word buffer and registered decodes; 2.7% at release 1.1 | release run, `runs/pnr_run4.md` |
+| Every seed finishes routing | router1 in 493 to 2,116 s on each seed (seeds 1 and 2 over 2,000 s, the cause not studied) | release run |
+| Hold | every clock met on all four seeds, least slack 0.317 ns (core clock, seeds 1 and 3); the check catches planted violations of -2.138 ns and, in a LUT RAM design, -0.981 ns | release run, `flow/check_hold.py`, `runs/hold_check.md` |
+| Clock crossings | 797 crossing inputs in 18 domain pairs, each synchronized or FIFO storage, 30 reset synchronizers, each held to its planned sources (the SDRAM resets from the parked-pin request included), every pair routed below 5.2 ns against 8 or 10 ns (5.15 ns at most) | release run, `flow/check_crossings.py`, `runs/crossings.md`, `runs/rtl_defects_1_2.md` |
 | I/O budgets | 20 margins, none negative, with seed 1's routed I/O figures: bridge input setup 0.267 ns, output setup 0.236 ns, output hold 0.509 ns, SDRAM read window 0.225 and 0.375 ns, RGMII receive 0.480 ns, RGMII transmit 0.466 ns; 66 of 95 figures from data sheets, the design, the tools or the routed netlist | release run, `flow/check_io_timing.py`, `doc/spec/io_timing.rst`, `runs/io_timing.md` |
 | Bitstream | ecppack writes the bitstream of all four seeds | release run |
-| Device use | 34,977 LUT4 equivalents, 22,156 flip-flops, 132 EBR, 224 I/O, 3 PLLs, 12 primary lines | release run |
+| Device use | 35,005 LUT4 equivalents, 22,174 flip-flops, 132 EBR, 224 I/O, 3 PLLs, 12 primary lines | release run |
 | Pins | 224 pins, each with its site and I/O standard, no 2.5 V and 3.3 V bank shared | `constraints/pin_plan.py --check` |
 | One context count | 280 in the image and 256 as a legal build, from one parameter; CI lints both and runs the binding core's collision, migration and smoke tests at both; the model takes the count from each trace | review findings M1 to M4, `runs/context_count.md` |
-| Every unit out of context at 280 | each unit meets a third above its clocks on three seeds: binding core 77.07 to 83.21 MHz, request queues 80.10 to 81.62, packet pipeline 72.38 to 75.91, trace capture 70.62 to 72.83, host interface 83.54 to 87.90 (67 MHz), MAC transmit 185.84 to 192.05 (167 MHz), memory subsystem SDRAM clock 143.88 to 160.51 (133 MHz), with the worst path of each; the binding core, the only unit whose RTL changed after release 1.2.1, was run again | `make ooc-units`, `runs/ooc_units_1_2_1.md`, `runs/defect_cases_1_2_2.md` |
+| Every unit out of context at 280 | each unit meets a third above its clocks on three seeds: binding core 77.07 to 83.21 MHz, request queues 80.10 to 81.62, packet pipeline 72.38 to 75.91, trace capture 70.81 to 73.92, host interface 83.54 to 87.90 (67 MHz), MAC transmit 181.75 to 195.08 (167 MHz), memory subsystem SDRAM clock 143.88 to 160.51 (133 MHz), with the worst path of each; the binding core was run again after its change of release 1.2.2, and the trace capture unit and the gigabit MAC after theirs of release 1.2.3 | `make ooc-units`, `runs/ooc_units_1_2_1.md`, `runs/defect_cases_1_2_2.md`, `runs/defect_cases_1_2_3.md` |
 | Each domain reset alone | all eight domains and the core bit reset alone in mid-traffic, each with an access in its first cycle after the reset, and the captured traces replay | `tests/top/top_domain_resets.f`, `runs/domain_resets.md`, `runs/core_reset_bit.md` |
 | Core reset from the host | bit 3 of `DOMAIN_RESET` runs the reset pin's sequence: every crossing closed, the core reset eight cycles later for 66 cycles, the bridge chip reset; the test fails on the RTL without the bit | review finding H4, `tests/top/top_domain_resets.f`, `runs/core_reset_bit.md` |
 | Resets in mid-command | work requests, memory writes, memory reads and trace readbacks cut at their first, a middle and their last word by the bridge and the core resets, 40 cuts, each against exact counts; a transmit reset meets queued frames | `tests/top/top_domain_resets_cut_commands.f`, `top_domain_resets_cut_reads.f`, `top_domain_resets_mid_command.f`, K3, `runs/domain_resets_mid_command.md` |
@@ -169,23 +168,26 @@ The requirements and the review findings are met as listed below.
 | Migration records never lost | LINK, MIGRATE, MOVE and every other record of the binding core and the queues are served ahead of LOST, host and port records; the 33 captures of the link-loss manifests lost 0 records in every group; a capture made to lose MOVE records fails | release run, `doc/spec/trace_capture.rst` section 4.5, `runs/link_loss_worst_context.md` |
 | Idle-halt storm | 280 contexts bound go idle together: 280 HALT frames, 280 RELEASE and 280 FREE records, the pool refills, the trace replays | release run |
 | Defects of release 1.2 mended | the bridge no longer stops with a full command path, each port serves its contexts in round robin, a held port keeps taking received frames (256-frame FIFO), an idle context is released no earlier than the idle time after its queue empties, a cleared enable bit flushes its port, the MAC counters read 0 after a core reset, MDC keeps its 160 ns phases through a core reset, a capture armed again during a snapshot gets a whole snapshot of its own, a trace read behind an arm returns records of the new capture only, and a planned SDRAM reset parks the pins before it clears them; each of the eleven scenarios fails on the release 1.2 RTL and passes. The bridge stop with a trace read beside host memory writes and DMA and with host stalls of 20 to 150 us, and the idle release while snapshots and walks hold the walker port, fail on the release 1.2 RTL and pass; a check at the context pool fails on the context pool of release 1.2.1, which released up to 1 us early, and passes | `tests/top/top_bridge_read_stall.f` to `top_sdram_reset_pins.f`, `top_bridge_trace_read.f`, `top_bridge_host_stall.f`, `top_idle_time_held.f`, `runs/rtl_defects_1_2.md`, `runs/defect_cases_1_2_2.md` |
+| Defects of release 1.2.2 mended | a host MDIO write that a core reset meets reaches its PHY whole and a read keeps MDIO released to its end, with no drive change at an MDC rise (26 of 26 writes whole, against 0 of 26); `TRACE_STATUS` bit 18 falls at the SNAP_END of a capture disarmed before its snapshot (12 of 12 trials, against 2); the MAC's `FRAMES_SENT` counts only frames whose FCS left the pins (equal to the whole frames at the pins on every port, against 3 too many on two ports); each scenario fails on the release 1.2.2 RTL and passes | `tests/top/top_core_reset_mdio.f`, `top_disarm_snapshot.f`, `top_transmit_reset_fcs.f`, `runs/defect_cases_1_2_3.md` |
 | Protocol models | transport 2,592,742 states, hash pipeline 1,521,524 states, port flow 73,470 states, all pass; counterexample C3 has its binding core test, which fails on a copy whose RELEASE ignores the in-flight count | `make model`, `doc/spec/models.rst`, `runs/halt_event_room.md`, `tests/unit/binding_core_in_flight.f`, `runs/defect_cases_1_2_2.md` |
 | Python model | 150 pytest tests, each rule with a stream that must fail | `make test-model` |
 | Four-state run | no unknown control output after reset in the Icarus run | release run |
-| Netlist smoke test | the smoke scenario passes on the synthesized netlist through the pins only, and its 654 trace records replay in the model at 280 contexts | release run, `runs/netlist_coverage.md` |
-| Line coverage | 97.5% of the lines of `rtl/` (4,091 of 4,197) by 28 top-level Verilator scenarios, against 90%, per-file table in the record | release run |
+| Netlist smoke test | the smoke scenario passes on the synthesized netlist through the pins only, and its 659 trace records replay in the model at 280 contexts | release run, `runs/netlist_coverage.md` |
+| Line coverage | 97.9% of the lines of `rtl/` (4,118 of 4,208) by 31 top-level Verilator scenarios, against 90%, per-file table in the record | release run |
 | Host library | protocol, link and engine layers, the `dci-host` tool and workload files; 306 tests, among them 256 of the protocol layer written from the specification apart from the code, with malformed input that must fail | `make test-host`, `runs/host_library.md`, `runs/host_tests.md` |
 | Target responder | the transport rules with serial-number binding comparison and forget-all, drop, delay and NAK by rate and rule, the co-simulation and raw socket front ends; 59 tests written from the specification apart from the code | `make test-responder`, review finding H1, `runs/host_tests.md` |
 | Responder rates | the frame core runs 860,702 DATA frames a second of 4 KB writes on one thread against 114,300, and the request mix at 1.74 to 1.80 M frames a second on each of three port threads against 1.0 M; on a veth pair 4 KB writes reach 221,663 frames a second | `make responder-rate`, `make responder-veth`, H5, `runs/responder_rates.md` |
 | Co-simulation | the real `dci_top` driven by the host library through the bridge pins and answered by the responder, six scenarios in CI: 2,000 requests over 320 targets with one doorbell and one capture followed to the end and replayed; a link loss; a core reset by the new bit with the same keys bound again; bridge resets cutting a load and a trace readback; dropped and delayed answers with the retransmit counters moved; two programs in turn | `make test-cosim`, H2, H3, H4, H6, `runs/cosim.md` |
 | Planted faults | 24 rows: 20 caught, among them hold, I/O budget, LPF, crossing, host library, protocol layer, responder core and core bit faults; rows 10 and 24 were missed at their first run (row 10 before the LUT RAM hold design, row 24 before the core bit's test) and are caught now, and both run in CI like live rows; 3 shown equivalent, and row 4, whose line is gone | `tests/mutants.tsv`, `make mutants`, `runs/hold_check.md`, `runs/planted_faults_1_2.md` |
-| Continuous integration | `.ci/run` on a clean checkout of 965868d with an empty HOME passed in 9 min 39 s: 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 69 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
+| Continuous integration | `.ci/run` on a clean checkout of 783c23f with an empty HOME passed in about 17 min beside the release run: 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 72 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
 
 ### 4.2 Sizes against the estimates
 
 The customer's estimates are listed beside the figures of the units run out
 of context at 280 contexts on the release 1.2.1 RTL (`runs/ooc_units_1_2_1.md`),
-the binding core on that of release 1.2.2 (`runs/defect_cases_1_2_2.md`).
+the binding core on that of release 1.2.2 (`runs/defect_cases_1_2_2.md`), and
+the trace capture unit and the gigabit MAC on that of release 1.2.3
+(`runs/defect_cases_1_2_3.md`).
 They are neither targets to pad to nor limits to cut to. Each figure is
 LUT4 with a CCU2C counted as two, and EBR.
 
@@ -195,40 +197,41 @@ LUT4 with a CCU2C counted as two, and EBR.
 | Pending-request queues | 3,500 / 36 | 1,556 / 28 | request queues |
 | Packet pipelines, four | 14,000 / 16 | 11,608 / 28 | four packet pipelines less their payload DMA |
 | Payload DMA, four | 4,800 / 16 | 1,500 / 16 | payload DMA, four times |
-| MACs, four | 11,200 / 16 | 3,476 / 4 | gigabit MAC, four times; the link monitor is not in a unit run |
+| MACs, four | 11,200 / 16 | 3,500 / 4 | gigabit MAC, four times; the link monitor is not in a unit run |
 | SDRAM controllers and arbiter | 3,600 / 4 | 2,696 / 4 | memory subsystem, with its crossings |
-| Host bridge, register bus, trace | 4,500 / 30 | 4,809 / 27 | host bridge, host interface and trace capture |
-| Whole design | 50,100 / 142 | 34,977 LUT4 equivalents / 132 | release run synthesis |
+| Host bridge, register bus, trace | 4,500 / 30 | 4,813 / 27 | host bridge, host interface and trace capture |
+| Whole design | 50,100 / 142 | 35,005 LUT4 equivalents / 132 | release run synthesis |
 
 A unit synthesized alone keeps logic that the whole design shares or
 removes, so the units do not add up to the whole design. The device use of
 each unit inside the whole design, at both counts, is given below from
 `flow/unit_sizes.py`, which synthesizes the design without flattening. Each
 cell gives LUT4 (a CCU2C counted as two), flip-flops, EBR and LUT RAM cells.
-The first column is release 1.2.1, the other two the release 1.2.2 run.
+The first column is release 1.2.2, the other two the release 1.2.3 run.
 
-| Unit | Release 1.2.1, 280 | Release 1.2.2, 256 | Release 1.2.2, 280 |
+| Unit | Release 1.2.2, 280 | Release 1.2.3, 256 | Release 1.2.3, 280 |
 |---|---|---|---|
 | hash pipeline | 4581 / 2409 / 21 / 22 | 4581 / 2409 / 21 / 22 | 4581 / 2409 / 21 / 22 |
-| context pool | 1508 / 496 / 7 / 0 | 1470 / 492 / 7 / 0 | 1525 / 496 / 7 / 0 |
+| context pool | 1525 / 496 / 7 / 0 | 1470 / 492 / 7 / 0 | 1525 / 496 / 7 / 0 |
 | binding snapshot | 519 / 245 / 0 / 0 | 523 / 245 / 0 / 0 | 519 / 245 / 0 / 0 |
-| binding core | 6717 / 3150 / 28 / 22 | 6683 / 3146 / 28 / 22 | 6734 / 3150 / 28 / 22 |
+| binding core | 6734 / 3150 / 28 / 22 | 6683 / 3146 / 28 / 22 | 6734 / 3150 / 28 / 22 |
 | request queues | 1685 / 1126 / 28 / 0 | 1638 / 1078 / 28 / 0 | 1685 / 1126 / 28 / 0 |
 | packet pipelines, four | 13444 / 7620 / 44 / 320 | 13032 / 7596 / 44 / 288 | 13444 / 7620 / 44 / 320 |
 | host interface | 2315 / 2150 / 1 / 36 | 2310 / 2150 / 1 / 36 | 2315 / 2150 / 1 / 36 |
 | trace capture | 2051 / 1245 / 24 / 81 | 2051 / 1245 / 24 / 81 | 2051 / 1245 / 24 / 81 |
 | memory port | 656 / 320 / 0 / 0 | 656 / 320 / 0 / 0 | 656 / 320 / 0 / 0 |
-| engine | 26936 / 15668 / 125 / 459 | 26438 / 15592 / 125 / 427 | 26953 / 15668 / 125 / 459 |
+| engine | 26953 / 15668 / 125 / 459 | 26438 / 15592 / 125 / 427 | 26953 / 15668 / 125 / 459 |
 | host bridge | 577 / 465 / 2 / 38 | 577 / 465 / 2 / 38 | 577 / 465 / 2 / 38 |
 | memory subsystem | 2785 / 2662 / 4 / 152 | 2785 / 2662 / 4 / 152 | 2785 / 2662 / 4 / 152 |
-| MACs, four | 3832 / 3028 / 4 / 44 | 3832 / 3028 / 4 / 44 | 3832 / 3028 / 4 / 44 |
-| link monitor | 1893 / 863 / 0 / 0 | 1893 / 863 / 0 / 0 | 1893 / 863 / 0 / 0 |
-| whole design | 36302 / 22850 / 135 / 693 | 35804 / 22774 / 135 / 661 | 36319 / 22850 / 135 / 693 |
+| MACs, four | 3832 / 3028 / 4 / 44 | 3832 / 3044 / 4 / 44 | 3832 / 3044 / 4 / 44 |
+| link monitor | 1893 / 863 / 0 / 0 | 1897 / 865 / 0 / 0 | 1897 / 865 / 0 / 0 |
+| whole design | 36319 / 22850 / 135 / 693 | 35808 / 22792 / 135 / 661 | 36323 / 22868 / 135 / 693 |
 
-From release 1.2.1 to 1.2.2 the strict comparison of the idle scan adds 17
-LUT4 to the context pool at 280 contexts and 27 at 256, and as much to the
-binding core and the engine around it. No other unit changes. The receive FIFOs of 256 frames, added at release 1.2.1, hold 3 EBR
-a port.
+From release 1.2.2 to 1.2.3 the sent-count stages of the transmitters add 16
+flip-flops to the four MACs, and the MDIO masters' flags of a frame met by a
+core reset add 4 LUT4 and 2 flip-flops to the link monitor. No other unit
+changes. The receive FIFOs of 256 frames, added at release 1.2.1, hold 3
+EBR a port.
 
 ## 5 Known issues
 
@@ -251,12 +254,12 @@ listed here with its reason.
 | 12 | A migration holds the queue unit for up to 2,050 cycles while it walks the moved list, 41.0 us of the 68.58 us of the worst migration run, and the ports buffer the frames they receive meanwhile | each moved request writes its MOVE record (`runs/link_loss_worst_context.md`); see issue 37 for the receive FIFO |
 | 13 | The external trace trigger never fires | the board has no trigger pin, so `trigger_in` is tied low |
 | 14 | The Python model checks the 100 us migration bound at the stamps of the MOVE records, which precede their presentation by up to 2,049 cycles in a walk of 2,048 requests, and the cross-check of the presentation cycle reads inside the engine | every MOVE record of a walk carries the stamp of its MOVE command; the top-level testbench takes each MOVE at its stamp plus 2 + k and checks it against a probe of the queue trace port, which is left out under `NETLIST` (`doc/spec/testbench.rst`, section 3.6) |
-| 15 | The hash pipeline and context pool use 28 EBR against 24 estimated (the hash pipeline 21 against 16), the four packet pipelines 28 EBR against 16, and the host bridge, host interface and trace capture 4,809 LUT4 against 4,500 | the wait store and the waiting-bucket FIFO were not in the estimate, each port's receive FIFO of 256 frames takes 3 EBR, and the trace unit writes two records a cycle (section 4.2) |
+| 15 | The hash pipeline and context pool use 28 EBR against 24 estimated (the hash pipeline 21 against 16), the four packet pipelines 28 EBR against 16, and the host bridge, host interface and trace capture 4,813 LUT4 against 4,500 | the wait store and the waiting-bucket FIFO were not in the estimate, each port's receive FIFO of 256 frames takes 3 EBR, and the trace unit writes two records a cycle (section 4.2) |
 | 16 | The hash pipeline model takes up to 191 s of its 300 s limit (134 s in the last run, `runs/halt_event_room.md`) and leaves out trace records, the snapshot, more than one bucket and REWIND | a larger size runs past five minutes (`doc/spec/models.rst`) |
 | 17 | The netlist smoke test runs the smoke scenario only, in two states and without timing, and under NETLIST the testbench leaves out its bus contention probe, the crossing checks at the FIFO ports, the engine cycle count check, the memory PLL lock loss, the checks of the transmit and bridge pins before the first frame and through a bridge reset, and the idle release check at the context pool | the netlist is simulated in Verilator for speed, and those checks reach inside the design (`runs/netlist_coverage.md`) |
 | 18 | The IDDRX1F, ODDRX1F, EHXPLLL and TRELLIS_IO models are tested against the behaviour that the project's specifications state, not against Lattice's text. The PLL lock time, its output during reset, the timing of a reset of the DDR cells, whether that reset acts asynchronously, and an output pad with an enable are not checked | the searched stores held no page of the High-Speed I/O Interface technical note on the DDR primitives and no page of the sysCLOCK PLL/DLL Design and Usage Guide (K6, `runs/netlist_coverage.md`, `runs/powerup_frame.md`) |
 | 19 | The four-state run does not cover the bidirectional pins, internal state or the first 2 us after reset, and runs no domain reset | the check watches the control outputs from 2 us after the reset pin rises (`runs/netlist_coverage.md`) |
-| 20 | Lines of host command errors, host MDIO access, trace capture edge cases, DATA retry limits, a HALT of an unbound context, the memory status register reads, the cut-frame mark of the RGMII receiver and MDIO polling paths of the link monitor are not covered by the top-level testbench | no top-level scenario reaches them, though unit tests reach some (the unbound HALT in `tests/unit/transport_halt.f`); the line coverage is 97.3% (`runs/release_1_1.md`) |
+| 20 | Lines of host command errors, trace capture edge cases, DATA retry limits, a HALT of an unbound context, the memory status register reads, the cut-frame mark of the RGMII receiver and the write of the link monitor's PHY address map are not covered by the top-level testbench | no top-level scenario reaches them, though unit tests reach some (the unbound HALT in `tests/unit/transport_halt.f`); host MDIO access and the MDIO polling paths are reached by `core_reset_mdio`; the line coverage is 97.9% (`runs/release_1_2_3.md`) |
 | 21 | A LINK record written for a fall of a port enable bit carries the cause of the port's last link change, and a fall inside a snapshot holds the port down until the snapshot ends, about 19 us | the cause field is taken from the link monitor; the binding core issues the LINK operation only after the snapshot (K8, `runs/port_flap.md`) |
 | 22 | Whether the bridge PLL's output stops or runs free when the bridge chip's CLK stops is not known, and lines 0 to 7 of the primary clock network are all taken | no vendor figure was found, and the bridge is held in reset while the PLL is unlocked either way; the PLL feedback takes the last of the lines that a block RAM clock can use (`doc/spec/top.rst`, section 9.2) |
 | 23 | The stimulus files of `tests/cases` are replayed by the model's own tests only, not by an RTL testbench | the RTL comparisons request for request are the binding core's collision, idle and migration unit tests and the top-level trace replays |
@@ -271,7 +274,9 @@ listed here with its reason.
 | 32 | Synthesis merges the transmit-side release flip-flops of the eight transmit FIFOs into one, whose reset net crosses the die, and the crossing check counts it as one synchronizer. Flattened logic on the fast clocks is mapped against the depth of the 50 MHz engine | it was so at release 1.1 as well; the transmitter is kept as a module of its own so that it is mapped against its own depth (`runs/pnr_run4.md`, `flow/logic_depth.py`) |
 | 33 | The memory-write cut of `core_cut` does not wait for the old scratch content to reach the SDRAM before the cut. A testbench build has one limit of 3,600 s (`COMPILE_TIMEOUT`), which a build on a machine loaded past that would still exceed | the race was found by reasoning and was not seen to fail (`runs/core_reset_bit.md`); the build limit was split from the run's timeout after a loaded machine killed two top-level builds during development (`tests/run_tests.py`) |
 | 34 | The command-line tool cannot follow a trace capture while a workload runs, and each invocation opens its own connection, so tags and credits do not carry over between invocations | a capture is followed by the engine API (`Engine.follow_trace`) inside one program (`doc/host_guide.rst`, section 5) |
-| 35 | `RETRANSMIT_TIME` resets to 100 us, below the least retransmit time of packet pipeline 5.8 (109 us with four ports fetching, 118 us with a host memory command, plus the target's answer time), so a host must raise it before loaded traffic or requests can be sent twice with nothing lost | the reset value was left as it was, because releases 1.2.1 and 1.2.2 change the RTL only where a defect was mended; the least time rests on the assumed 560 MB/s of host memory and a 1.0 us estimate (packet pipeline 5.8) |
+| 35 | `RETRANSMIT_TIME` resets to 100 us, below the least retransmit time of packet pipeline 5.8 (109 us with four ports fetching, 118 us with a host memory command, plus the target's answer time), so a host must raise it before loaded traffic or requests can be sent twice with nothing lost | the reset value was left as it was, because releases 1.2.1 to 1.2.3 change the RTL only where a defect was mended; the least time rests on the assumed 560 MB/s of host memory and a 1.0 us estimate (packet pipeline 5.8) |
 | 36 | A loss of memory PLL lock still clears the SDRAM pins asynchronously. The SDRAM model checks the pins at that moment, and the testbench's losses fall 2.43 to 5.45 ns clear of the input window, so a change of timing could move one into it | the SDRAM logic must run no cycle on an unlocked clock; only planned SDRAM resets park the pins first (top-level specification 3.4, `runs/rtl_defects_1_2.md`) |
 | 37 | A hold of a port longer than 149 us, such as captures armed back to back during a migration, can still fill its 256-frame receive FIFO, and a frame that then finds it full is dropped and counted in `FRAMES_DROPPED` | the FIFO is sized for a migration of every context and one snapshot at line rate (packet pipeline 5.6); no scenario arms a capture during a migration |
 | 38 | `sdram_reset_pins` puts only 4 of its 20 SDRAM reset pulses in the input window of the SDRAM, one of them on the hold side | in Verilator the core clock drifts against the SDRAM clock by tens of picoseconds a microsecond, so the scenario steers its phases roughly (`runs/rtl_defects_1_2.md`) |
+| 39 | The MAC counts a frame at the end of its last FCS byte's time on TXD, so a transmit reset in the last quarter of that byte, after TXC has taken its high nibble, leaves a frame that reached the PHY whole uncounted. No pulse of `transmit_reset_fcs` landed there, and its pulses reach 22 placed offsets only to within about 10 ns | the count is taken on the transmit clock, and the byte leaves the pins at a transmit clock edge; the write-to-reset latency of `DOMAIN_RESET` varies from 285 to 302 ns with the bridge clock's drift (`runs/defect_cases_1_2_3.md`) |
+| 40 | `core_reset_mdio` checks the station's MDIO drive at the design's own MDIO output signals and needs the RTL, sends host commands on the left side only, and its 20 ns walk meets 17 of the 22 core cycles of an MDC period over its 32 cuts (the cycle of an MDC rise 3 times); in 2 of the 12 trials of `disarm_snapshot` the snapshot begins in the cycle of the disarm, so those trials pass on the release 1.2.2 RTL too | the Verilator model has no pad delays, so a drive change is judged by the core cycle it falls in; the bridge clock drifts against the core clock, so the walk steps by about one core cycle (`runs/defect_cases_1_2_3.md`) |
