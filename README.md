@@ -179,7 +179,7 @@ The requirements and the review findings are met as listed below.
 | Responder rates | the frame core runs 860,702 DATA frames a second of 4 KB writes on one thread against 114,300, and the request mix at 1.74 to 1.80 M frames a second on each of three port threads against 1.0 M; on a veth pair 4 KB writes reach 221,663 frames a second | `make responder-rate`, `make responder-veth`, H5, `runs/responder_rates.md` |
 | Co-simulation | the real `dci_top` driven by the host library through the bridge pins and answered by the responder, six scenarios in CI: 2,000 requests over 320 targets with one doorbell and one capture followed to the end and replayed; a link loss; a core reset by the new bit with the same keys bound again; bridge resets cutting a load and a trace readback; dropped and delayed answers with the retransmit counters moved; two programs in turn | `make test-cosim`, H2, H3, H4, H6, `runs/cosim.md` |
 | Planted faults | 24 rows: 20 caught, among them hold, I/O budget, LPF, crossing, host library, protocol layer, responder core and core bit faults; rows 10 and 24 were missed at their first run (row 10 before the LUT RAM hold design, row 24 before the core bit's test) and are caught now, and both run in CI like live rows; 3 shown equivalent, and row 4, whose line is gone | `tests/mutants.tsv`, `make mutants`, `runs/hold_check.md`, `runs/planted_faults_1_2.md` |
-| Continuous integration | `.ci/run` on a clean checkout of 783c23f with an empty HOME passed in about 17 min beside the release run: 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 72 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
+| Continuous integration | `.ci/run` on a clean checkout of 42b5a4c with an empty HOME passed in 12 min 11 s, and on 783c23f in about 17 min beside the release run, each with 150 model tests, 306 host library tests, 59 responder tests, 17 shell checks, 72 unit, cell and top-level testbenches, 7 co-simulation entries and 20 planted-fault rows | `.ci/run`, `make ci` |
 
 ### 4.2 Sizes against the estimates
 
